@@ -262,7 +262,8 @@ module mynah_fbc
 
   fbc_regs u_regs (
     .clk              (reg_clk),
-    .rst_n            (reg_own_rst_n),
+    .rst_n            (reg_all_rst_n),
+    .sw_rst_n         (reg_own_rst_n),
     .port_rst_n       (reg_own_rst_n),
     .select_rst_n     (clk_select_rst_n),
     .core_clk         (core_clk),
