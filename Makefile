@@ -1,0 +1,30 @@
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 8
+SIGNOFF_CONFIG := signoff/mynah_fbc.toml
+
+.PHONY: all test model-test bench model ci signoff-ci early check-floorplan signoff
+
+all: test
+
+# reference model and bench
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	tb/run.sh
+
+test: model-test bench
+
+# protocol and table pipeline models, outside CI
+model:
+	model/murphi/run.sh
+
+# physical flow stages
+-include flow/flow.mk
+
+# the checks that every landing runs
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+ci: model-test signoff-ci place check-floorplan early

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who worked concrete cases through it. Each row
+gives the failing case, its severity, the fix now in the plan and the specification, and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument; their results are in the run records.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A snoop on line L after L was fetched marks L and L + 1; the lookup of (L + 1, s) then compresses against the
+       old line L, and the update marks it COMPRESSED, so every later frame decodes it wrongly.
+     - high
+     - The COMPRESSED update requires the entry to still read PENDING and (L - 1, s) not to read INVALID.
+     - bench ``snoop_refetch``; message model
+   * - R2
+     - A full snoop FIFO hides queued snoops from lookups, which then expand stale slots.
+     - high
+     - The line is computed before the FIFO write, and lookups compare L with every queued or in-flight line S
+       (S = L or L - 1 reads INVALID).
+     - bench ``snoop_fifo``; table pipeline model
+   * - R3
+     - A snoop stream at one per ``fclk`` takes every table slot, starving lookups until the plane underruns.
+     - high
+     - Queued snoops for one line merge; a waiting lookup or update gets a slot at least once in 8 cycles.
+     - bench ``snoop_stream``; table pipeline model
+   * - R4
+     - A page flip, plane re-enable or a reset of one domain leaves COMPRESSED entries for data that changed.
+     - high
+     - Sweep after a reset of any domain, on enable, and when base, stride, width, height or cbuf change; the
+       registers are taken at frame start.
+     - bench ``page_flip``, ``reset_core``, ``reset_fab``, ``reset_reg``
+   * - R5
+     - A fabric reset in mid-traffic lets returns and acknowledgments be taken in reset, and old beats complete new
+       tags afterwards.
+     - high
+     - Return and acknowledgment ports have ready, low in the fabric reset; the fabric stop is reset with the block.
+     - bench ``reset_fab``
+   * - R6
+     - The plane output timed on the internal mux clock, which the plane does not have, repeats or loses beats in a
+       clock switch.
+     - high
+     - The core root is forwarded as ``pln_clk``, a generated clock on its port; the plane budgets count from it.
+     - bench ``clock_switch``; timing of ``pln_`` in both functional modes
+   * - R7
+     - A stride of 64 B past a 128 B boundary makes a segment span nine 128 B blocks.
+     - high
+     - Base and stride must be multiples of 128 B; the driver pads the stride.
+     - bench ``odd_widths`` (1680 pixels, stride 6784 B)
+   * - R8
+     - A clock gate, an OR2 and a test mux before a stock tree exceed the 400 ps insertion budget.
+     - medium
+     - OR3 root with the test clock ANDed with ``scan_mode``; 65 ps mux, 305 ps tree, 30 ps RTL gates; LVT or SLVT
+       trunk buffers; clock wires estimated on M5.
+     - clock tree insertion and skew script, both functional modes (not yet run)
+   * - R9
+     - In SHIFT the mux's own select flops have no clock.
+     - medium
+     - Their branches pass a test mux; ``scan_mode`` forces both side enables off.
+     - SHIFT timing with no unclocked register; scan shift simulation (not yet run)
+   * - R10
+     - A port accepts a transfer in the cycles before its domain learns of a reset, and the transfer is lost.
+     - medium
+     - Ready, valid and acknowledge outputs fall with the port's own reset; a transfer taken before another
+       domain's reset is seen is harmless because the table is swept.
+     - bench ``reset_core``, ``reset_fab``, ``reset_reg``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Lines looked up ahead are expanded against a line above that a write changed before its raw read; the error
+       then spreads into the compression of the line below.
+     - high
+     - A COMPRESSED segment is rechecked after the line above is delivered; if it is no longer COMPRESSED the slot
+       and later requests are discarded and the segment is fetched raw. The fabric presents a snoop no later than
+       data that observes its write.
+     - bench ``snoop_refetch`` (narrow plane case); message model
+   * - S2
+     - Ready lowered asynchronously by another domain's reset is seen differently by the two ends of a transfer,
+       and a tag is lost.
+     - high
+     - Other domains' resets are synchronized on assertion as well as release; ready falls from a flop, and
+       asynchronously only with the port's own reset, which resets the fabric stop too.
+     - bench ``reset_core``, ``reset_fab``
+   * - S3
+     - Snoops still in the ``fclk`` pipeline when the FIFO fills are lost or wait out of the lookups' view.
+     - high
+     - Snoop ready is high only while the FIFO has an entry for every snoop in the pipeline and one more.
+     - bench ``snoop_fifo`` (one snoop per ``fclk`` into one table macro, FUNC_LO)
+   * - S4
+     - A stride or height change on an enabled plane leaves the snoop mapper with old values, so snoops miss their
+       lines.
+     - high
+     - Any change of base, stride, width, height or cbuf hands the new values to the mapper, waits for its
+       acknowledgment, and sweeps the table before the first lookup of the frame.
+     - bench ``page_flip``
+   * - S5
+     - A register reset alone returns the clock select to cdclk_a while only cdclk_b runs, and the core stops.
+     - high
+     - CLK_SEL is cleared only when all three resets are asserted together.
+     - bench ``reset_reg`` (cdclk_a stopped in FUNC_LO)
+   * - S6
+     - At the end of a line whose word count mod 4 is not 0, a history write and the next line's read meet in one
+       single-port bank.
+     - high
+     - A short write queue in front of the banks; reads of a queued word are served from the queue.
+     - bench ``odd_widths`` (word counts mod 4 of 0, 1, 2 and 3)

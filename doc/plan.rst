@@ -1,0 +1,219 @@
+Mynah-FBC implementation plan
+=============================
+
+Mynah-FBC is the frame-buffer compression unit of one display pipe. It fetches a plane's lines from the memory
+fabric, passes them to the plane at four pixels per core cycle, compresses each 1 KB segment into a 512 B slot, and
+on later frames fetches and expands the slots. The block is one flat level, ``mynah_fbc``, implemented in ASAP7 and
+closed in FUNC_HI, FUNC_LO and SHIFT on one routed database. The ports and registers are specified in the interface
+specification; this document gives the units, clocking, memories, floorplan and the sizes and margins behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - top
+     - ``mynah_fbc``
+     - all
+     - ports, clock roots, reset synchronizers, unit wiring
+   * - clock mux
+     - ``fbc_clock_mux``
+     - cdclk_a, cdclk_b
+     - glitch-free select of the core clock, OR3 root with the test clock
+   * - registers
+     - ``fbc_regs``
+     - rclk
+     - four-phase port, held configuration, counter snapshots, clock select
+   * - fetch sequencer
+     - ``fbc_fetch``
+     - core
+     - frame walk, lookups, requests, pixel steering, recheck, acknowledgment tracking
+   * - line history
+     - ``fbc_line_history``
+     - core
+     - previous line in four banks, write queue
+   * - plane output
+     - ``fbc_plane_out``
+     - core
+     - 128-bit output queue
+   * - compressor
+     - ``fbc_compressor``
+     - core
+     - residuals, widths, headers, packing, fit test
+   * - decompressor
+     - ``fbc_decompressor``
+     - core
+     - header prefix sums, group extraction, residual decode
+   * - segment table
+     - ``fbc_segment_table``
+     - core
+     - five macros, read-modify-write pipeline, in-flight snoop comparison, sweep
+   * - snoop
+     - ``fbc_snoop``
+     - fclk to core
+     - offset, range check, reciprocal multiply, snoop line FIFO
+   * - fabric interface
+     - ``fbc_fabric_if``
+     - fclk and core
+     - read request FIFO, 32-tag tracker, return buffer, write path
+   * - pass-through
+     - ``fbc_passthrough``
+     - fclk
+     - two flop stages of the next pipe's 280-bit return bus
+
+``LANES`` in ``fbc_pkg`` sets the pixels per core cycle of the compressor, decompressor and line-history path. The
+compressed format does not depend on it.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Reaches
+   * - cdclk_a
+     - 1.000 ns
+     - 30 ps
+     - 8 ps
+     - core tree in FUNC_HI, its own mux side in both modes
+   * - cdclk_b
+     - 1.600 ns
+     - 48 ps
+     - 8 ps
+     - core tree in FUNC_LO, its own mux side in both modes
+   * - pln_clk
+     - as the core clock
+     - as the core clock
+     - 8 ps
+     - generated on the ``pln_clk`` port
+   * - fclk
+     - 1.250 ns
+     - 38 ps
+     - 8 ps
+     - fabric interface, snoop intake, write path, pass-through
+   * - rclk
+     - 5.000 ns
+     - 150 ps
+     - 8 ps
+     - registers
+   * - tclk
+     - 10.000 ns
+     - 300 ps
+     - 8 ps
+     - every register in SHIFT
+
+The core root is an OR3 (``u_clock_mux/u_root``) of the two gated PLL clocks and of ``tclk`` ANDed with
+``scan_mode``. Each PLL clock passes one integrated clock gate whose enable is a flop of its own side, and a side
+turns on only after the other side has been seen off through a two-flop synchronizer, so the two gated clocks never
+overlap. In ``scan_mode`` both enables are forced off. The select flops of each side are clocked through a test mux,
+and so are ``fclk`` and ``rclk``, so ``tclk`` reaches every register in SHIFT. The test clock adds no stage to the
+functional core path.
+
+The core insertion budget is 400 ps from either PLL pin. About 65 ps go to the gate and the OR3, at most 305 ps to
+the tree and 30 ps to the RTL clock gates. The ``fclk`` tree has 350 ps. Both trees allow 80 ps of skew. The SDC
+sets a minimum pulse width of 45% of the period, high and low, at the OR3 output in both functional modes.
+
+``pln_clk`` is the core root forwarded through a buffer to the east edge, because the plane has no other copy of the
+mux output. The plane budgets count from it: 400 ps outside in FUNC_HI leaves 600 ps inside, and 640 ps in FUNC_LO
+leaves 960 ps.
+
+Resets
+------
+
+Each domain's reset is synchronized by ``fbc_reset_sync``, whose two flops are the only ones with an asynchronous
+clear; every other flop takes a synchronous reset, because no ASAP7 scan flop has an asynchronous clear. In
+``scan_mode`` the synchronizers are bypassed. Each domain's logic is reset by its own reset or by either other
+domain's reset seen through a two-flop synchronizer. Ready, valid and acknowledge outputs are gated by the domain's
+own synchronized reset, which falls asynchronously with the raw reset. The read tracker in ``fclk`` is cleared only
+by ``fab_rst_n``, so that returns for reads issued before a core or register reset are taken and discarded rather
+than matched to new requests.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Macro
+     - Count
+     - Size (um)
+     - Organization
+   * - return buffer
+     - fakeregfile_128x64
+     - 4
+     - 8.36 x 33.60
+     - 128 entries of 256 bits, entry = tag x 4 + beat, written on fclk, read on the core clock
+   * - line history
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.00
+     - word w of 4 pixels in bank w mod 4 at address w div 4, 4,096 pixels in all
+   * - segment state
+     - fakeram_256x64
+     - 5
+     - 16.72 x 42.00
+     - word w = line div 2 in macro w mod 5 at address w div 5, 2 lines x 16 segments x 2 bits a word
+
+The table needs 2,560 x 16 x 2 = 81,920 bits, exactly five 256 x 64 macros. The line history needs 4,096 x 32 =
+131,072 bits, four 256 x 128 macros. The return buffer holds 32 tags of 128 B, 4 KB. The macros take 10,253 um2.
+Their timing views are typical only: every figure that rests on them is an estimate, and the sign-off derate on them
+is 10%.
+
+Sizes and margins
+-----------------
+
+Throughput. Four ARGB8888 pixels per cycle at 1.0 GHz are 16 B/ns of raw data. The read return carries 32 B per
+``fclk`` cycle, 25.6 B/ns, so raw fetch uses 63% of it. A compressed segment needs 512 B per 256 pixels, 8 B/ns
+at full rate. Writes of compressed slots need at most 8 B/ns against 25.6 B/ns of write bandwidth.
+
+Tags. 32 tags of 128 B hold 4 KB in flight, which at 16 B/ns covers 256 ns of request-to-data time. After about
+25 ns of the unit's own request and return latency, full rate is sustained for a fabric round trip of up to about
+230 ns.
+
+Snoop latency. Capture, offset, range check, multiply and FIFO write take 5 ``fclk`` cycles; the Gray pointer
+synchronizer 3 core cycles; FIFO read, merge and word select 2; read, merge and write 3. The total, 5 ``fclk`` +
+8 core cycles, is 14.25 ns in FUNC_HI and 19.05 ns in FUNC_LO, against the bound of 2 ``fclk`` + 14 core cycles,
+16.50 ns and 24.90 ns. Lookups see a snoop after 5 ``fclk`` + 3 core cycles, 9.25 ns and 11.05 ns.
+
+Port budgets. The fabric ports leave 1,250 - 690 = 560 ps inside the block between a pin and its port register,
+less 38 ps of uncertainty; the pass-through leaves 690 ps at each end and a full ``fclk`` cycle between its two
+stages, which lie north and south of the line-history block about 170 um apart. The register port leaves 2.75 ns.
+
+Core path budget. At the slow corner a core path has 1,000 ps less 30 ps of uncertainty and about 50 ps of derate,
+about 920 ps of logic and wire. The decompressor's offset select and shift, the snoop multiply and the table's
+read-modify-write forwarding are the tightest loops.
+
+Outline. The architecture planned about 19,000 um2 of cells and macros at a starting utilization of 52%, which
+gives a core of about 36,500 um2, 175 um wide and 210 um high at 1.2:1 with the long sides west and east. The first
+synthesis fixes it, and the floorplan script derives the outline from the synthesized area.
+
+Floorplan
+---------
+
+The return-buffer macros form a column behind a 12 um ``fclk`` strip on the west edge, with pins facing east toward
+the core logic. The line-history macros form a 2 x 2 block on the east side, pins facing west toward the pixel pipe,
+and the plane output queue and the ``pln_clk`` buffer sit in the strip east of them. The segment-state macros form a
+row along the north edge between the snoop intake and the fetch sequencer. The pass-through runs north to south
+over the line-history block on M5 and M7, with its first stage north of the block and its second south of it, so
+the 256-bit return data, the line-history traffic and the pass-through bus cross over macros rather than through the
+logic. Fabric pins are on the west edge on M4 and M6, plane pins on the east edge on M4 and M6, register, scan,
+clock and reset pins and ``pt_out`` on the south edge on M5 and M7, and ``pt_in`` on the north edge in the same bit
+order and x positions as ``pt_out``. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M8
+and M9 straps as the block's supply pins.
+
+Flow
+----
+
+OpenROAD-flow-scripts synthesizes the RTL at the slow corner. The project's own Tcl stages then run floorplan, power
+grid, scan swap, placement with chain stitching, clock tree, routing, finishing and ECO, each reading the previous
+stage's database. Flops use LVT; logic takes RVT, LVT and SLVT, with SLVT under 35% of cells.
