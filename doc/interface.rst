@@ -264,6 +264,13 @@ outstanding, and ``fab_rd_rsp_ready`` is high except while ``fab_rst_n`` is asse
 Writes come in bursts of one to four beats at consecutive addresses inside one 128 B-aligned block, with the
 address on every beat and ``fab_wr_req_last`` on the last. The fabric returns one acknowledgment per burst, in burst
 order. ``fab_wr_ack_ready`` is high except while ``fab_rst_n`` is asserted. The unit writes only to compressed slots.
+A burst that a core or register reset cuts short is ended with one more beat at the next address, which repeats the
+data and carries ``fab_wr_req_last``. That slot is swept to INVALID before it can be read. No more than 255 bursts
+are left unacknowledged at any time.
+
+After any reset the core and ``fclk`` sides of the read request and write FIFOs restart through a four-phase
+handshake, so neither side reads pointers that the other has not reset. Read requests and write beats are held
+back for about 15 ns after the last reset is released.
 
 A snoop names one 64 B block. It is accepted only when the snoop FIFO has a free entry for it and for every snoop
 still in the ``fclk`` pipeline, so an accepted snoop never waits outside the lookups' view and is never lost. The
