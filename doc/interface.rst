@@ -160,7 +160,7 @@ reserved bits read 0.
      - frames whose last beat the plane has taken
    * - 0x24
      - COMPRESSED_COUNT (read only)
-     - COMPRESSED updates written to the table
+     - COMPRESSED updates issued to the table, including those that its conditions then decline
    * - 0x28
      - RAW_COUNT (read only)
      - RAW updates written to the table

@@ -1,0 +1,827 @@
+module fbc_fetch
+  import fbc_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic port_rst_n,
+  input  logic scan_en,
+  input  logic cfg_enable,
+  input  logic [39:7] cfg_base,
+  input  logic [14:7] cfg_stride,
+  input  logic [12:0] cfg_width,
+  input  logic [11:0] cfg_height,
+  input  logic [39:9] cfg_cbuf,
+  input  logic cfg_req,
+  output logic cfg_ack,
+  output logic snp_cfg_enable,
+  output logic [39:7] snp_cfg_base,
+  output logic [14:7] snp_cfg_stride,
+  output logic [11:0] snp_cfg_height,
+  output logic snp_cfg_req,
+  input  logic snp_cfg_ack,
+  output logic tbl_lk_valid,
+  input  logic tbl_lk_ready,
+  output logic [11:0] tbl_lk_line,
+  output logic [3:0] tbl_lk_seg,
+  output logic tbl_lk_claim,
+  input  logic tbl_rsp_valid,
+  input  logic [1:0] tbl_rsp_state,
+  output logic tbl_up_valid,
+  input  logic tbl_up_ready,
+  output logic [11:0] tbl_up_line,
+  output logic [3:0] tbl_up_seg,
+  output logic tbl_up_fit,
+  output logic tbl_sweep_start,
+  input  logic tbl_sweep_busy,
+  output logic rd_req_valid,
+  input  logic rd_req_ready,
+  output logic [39:7] rd_req_addr,
+  input  logic rb_valid,
+  output logic rb_ready,
+  input  logic [255:0] rb_data,
+  input  logic rb_last,
+  output logic dec_in_valid,
+  input  logic dec_in_ready,
+  output logic [255:0] dec_in_data,
+  output logic dec_in_first,
+  output logic [6:0] dec_in_groups,
+  input  logic dec_out_valid,
+  output logic dec_out_ready,
+  input  logic [LANES*32-1:0] dec_out_resid,
+  input  logic dec_out_last,
+  output logic cmp_valid,
+  input  logic cmp_ready,
+  output logic [LANES*32-1:0] cmp_pixels,
+  output logic [LANES*32-1:0] cmp_above,
+  output logic cmp_first,
+  output logic cmp_last,
+  output logic [39:9] cmp_slot,
+  output logic [11:0] cmp_line,
+  output logic [3:0] cmp_seg,
+  input  logic cmp_res_valid,
+  input  logic cmp_res_fit,
+  input  logic [11:0] cmp_res_line,
+  input  logic [3:0] cmp_res_seg,
+  input  logic [4:0] cmp_res_bursts,
+  input  logic [7:0] wr_ack_count,
+  output logic pln_valid,
+  input  logic pln_ready,
+  output logic [127:0] pln_data,
+  output logic pln_line_end,
+  output logic pln_frame_start,
+  output logic [31:0] frame_count,
+  output logic [31:0] compressed_count,
+  output logic [31:0] raw_count
+);
+
+  localparam int LOOKUP_DEPTH = 4;
+  localparam int SEGMENT_DEPTH = 8;
+  localparam int RECHECK_DELAY = 16;
+
+  // configuration snapshot
+  logic        snapshot_enable;
+  logic [39:7] snapshot_base;
+  logic [14:7] snapshot_stride;
+  logic [12:0] snapshot_width;
+  logic [11:0] snapshot_height;
+  logic [39:9] snapshot_cbuf;
+
+  fbc_fetch_config u_config (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .cfg_enable      (cfg_enable),
+    .cfg_base        (cfg_base),
+    .cfg_stride      (cfg_stride),
+    .cfg_width       (cfg_width),
+    .cfg_height      (cfg_height),
+    .cfg_cbuf        (cfg_cbuf),
+    .cfg_req         (cfg_req),
+    .cfg_ack         (cfg_ack),
+    .snapshot_enable (snapshot_enable),
+    .snapshot_base   (snapshot_base),
+    .snapshot_stride (snapshot_stride),
+    .snapshot_width  (snapshot_width),
+    .snapshot_height (snapshot_height),
+    .snapshot_cbuf   (snapshot_cbuf)
+  );
+
+  // frame configuration, changed only while the pipe is empty
+  logic [39:7] frame_base;
+  logic [14:7] frame_stride;
+  logic [12:0] frame_width;
+  logic [11:0] frame_height;
+  logic [39:9] frame_cbuf;
+  logic [3:0]  frame_last_segment;
+  logic [6:0]  frame_last_groups;
+  logic [11:0] frame_last_line;
+  logic [10:0] frame_words;
+  logic        frame_load;
+  logic        frame_clk;
+  logic [10:0] snapshot_groups_minus_one;
+
+  assign snapshot_groups_minus_one = snapshot_width[12:2] - 1'b1;
+
+  fbc_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    frame_base <= snapshot_base;
+    frame_stride <= snapshot_stride;
+    frame_width <= snapshot_width;
+    frame_height <= snapshot_height;
+    frame_cbuf <= snapshot_cbuf;
+    frame_last_segment <= snapshot_groups_minus_one[9:6];
+    frame_last_groups <= {1'b0, snapshot_groups_minus_one[5:0]} + 1'b1;
+    frame_last_line <= snapshot_height - 1'b1;
+    frame_words <= snapshot_width[12:2];
+  end
+
+  assign snp_cfg_base = frame_base;
+  assign snp_cfg_stride = frame_stride;
+  assign snp_cfg_height = frame_height;
+
+  logic changed;
+
+  assign changed = snapshot_base != frame_base
+                || snapshot_stride != frame_stride
+                || snapshot_width != frame_width
+                || snapshot_height != frame_height
+                || snapshot_cbuf != frame_cbuf;
+
+  // frame control
+  typedef enum logic [2:0] {
+    CONTROL_IDLE,
+    CONTROL_EMPTY_WAIT,
+    CONTROL_SNOOP,
+    CONTROL_SWEEP_START,
+    CONTROL_SWEEP_WAIT,
+    CONTROL_RUN,
+    CONTROL_REWIND
+  } control_t;
+
+  control_t control;
+  logic     need_sweep;
+  logic     snoop_ack;
+  logic     pipe_empty;
+  logic     walker_step;
+  logic     walker_frame_end;
+  logic     rewind_start;
+  logic     rewind_done;
+
+  fbc_sync u_snoop_ack_sync (
+    .clk (clk),
+    .d   (snp_cfg_ack),
+    .q   (snoop_ack)
+  );
+
+  assign frame_load = control == CONTROL_EMPTY_WAIT && pipe_empty && snapshot_enable;
+  assign tbl_sweep_start = control == CONTROL_SWEEP_START;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control <= CONTROL_IDLE;
+      need_sweep <= 1'b1;
+      snp_cfg_req <= 1'b0;
+      snp_cfg_enable <= 1'b0;
+    end else if (rewind_start) begin
+      control <= CONTROL_REWIND;
+    end else begin
+      case (control)
+        CONTROL_IDLE: begin
+          if (snapshot_enable) begin
+            control <= CONTROL_EMPTY_WAIT;
+          end
+        end
+        CONTROL_EMPTY_WAIT: begin
+          if (!snapshot_enable) begin
+            control <= CONTROL_IDLE;
+          end else if (pipe_empty) begin
+            control <= CONTROL_SNOOP;
+            snp_cfg_req <= !snp_cfg_req;
+            snp_cfg_enable <= 1'b1;
+          end
+        end
+        CONTROL_SNOOP: begin
+          if (snoop_ack == snp_cfg_req) begin
+            control <= CONTROL_SWEEP_START;
+          end
+        end
+        CONTROL_SWEEP_START: begin
+          control <= CONTROL_SWEEP_WAIT;
+        end
+        CONTROL_SWEEP_WAIT: begin
+          if (!tbl_sweep_busy) begin
+            control <= CONTROL_RUN;
+            need_sweep <= 1'b0;
+          end
+        end
+        CONTROL_RUN: begin
+          if (walker_step && walker_frame_end) begin
+            if (!snapshot_enable) begin
+              control <= CONTROL_IDLE;
+              need_sweep <= 1'b1;
+            end else if (need_sweep || changed) begin
+              control <= CONTROL_EMPTY_WAIT;
+            end
+          end
+        end
+        CONTROL_REWIND: begin
+          if (rewind_done) begin
+            control <= CONTROL_RUN;
+          end
+        end
+        default: begin
+          control <= CONTROL_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // lookup register, shared by the walker (claim) and the recheck (no claim)
+  logic       lookup_load;
+  logic       walker_load;
+  logic       recheck_load;
+  logic [2:0] lookups_pending;
+  logic       response_is_recheck;
+
+  assign lookup_load = !tbl_lk_valid || tbl_lk_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tbl_lk_valid <= 1'b0;
+      lookups_pending <= '0;
+    end else begin
+      if (lookup_load) begin
+        tbl_lk_valid <= walker_load || recheck_load;
+      end
+      lookups_pending <= lookups_pending + (walker_load || recheck_load) - tbl_rsp_valid;
+    end
+  end
+
+  // walker
+  logic [11:0] walker_line;
+  logic [3:0]  walker_segment;
+  logic [39:7] walker_line_address;
+  logic        walker_last_segment;
+  logic        walker_last_line;
+  logic [11:0] rewind_line;
+  logic [3:0]  rewind_segment;
+  logic [39:7] rewind_line_address;
+
+  assign walker_last_segment = walker_segment == frame_last_segment;
+  assign walker_last_line = walker_line == frame_last_line;
+  assign walker_step = walker_load;
+  assign walker_frame_end = walker_last_segment && walker_last_line;
+
+  always_ff @(posedge clk) begin
+    if (control == CONTROL_SWEEP_WAIT) begin
+      walker_line <= '0;
+      walker_segment <= '0;
+      walker_line_address <= frame_base;
+    end else if (control == CONTROL_REWIND) begin
+      walker_line <= rewind_line;
+      walker_segment <= rewind_segment;
+      walker_line_address <= rewind_line_address;
+    end else if (walker_step) begin
+      if (!walker_last_segment) begin
+        walker_segment <= walker_segment + 1'b1;
+      end else if (!walker_last_line) begin
+        walker_segment <= '0;
+        walker_line <= walker_line + 1'b1;
+        walker_line_address <= walker_line_address + frame_stride;
+      end else begin
+        walker_segment <= '0;
+        walker_line <= '0;
+        walker_line_address <= frame_base;
+      end
+    end
+  end
+
+  // lookup queue: walker lookups in order, filled with the answer
+  logic [11:0] lookup_line [LOOKUP_DEPTH];
+  logic [3:0]  lookup_segment [LOOKUP_DEPTH];
+  logic [6:0]  lookup_groups [LOOKUP_DEPTH];
+  logic [39:7] lookup_address [LOOKUP_DEPTH];
+  logic [2:0]  lookup_flags [LOOKUP_DEPTH];
+  logic [1:0]  lookup_state [LOOKUP_DEPTH];
+  logic [2:0]  lookup_write;
+  logic [2:0]  lookup_answer;
+  logic [2:0]  lookup_read;
+  logic        lookup_space;
+  logic        lookup_take;
+  logic        recheck_wanted;
+  logic        recheck_issued;
+  logic        queue_reset;
+
+  assign lookup_space = 3'(lookup_write - lookup_read) < LOOKUP_DEPTH;
+  assign recheck_load = lookup_load && recheck_wanted && !recheck_issued && lookups_pending == 0 && !tbl_lk_valid;
+  assign walker_load = lookup_load && control == CONTROL_RUN && !rewind_start && lookup_space && !recheck_wanted;
+  assign response_is_recheck = recheck_issued;
+
+  always_ff @(posedge clk) begin
+    if (recheck_load) begin
+      tbl_lk_line <= rewind_line;
+      tbl_lk_seg <= rewind_segment;
+      tbl_lk_claim <= 1'b0;
+    end else if (walker_load) begin
+      tbl_lk_line <= walker_line;
+      tbl_lk_seg <= walker_segment;
+      tbl_lk_claim <= 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < LOOKUP_DEPTH; i++) begin : g_lookup
+    logic entry_clk;
+    logic entry_load;
+
+    assign entry_load = walker_load && lookup_write[1:0] == i;
+
+    fbc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      lookup_line[i] <= walker_line;
+      lookup_segment[i] <= walker_segment;
+      lookup_groups[i] <= walker_last_segment ? frame_last_groups : 7'd64;
+      lookup_address[i] <= walker_line_address + {walker_segment, 3'b000};
+      lookup_flags[i] <= {walker_line == '0 && walker_segment == '0, walker_frame_end, walker_last_segment};
+    end
+
+    always_ff @(posedge clk) begin
+      if (tbl_rsp_valid && !response_is_recheck && lookup_answer[1:0] == i) begin
+        lookup_state[i] <= tbl_rsp_state;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || queue_reset) begin
+      lookup_write <= '0;
+      lookup_answer <= '0;
+      lookup_read <= '0;
+    end else begin
+      if (walker_load) begin
+        lookup_write <= lookup_write + 1'b1;
+      end
+      if (tbl_rsp_valid && !response_is_recheck) begin
+        lookup_answer <= lookup_answer + 1'b1;
+      end
+      if (lookup_take) begin
+        lookup_read <= lookup_read + 1'b1;
+      end
+    end
+  end
+
+  // request issue
+  logic [1:0]  head_state;
+  logic [11:0] head_line;
+  logic [3:0]  head_segment;
+  logic [6:0]  head_groups;
+  logic        head_compressed;
+  logic [39:9] head_slot;
+  logic        issue_active;
+  logic [3:0]  issue_remaining;
+  logic [39:7] issue_address;
+  logic [5:0]  requests_outstanding;
+  logic        request_load;
+  logic        request_done;
+  logic        segment_space;
+  logic        segment_push;
+
+  assign head_state = lookup_state[lookup_read[1:0]];
+  assign head_line = lookup_line[lookup_read[1:0]];
+  assign head_segment = lookup_segment[lookup_read[1:0]];
+  assign head_groups = lookup_groups[lookup_read[1:0]];
+  assign head_compressed = head_state == SEG_COMPRESSED;
+  assign head_slot = frame_cbuf + {head_line, head_segment};
+
+  assign lookup_take = control != CONTROL_REWIND && !issue_active && lookup_read != lookup_answer && segment_space;
+  assign segment_push = lookup_take;
+  assign request_load = (!rd_req_valid || rd_req_ready) && issue_active && control != CONTROL_REWIND
+                     && requests_outstanding < TAGS;
+  assign request_done = rb_valid && rb_ready && rb_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || queue_reset) begin
+      issue_active <= 1'b0;
+    end else if (lookup_take) begin
+      issue_active <= 1'b1;
+    end else if (request_load && issue_remaining == 4'd1) begin
+      issue_active <= 1'b0;
+    end
+    if (lookup_take) begin
+      issue_address <= head_compressed ? {head_slot, 2'b00} : lookup_address[lookup_read[1:0]];
+      issue_remaining <= head_compressed ? 4'd4 : 4'((head_groups + 7'd7) >> 3);
+    end else if (request_load) begin
+      issue_address <= issue_address + 1'b1;
+      issue_remaining <= issue_remaining - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req_valid <= 1'b0;
+      requests_outstanding <= '0;
+    end else begin
+      if (!rd_req_valid || rd_req_ready) begin
+        rd_req_valid <= request_load;
+      end
+      requests_outstanding <= requests_outstanding + request_load - request_done;
+    end
+    if (request_load) begin
+      rd_req_addr <= issue_address;
+    end
+  end
+
+  // segment queue: one pointer for return beats, one for pixels
+  logic [11:0] segment_line [SEGMENT_DEPTH];
+  logic [3:0]  segment_number [SEGMENT_DEPTH];
+  logic [6:0]  segment_groups [SEGMENT_DEPTH];
+  logic [4:0]  segment_last_beat [SEGMENT_DEPTH];
+  logic [SEGMENT_DEPTH-1:0] segment_compressed;
+  logic [SEGMENT_DEPTH-1:0] segment_compress;
+  logic [SEGMENT_DEPTH-1:0] segment_line_last;
+  logic [SEGMENT_DEPTH-1:0] segment_frame_last;
+  logic [SEGMENT_DEPTH-1:0] segment_frame_first;
+  logic [3:0]  segment_write;
+  logic [3:0]  beat_pointer;
+  logic [3:0]  pixel_pointer;
+
+  assign segment_space = 4'(segment_write - beat_pointer) < SEGMENT_DEPTH
+                      && 4'(segment_write - pixel_pointer) < SEGMENT_DEPTH;
+
+  always_ff @(posedge clk) begin
+    if (segment_push) begin
+      segment_line[segment_write[2:0]] <= head_line;
+      segment_number[segment_write[2:0]] <= head_segment;
+      segment_groups[segment_write[2:0]] <= head_groups;
+      segment_last_beat[segment_write[2:0]] <= head_compressed ? 5'd15 : 5'({(head_groups + 7'd7) >> 3, 2'b00} - 1'b1);
+      segment_compressed[segment_write[2:0]] <= head_compressed;
+      segment_compress[segment_write[2:0]] <= head_state == SEG_INVALID || head_state == SEG_PENDING;
+      {segment_frame_first[segment_write[2:0]], segment_frame_last[segment_write[2:0]],
+       segment_line_last[segment_write[2:0]]} <= lookup_flags[lookup_read[1:0]];
+    end
+  end
+
+  // return beats
+  logic [2:0]  beat_index;
+  logic        beat_segment_valid;
+  logic        beat_compressed;
+  logic [11:0] beat_line;
+  logic [3:0]  beat_segment;
+  logic [6:0]  beat_groups;
+  logic [4:0]  beat_count;
+  logic        beat_tail;
+  logic        beat_last;
+  logic        recheck_ok;
+  logic        slot_open;
+  logic        draining;
+  logic        raw_pop;
+  logic        beat_transfer;
+  logic [39:7] beat_line_address;
+
+  assign beat_index = beat_pointer[2:0];
+  assign beat_segment_valid = beat_pointer != segment_write;
+  assign beat_compressed = segment_compressed[beat_index];
+  assign beat_line = segment_line[beat_index];
+  assign beat_segment = segment_number[beat_index];
+  assign beat_groups = segment_groups[beat_index];
+  assign beat_tail = !beat_compressed && {beat_count, 1'b0} >= {1'b0, beat_groups};
+  assign beat_last = beat_count == segment_last_beat[beat_index];
+  assign draining = control == CONTROL_REWIND && requests_outstanding != 0;
+  assign slot_open = beat_segment_valid && beat_compressed && (beat_line == '0 || recheck_ok) && !draining
+                  && control != CONTROL_REWIND;
+
+  assign dec_in_valid = rb_valid && slot_open;
+  assign dec_in_data = rb_data;
+  assign dec_in_first = beat_count == '0;
+  assign dec_in_groups = beat_groups;
+
+  always_comb begin
+    if (draining) begin
+      rb_ready = 1'b1;
+    end else if (!beat_segment_valid || control == CONTROL_REWIND) begin
+      rb_ready = 1'b0;
+    end else if (beat_compressed) begin
+      rb_ready = slot_open && dec_in_ready;
+    end else begin
+      rb_ready = beat_tail || raw_pop;
+    end
+  end
+
+  assign beat_transfer = rb_valid && rb_ready && !draining;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count <= '0;
+      beat_pointer <= '0;
+    end else if (beat_transfer) begin
+      if (beat_last) begin
+        beat_count <= '0;
+        beat_pointer <= beat_pointer + 1'b1;
+      end else begin
+        beat_count <= beat_count + 1'b1;
+      end
+    end
+    if (control == CONTROL_SWEEP_WAIT) begin
+      beat_line_address <= frame_base;
+    end else if (beat_transfer && beat_last && segment_line_last[beat_index]) begin
+      beat_line_address <= segment_frame_last[beat_index] ? frame_base : beat_line_address + frame_stride;
+    end
+  end
+
+  // cycles since the last beat of each column left the return buffer
+  logic [4:0] column_age [LINE_SEGS];
+
+  for (genvar s = 0; s < LINE_SEGS; s++) begin : g_column
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_age[s] <= 5'(RECHECK_DELAY);
+      end else if (beat_transfer && beat_last && beat_segment == s) begin
+        column_age[s] <= '0;
+      end else if (column_age[s] != 5'(RECHECK_DELAY)) begin
+        column_age[s] <= column_age[s] + 1'b1;
+      end
+    end
+  end
+
+  // recheck of a compressed segment below line 0, once the same column of the line above is out
+  logic [3:0] pixels_behind;
+  logic       above_delivered;
+
+  assign pixels_behind = beat_pointer - pixel_pointer;
+  assign above_delivered = pixels_behind <= frame_last_segment;
+  assign recheck_wanted = beat_segment_valid && beat_compressed && beat_line != '0 && !recheck_ok
+                       && beat_count == '0 && control != CONTROL_REWIND && above_delivered
+                       && column_age[beat_segment] == 5'(RECHECK_DELAY);
+  assign rewind_start = tbl_rsp_valid && response_is_recheck && tbl_rsp_state != SEG_COMPRESSED;
+  assign rewind_done = control == CONTROL_REWIND && requests_outstanding == 0 && lookups_pending == 0
+                    && !tbl_lk_valid;
+  assign queue_reset = rewind_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recheck_issued <= 1'b0;
+      recheck_ok <= 1'b0;
+    end else begin
+      if (recheck_load) begin
+        recheck_issued <= 1'b1;
+      end else if (tbl_rsp_valid && response_is_recheck) begin
+        recheck_issued <= 1'b0;
+      end
+      if (tbl_rsp_valid && response_is_recheck && !rewind_start) begin
+        recheck_ok <= 1'b1;
+      end else if (beat_transfer && beat_last) begin
+        recheck_ok <= 1'b0;
+      end
+    end
+  end
+
+  // the beat queue head is the rewind target while a recheck is open
+  assign rewind_line = beat_line;
+  assign rewind_segment = beat_segment;
+  assign rewind_line_address = beat_line_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_write <= '0;
+    end else if (rewind_done) begin
+      segment_write <= beat_pointer;
+    end else if (segment_push) begin
+      segment_write <= segment_write + 1'b1;
+    end
+  end
+
+  // pixel side: one group a cycle from the raw beat or the decompressor
+  logic [2:0]   pixel_index;
+  logic         pixel_segment_valid;
+  logic         pixel_compressed;
+  logic         pixel_compress;
+  logic [11:0]  pixel_line;
+  logic [3:0]   pixel_segment;
+  logic [6:0]   pixel_groups;
+  logic [6:0]   pixel_group;
+  logic         pixel_group_last;
+  logic         pixel_top;
+  logic         above_valid;
+  logic [127:0] above_data;
+  logic         above_pop;
+  logic         credit;
+  logic         stage_free;
+  logic         take_ready;
+  logic         raw_ready;
+  logic         take;
+
+  assign pixel_index = pixel_pointer[2:0];
+  assign pixel_segment_valid = pixel_pointer != segment_write;
+  assign pixel_compressed = segment_compressed[pixel_index];
+  assign pixel_compress = segment_compress[pixel_index];
+  assign pixel_line = segment_line[pixel_index];
+  assign pixel_segment = segment_number[pixel_index];
+  assign pixel_groups = segment_groups[pixel_index];
+  assign pixel_group_last = pixel_group == pixel_groups - 1'b1;
+  assign pixel_top = pixel_line == '0;
+
+  assign take_ready = stage_free && pixel_segment_valid && (pixel_top || above_valid)
+                   && (!pixel_compress || pixel_group != '0 || credit);
+  assign dec_out_ready = take_ready && pixel_compressed;
+  assign raw_ready = take_ready && !pixel_compressed && pixel_pointer == beat_pointer
+                  && control != CONTROL_REWIND;
+  assign raw_pop = raw_ready && (pixel_group[0] || pixel_group_last);
+  assign take = (dec_out_ready && dec_out_valid) || (raw_ready && rb_valid);
+  assign above_pop = take && !pixel_top;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pixel_group <= '0;
+      pixel_pointer <= '0;
+    end else if (take) begin
+      if (pixel_group_last) begin
+        pixel_group <= '0;
+        pixel_pointer <= pixel_pointer + 1'b1;
+      end else begin
+        pixel_group <= pixel_group + 1'b1;
+      end
+    end
+  end
+
+  // pixels from the raw half beat, or residual plus the pixel above per channel
+  logic [127:0] above_group;
+  logic [127:0] raw_group;
+  logic [127:0] pixel_group_data;
+
+  assign above_group = pixel_top ? '0 : above_data;
+  assign raw_group = pixel_group[0] ? rb_data[255:128] : rb_data[127:0];
+
+  for (genvar c = 0; c < 16; c++) begin : g_channel
+    assign pixel_group_data[8*c +: 8] = pixel_compressed ? above_group[8*c +: 8] + dec_out_resid[8*c +: 8]
+                                                         : raw_group[8*c +: 8];
+  end
+
+  // pixel stage, forked to the plane, the line history and the compressor
+  logic         stage_valid;
+  logic [127:0] stage_pixels;
+  logic [127:0] stage_above;
+  logic [39:9]  stage_slot;
+  logic [11:0]  stage_line;
+  logic [3:0]   stage_segment;
+  logic         stage_compress;
+  logic         stage_first;
+  logic         stage_last;
+  logic         stage_line_end;
+  logic         stage_frame_start;
+  logic         stage_frame_end;
+  logic         stage_advance;
+  logic         stage_clk;
+  logic         plane_sent;
+  logic         history_sent;
+  logic         compressor_sent;
+  logic         plane_ready;
+  logic         history_ready;
+  logic         plane_done;
+  logic         history_done;
+  logic         compressor_done;
+
+  fbc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_pixels <= pixel_group_data;
+    stage_above <= above_group;
+    stage_slot <= frame_cbuf + {pixel_line, pixel_segment};
+    stage_line <= pixel_line;
+    stage_segment <= pixel_segment;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_compress <= 1'b0;
+      stage_first <= 1'b0;
+      stage_last <= 1'b0;
+      stage_line_end <= 1'b0;
+      stage_frame_start <= 1'b0;
+      stage_frame_end <= 1'b0;
+    end else if (stage_free) begin
+      stage_valid <= take;
+      stage_compress <= take && pixel_compress;
+      stage_first <= pixel_group == '0;
+      stage_last <= pixel_group_last;
+      stage_line_end <= pixel_group_last && segment_line_last[pixel_index];
+      stage_frame_start <= pixel_group == '0 && segment_frame_first[pixel_index];
+      stage_frame_end <= pixel_group_last && segment_frame_last[pixel_index];
+    end
+  end
+
+  assign plane_done = plane_sent || plane_ready;
+  assign history_done = history_sent || history_ready;
+  assign compressor_done = !stage_compress || compressor_sent || cmp_ready;
+  assign stage_advance = stage_valid && plane_done && history_done && compressor_done;
+  assign stage_free = !stage_valid || stage_advance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stage_advance) begin
+      plane_sent <= 1'b0;
+      history_sent <= 1'b0;
+      compressor_sent <= 1'b0;
+    end else if (stage_valid) begin
+      plane_sent <= plane_done;
+      history_sent <= history_done;
+      compressor_sent <= stage_compress && compressor_done;
+    end
+  end
+
+  assign cmp_valid = stage_valid && stage_compress && !compressor_sent;
+  assign cmp_pixels = stage_pixels;
+  assign cmp_above = stage_above;
+  assign cmp_first = stage_first;
+  assign cmp_last = stage_last;
+  assign cmp_slot = stage_slot;
+  assign cmp_line = stage_line;
+  assign cmp_seg = stage_segment;
+
+  fbc_line_history u_line_history (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .words       (frame_words),
+    .write_valid (stage_valid && !history_sent),
+    .write_ready (history_ready),
+    .write_first (stage_frame_start),
+    .write_data  (stage_pixels),
+    .above_valid (above_valid),
+    .above_ready (above_pop),
+    .above_data  (above_data)
+  );
+
+  logic frame_done;
+
+  fbc_plane_out u_plane_out (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .port_rst_n      (port_rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (stage_valid && !plane_sent),
+    .in_ready        (plane_ready),
+    .in_data         (stage_pixels),
+    .in_line_end     (stage_line_end),
+    .in_frame_start  (stage_frame_start),
+    .in_frame_end    (stage_frame_end),
+    .pln_valid       (pln_valid),
+    .pln_ready       (pln_ready),
+    .pln_data        (pln_data),
+    .pln_line_end    (pln_line_end),
+    .pln_frame_start (pln_frame_start),
+    .frame_done      (frame_done)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else if (frame_done) begin
+      frame_count <= frame_count + 1'b1;
+    end
+  end
+
+  // acknowledgment tracking and table updates
+  logic updates_idle;
+
+  fbc_fetch_updates u_updates (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .segment_start    (take && pixel_compress && pixel_group == '0),
+    .segment_credit   (credit),
+    .idle             (updates_idle),
+    .cmp_res_valid    (cmp_res_valid),
+    .cmp_res_fit      (cmp_res_fit),
+    .cmp_res_line     (cmp_res_line),
+    .cmp_res_seg      (cmp_res_seg),
+    .cmp_res_bursts   (cmp_res_bursts),
+    .wr_ack_count     (wr_ack_count),
+    .tbl_up_valid     (tbl_up_valid),
+    .tbl_up_ready     (tbl_up_ready),
+    .tbl_up_line      (tbl_up_line),
+    .tbl_up_seg       (tbl_up_seg),
+    .tbl_up_fit       (tbl_up_fit),
+    .compressed_count (compressed_count),
+    .raw_count        (raw_count)
+  );
+
+  assign pipe_empty = !tbl_lk_valid && lookups_pending == 0 && lookup_write == lookup_read && !issue_active
+                   && requests_outstanding == 0 && segment_write == beat_pointer
+                   && segment_write == pixel_pointer && !stage_valid && updates_idle;
+
+endmodule
