@@ -9,16 +9,26 @@
   "rtl/fbc_compressor.sv",
   "rtl/fbc_decompressor.sv",
   "rtl/fbc_fabric_if.sv",
+  "rtl/fbc_fabric_pointer_sync.sv",
   "rtl/fbc_fetch.sv",
+  "rtl/fbc_fetch_config.sv",
+  "rtl/fbc_fetch_updates.sv",
+  "rtl/fbc_line_history.sv",
   "rtl/fbc_passthrough.sv",
+  "rtl/fbc_plane_out.sv",
   "rtl/fbc_regs.sv",
   "rtl/fbc_reset_sync.sv",
+  "rtl/fbc_return_buffer.sv",
   "rtl/fbc_segment_table.sv",
+  "rtl/fbc_segment_table_map.sv",
   "rtl/fbc_snoop.sv",
+  "rtl/fbc_snoop_fifo.sv",
+  "rtl/fbc_snoop_reciprocal.sv",
   "rtl/fbc_sram_128x64.sv",
   "rtl/fbc_sram_256x128.sv",
   "rtl/fbc_sram_256x64.sv",
   "rtl/fbc_sync.sv",
+  "rtl/fbc_write_path.sv",
   "rtl/mynah_fbc.sv"
  ],
  "inc": [],
@@ -69,6 +79,13 @@
  "bench": {
   "top": "mynah_fbc_tb",
   "files": [
+   "tb/tb_pkg.sv",
+   "tb/tb_clocks.sv",
+   "tb/tb_fabric.sv",
+   "tb/tb_snoop_source.sv",
+   "tb/tb_plane_sink.sv",
+   "tb/tb_register_driver.sv",
+   "tb/tb_handshake_checker.sv",
    "tb/mynah_fbc_tb.sv"
   ],
   "inc": [],
@@ -77,7 +94,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +seed=1",
+   "+test=snoop_refetch +seed=2",
+   "+test=snoop_fifo +seed=3",
+   "+test=snoop_stream +seed=4",
+   "+test=uncompressible +seed=5",
+   "+test=page_flip +seed=6",
+   "+test=reset_core +seed=7",
+   "+test=reset_fab +seed=8",
+   "+test=reset_reg +seed=9",
+   "+test=clock_switch +seed=10",
+   "+test=odd_widths +seed=11",
+   "+test=registers +seed=12"
   ]
  },
  "spec": "doc/interface.rst",

@@ -50,6 +50,8 @@ clock pulse is shortened during the switch, and no plane beat is lost or repeate
 ``pln_clk`` and never sees the mux inputs.
 
 Each reset is synchronized in its own domain: it is asserted asynchronously and released on the domain's clock.
+A reset must be held for at least 20 ns with ``fclk``, ``rclk`` and the selected core clock running, so that every
+domain sees it.
 Every domain also sees the other two resets through two-flop synchronizers. A reset of any one domain returns the
 whole unit to idle:
 
@@ -340,11 +342,13 @@ order is the one given.
    * - lookup of (L, s) at a segment's turn
      - INVALID or PENDING: the entry becomes PENDING and the segment is fetched raw and compressed. COMPRESSED: the
        slot is fetched. RAW: fetched raw, not compressed. The lookup reads INVALID, and claims PENDING, when any
-       snoop line S waiting in the snoop FIFO or in the table pipeline equals L or L - 1.
+       snoop line S waiting in the snoop FIFO or at its head equals L or L - 1. A mark already in the table
+       pipeline reaches the lookup through the macro read or the forwarded write.
    * - recheck of (L, s) before expanding
      - as a lookup, with the same snoop comparison, but writes nothing
    * - segment did not fit
-     - RAW is written at once
+     - RAW is written at once, only if (L, s) still reads PENDING; a snoop mark that landed during compression is
+       kept
    * - segment fitted
      - after the last burst of the slot is acknowledged, COMPRESSED is written only if (L, s) still reads PENDING
        and (L - 1, s) does not read INVALID (line 0 has no condition on the line above); otherwise nothing changes
@@ -365,7 +369,9 @@ matter to the new frame is mapped with the new values.
 Frame sequencing
 ----------------
 
-Lookups and fetches run ahead of the pixels, bounded by the 32 tags. Before a COMPRESSED segment (L, s) with L >= 1
+Lookups and fetches run ahead of the pixels, bounded by the 32 tags. The first lookup of a frame waits until every
+segment of the previous frame has been delivered and every update of it written, so that a late COMPRESSED update of
+one frame never lands on an entry that the next frame has claimed again. Before a COMPRESSED segment (L, s) with L >= 1
 is expanded, segment (L - 1, s) must have been delivered in full and 16 core cycles must have passed since its last
 beat left the return buffer. The segment is then rechecked. If the recheck no longer reads COMPRESSED, the slot is
 discarded, every request issued after it is drained and discarded, and the unit fetches (L, s) again from a new

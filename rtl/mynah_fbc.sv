@@ -214,6 +214,8 @@ module mynah_fbc
   logic [95:0]  snq_line;
   logic         snq_head_valid;
   logic [11:0]  snq_head_line;
+  logic [2:0]   snq_head_macro;
+  logic [7:0]   snq_head_address;
   logic         snq_pop;
 
   // read requests and returns, core side
@@ -409,52 +411,56 @@ module mynah_fbc
   );
 
   fbc_segment_table u_segment_table (
-    .clk            (core_clk),
-    .rst_n          (core_all_rst_n),
-    .scan_en        (scan_en),
-    .lk_valid       (tbl_lk_valid),
-    .lk_ready       (tbl_lk_ready),
-    .lk_line        (tbl_lk_line),
-    .lk_seg         (tbl_lk_seg),
-    .lk_claim       (tbl_lk_claim),
-    .rsp_valid      (tbl_rsp_valid),
-    .rsp_state      (tbl_rsp_state),
-    .up_valid       (tbl_up_valid),
-    .up_ready       (tbl_up_ready),
-    .up_line        (tbl_up_line),
-    .up_seg         (tbl_up_seg),
-    .up_fit         (tbl_up_fit),
-    .sweep_start    (tbl_sweep_start),
-    .sweep_busy     (tbl_sweep_busy),
-    .snq_valid      (snq_valid),
-    .snq_line       (snq_line),
-    .snq_head_valid (snq_head_valid),
-    .snq_head_line  (snq_head_line),
-    .snq_pop        (snq_pop)
+    .clk              (core_clk),
+    .rst_n            (core_all_rst_n),
+    .scan_en          (scan_en),
+    .lk_valid         (tbl_lk_valid),
+    .lk_ready         (tbl_lk_ready),
+    .lk_line          (tbl_lk_line),
+    .lk_seg           (tbl_lk_seg),
+    .lk_claim         (tbl_lk_claim),
+    .rsp_valid        (tbl_rsp_valid),
+    .rsp_state        (tbl_rsp_state),
+    .up_valid         (tbl_up_valid),
+    .up_ready         (tbl_up_ready),
+    .up_line          (tbl_up_line),
+    .up_seg           (tbl_up_seg),
+    .up_fit           (tbl_up_fit),
+    .sweep_start      (tbl_sweep_start),
+    .sweep_busy       (tbl_sweep_busy),
+    .snq_valid        (snq_valid),
+    .snq_line         (snq_line),
+    .snq_head_valid   (snq_head_valid),
+    .snq_head_line    (snq_head_line),
+    .snq_head_macro   (snq_head_macro),
+    .snq_head_address (snq_head_address),
+    .snq_pop          (snq_pop)
   );
 
   fbc_snoop u_snoop (
-    .fab_clk        (fab_clk),
-    .fab_rst_n      (fab_all_rst_n),
-    .fab_port_rst_n (fab_own_rst_n),
-    .clk            (core_clk),
-    .rst_n          (core_all_rst_n),
-    .scan_en        (scan_en),
-    .fab_snp_valid  (fab_snp_valid),
-    .fab_snp_ready  (fab_snp_ready),
-    .fab_snp_addr   (fab_snp_addr),
-    .cfg_enable     (snp_cfg_enable),
-    .cfg_base       (snp_cfg_base),
-    .cfg_stride     (snp_cfg_stride),
-    .cfg_height     (snp_cfg_height),
-    .cfg_req        (snp_cfg_req),
-    .cfg_ack        (snp_cfg_ack),
-    .snq_valid      (snq_valid),
-    .snq_line       (snq_line),
-    .snq_head_valid (snq_head_valid),
-    .snq_head_line  (snq_head_line),
-    .snq_pop        (snq_pop),
-    .snoop_count    (snoop_count)
+    .fab_clk          (fab_clk),
+    .fab_rst_n        (fab_all_rst_n),
+    .fab_port_rst_n   (fab_own_rst_n),
+    .clk              (core_clk),
+    .rst_n            (core_all_rst_n),
+    .scan_en          (scan_en),
+    .fab_snp_valid    (fab_snp_valid),
+    .fab_snp_ready    (fab_snp_ready),
+    .fab_snp_addr     (fab_snp_addr),
+    .cfg_enable       (snp_cfg_enable),
+    .cfg_base         (snp_cfg_base),
+    .cfg_stride       (snp_cfg_stride),
+    .cfg_height       (snp_cfg_height),
+    .cfg_req          (snp_cfg_req),
+    .cfg_ack          (snp_cfg_ack),
+    .snq_valid        (snq_valid),
+    .snq_line         (snq_line),
+    .snq_head_valid   (snq_head_valid),
+    .snq_head_line    (snq_head_line),
+    .snq_head_macro   (snq_head_macro),
+    .snq_head_address (snq_head_address),
+    .snq_pop          (snq_pop),
+    .snoop_count      (snoop_count)
   );
 
   fbc_fabric_if u_fabric_if (

@@ -1,0 +1,134 @@
+Model checking
+==============
+
+The segment state protocol and the segment table pipeline are checked with two Murphi models in ``model/murphi``,
+one of the messages between the units and one of the table pipeline cycle by cycle. ``make model`` runs
+``model/murphi/run.sh``, which generates each checker with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on
+two threads. The script fails when rumur, the compiler or a model fails, or when a model runs for more than five
+minutes. It then puts back, one at a time, each rule that the models changed, and each such copy must fail. The
+models run outside CI.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Run time
+     - Result
+   * - ``segment_messages``
+     - 6,936,562
+     - 61 s
+     - no error, no deadlock, frames always advance
+   * - ``table_pipeline``
+     - 10,330,680
+     - 212 s
+     - no error
+   * - ``segment_messages`` with RAW written unconditionally
+     - 468
+     - 0 s
+     - fails: update overwrote a snoop mark
+   * - ``segment_messages`` without the drain at frame start
+     - 38,586
+     - 0 s
+     - fails: COMPRESSED entry whose slot memory no longer matches
+   * - ``table_pipeline`` with one wait counter for lookups and updates
+     - 1,460,218
+     - 18 s
+     - fails: lookup waited 8 cycles for a table slot
+   * - ``table_pipeline`` forcing a waiting request after 6 cycles
+     - 1,494,980
+     - 21 s
+     - fails: update waited 8 cycles for a table slot
+   * - ``table_pipeline`` with a mark bound one cycle shorter
+     - 40,143
+     - 0 s
+     - fails: mark not in the table in time
+
+States are those explored until the error, and run times are for two threads on the project machine. The checks of both models were also each broken once by hand
+(no recheck, no snoop comparison, no condition on the line above, no mark of the line below, no wait for the
+synchronizer before the recheck, acknowledgments of bursts from before a reset counted, no forwarding, no stall,
+no comparison with the FIFO or with the head register, skipping entries not yet visible), and each broken copy
+failed.
+
+Message model
+-------------
+
+``segment_messages.m`` holds three lines of one segment each. Memory holds a version number a line, and a slot
+records the version of its line and of the line above that it was made from, or that it is garbage. Up to three
+plane writes are made, at most two to one line, and each write sends its snoop through an invisible stage (the
+``fclk`` pipeline and the pointer synchronizer) into a two-entry FIFO, from which the table marks the line and the
+line below and merges queued snoops of the same line. The fetch sequencer looks up to two segments ahead with claim,
+reads raw pixels or the slot, rechecks a COMPRESSED segment of line 1 or 2 once every snoop accepted before the last
+beat of the line above has passed the synchronizer, and rewinds when the recheck fails. Delivery compresses against
+the line history, which either fits (slot burst, acknowledgment, conditional COMPRESSED update) or does not (RAW at
+once, a garbage burst). Slot bursts land and are acknowledged in order, two at most. A sweep at frame start and a
+reset of any domain (snoops and work in flight dropped, bursts on the fabric completed and their acknowledgments
+discarded, table swept) can happen at any time allowed.
+
+It checks that no COMPRESSED entry, once no snoop of its line or of the line above is outstanding, holds a slot made
+from a version of either line that memory no longer holds; that no expanded segment is built against other pixels
+above than its slot was made from, or from a version older than a snoop visible at its lookup (line 0) or recheck;
+that no update writes COMPRESSED or RAW over a mark that no claim has followed; that no acknowledgment arrives without
+an outstanding burst; that no state is stuck; and that from every state the last line of a frame is reached again.
+
+It leaves out several segments a line, partial segments, the pixel data itself, more than two segments of lookahead,
+the case where one segment is looked up twice in the window (a plane of one line of one segment), bursts of one slot
+interleaved with bursts of another compression of the same slot, reads that return data between two writes of one
+burst, and the register path. Lookups, updates and marks are single atomic steps here; their ordering inside the
+table is the pipeline model's.
+
+Table pipeline model
+--------------------
+
+``table_pipeline.m`` advances one core cycle a rule. It holds four lines of one segment each in two words, one word
+a macro, the snoop FIFO of four entries in order from its head with the skip bits of merged entries, a synchronizer
+of three cycles, the head register, one held lookup and one held update, the stages R, C and W, and the register of
+the last write for forwarding. A cycle takes at most one new request: a snoop, a lookup with claim or a COMPRESSED
+update, each naming line 1 or line 2. A mark of line 1 reads and rewrites both words, a mark of line 2 writes one word
+without reading it, and the update of line 2 reads both words.
+
+It checks that every merge reads the word as the table holds it, either from the macro or forwarded, and never meets
+a write of the same macro in one cycle; that a marked entry stays INVALID until a claim writes PENDING; that no
+snoop leaves the FIFO or the head register before its line is marked; that a lookup accepted after a snoop became
+visible never reads COMPRESSED or RAW for the snooped line or the line below it; that a lookup or an update waits at
+most 7 cycles for a slot; and that a snoop written into an empty FIFO is in the table at the end of the 7th cycle
+after the write cycle (3 synchronizer cycles counting the write cycle, 2 for FIFO read, merge and select, 3 for
+read, merge and write).
+
+It leaves out the sweep, five macros and word addresses (two words in two macros cannot show a wrong address with
+the right macro), more than one segment a line, lookups without claim and RAW updates (the same path with no write or
+one read less), more than one FIFO write in a core cycle (``fclk`` faster than the core in FUNC_LO), FIFO depths
+above four, requests arriving in the same cycle, and the port reservation of the ``fclk`` side.
+
+Findings
+--------
+
+Each of the following came from a counterexample and is now a rule of the interface specification or of the
+implementation.
+
+M1. RAW written over a mark. Line 0 is claimed and read raw. A plane write to line 0 is snooped and marks lines 0
+and 1 INVALID. Line 1 is then claimed and compressed against the old line 0. Line 0 does not fit and writes RAW over
+its mark, so line 1's update finds the line above not INVALID and writes COMPRESSED, against pixels that memory no
+longer holds. RAW is now written only while the entry reads PENDING, like COMPRESSED.
+
+M2. An update from the previous frame after the next frame's claim. Line 0 of frame F is compressed and its slot is
+written; the acknowledgment is late. A plane write to line 0 marks it INVALID, frame F + 1 claims it PENDING, and the
+late acknowledgment then lets frame F's update write COMPRESSED for a slot of the old pixels. The first lookup of a
+frame now waits until every segment of the previous frame is delivered and every update of it is written. A plane of
+one line meets this in every frame.
+
+P1. One wait counter for lookups and updates. Under a stream of marks a waiting update takes the forced slot, which
+restarts the count, so a waiting lookup goes 8 cycles and more without a slot. Each requester now has its own wait
+counter.
+
+P2. Forcing after 6 waiting cycles. A forced request can still lose two cycles to the stall of a read that meets the
+write in stage C, so a request forced after 6 cycles waits 8. A waiting lookup or update is forced after 5.
+
+The models also fixed the following. The lookup comparison needs the FIFO entries and the head register only,
+because a mark that is already selected reaches a later lookup through the macro read or the forwarded write; both
+comparisons are needed. Merged FIFO entries are marked as skipped when their line is popped and leave the FIFO one a
+cycle, so the read pointer moves one Gray step at a time. A lookup that meets a queued snoop claims PENDING, and the
+mark that follows leaves the entry INVALID, so that compression is wasted but no stale slot is used.
