@@ -77,6 +77,7 @@ module fbc_fetch
   localparam int LOOKUP_DEPTH = 4;
   localparam int SEGMENT_DEPTH = 8;
   localparam int RECHECK_DELAY = 16;
+  localparam int RAW_DEPTH = 4;
 
   // configuration snapshot
   logic        snapshot_enable;
@@ -303,11 +304,11 @@ module fbc_fetch
   end
 
   // lookup queue: walker lookups in order, filled with the answer
-  logic [11:0] lookup_line [LOOKUP_DEPTH];
-  logic [3:0]  lookup_segment [LOOKUP_DEPTH];
-  logic [6:0]  lookup_groups [LOOKUP_DEPTH];
-  logic [39:7] lookup_address [LOOKUP_DEPTH];
-  logic [2:0]  lookup_flags [LOOKUP_DEPTH];
+  logic [LOOKUP_DEPTH-1:0][11:0] lookup_line;
+  logic [LOOKUP_DEPTH-1:0][3:0]  lookup_segment;
+  logic [LOOKUP_DEPTH-1:0][6:0]  lookup_groups;
+  logic [LOOKUP_DEPTH-1:0][39:7] lookup_address;
+  logic [LOOKUP_DEPTH-1:0][2:0]  lookup_flags;
   logic [1:0]  lookup_state [LOOKUP_DEPTH];
   logic [2:0]  lookup_write;
   logic [2:0]  lookup_answer;
@@ -392,6 +393,7 @@ module fbc_fetch
   logic [3:0]  issue_remaining;
   logic [39:7] issue_address;
   logic [5:0]  requests_outstanding;
+  logic [5:0]  requests_outstanding_next;
   logic        request_load;
   logic        request_done;
   logic        segment_space;
@@ -409,6 +411,7 @@ module fbc_fetch
   assign request_load = (!rd_req_valid || rd_req_ready) && issue_active && control != CONTROL_REWIND
                      && requests_outstanding < TAGS;
   assign request_done = rb_valid && rb_ready && rb_last;
+  assign requests_outstanding_next = requests_outstanding + request_load - request_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n || queue_reset) begin
@@ -435,7 +438,7 @@ module fbc_fetch
       if (!rd_req_valid || rd_req_ready) begin
         rd_req_valid <= request_load;
       end
-      requests_outstanding <= requests_outstanding + request_load - request_done;
+      requests_outstanding <= requests_outstanding_next;
     end
     if (request_load) begin
       rd_req_addr <= issue_address;
@@ -446,6 +449,7 @@ module fbc_fetch
   logic [11:0] segment_line [SEGMENT_DEPTH];
   logic [3:0]  segment_number [SEGMENT_DEPTH];
   logic [6:0]  segment_groups [SEGMENT_DEPTH];
+  logic [5:0]  segment_last_group [SEGMENT_DEPTH];
   logic [4:0]  segment_last_beat [SEGMENT_DEPTH];
   logic [SEGMENT_DEPTH-1:0] segment_compressed;
   logic [SEGMENT_DEPTH-1:0] segment_compress;
@@ -464,6 +468,7 @@ module fbc_fetch
       segment_line[segment_write[2:0]] <= head_line;
       segment_number[segment_write[2:0]] <= head_segment;
       segment_groups[segment_write[2:0]] <= head_groups;
+      segment_last_group[segment_write[2:0]] <= 6'(head_groups - 1'b1);
       segment_last_beat[segment_write[2:0]] <= head_compressed ? 5'd15 : 5'({(head_groups + 7'd7) >> 3, 2'b00} - 1'b1);
       segment_compressed[segment_write[2:0]] <= head_compressed;
       segment_compress[segment_write[2:0]] <= head_state == SEG_INVALID || head_state == SEG_PENDING;
@@ -483,9 +488,7 @@ module fbc_fetch
   logic        beat_tail;
   logic        beat_last;
   logic        recheck_ok;
-  logic        slot_open;
   logic        draining;
-  logic        raw_pop;
   logic        beat_transfer;
   logic [39:7] beat_line_address;
 
@@ -498,39 +501,107 @@ module fbc_fetch
   assign beat_tail = !beat_compressed && {beat_count, 1'b0} >= {1'b0, beat_groups};
   assign beat_last = beat_count == segment_last_beat[beat_index];
   assign draining = control == CONTROL_REWIND && requests_outstanding != 0;
-  assign slot_open = beat_segment_valid && beat_compressed && (beat_line == '0 || recheck_ok) && !draining
-                  && control != CONTROL_REWIND;
 
-  assign dec_in_valid = rb_valid && slot_open;
-  assign dec_in_data = rb_data;
-  assign dec_in_first = beat_count == '0;
-  assign dec_in_groups = beat_groups;
+  // rb_ready leaves a flop because it drives the return buffer's macro read enable. It is the ready that the
+  // beat side would raise combinationally in the next cycle, with the raw queue and the slot queue standing in
+  // for the pixel side and the decompressor.
+  logic       beat_accept;
+  logic [3:0] beat_pointer_next;
+  logic [4:0] beat_count_next;
+  logic [3:0] segment_write_next;
+  logic       beat_advance;
+  logic [3:0] following_pointer;
+  logic [2:0] following_index;
+  logic       current_pushed;
+  logic       following_pushed;
+  logic       current_compressed;
+  logic       current_top;
+  logic       following_compressed;
+  logic       following_top;
+  logic       next_valid;
+  logic       next_compressed;
+  logic       next_top;
+  logic       recheck_ok_next;
+  logic       rewind_next;
+  logic       draining_next;
+  logic [2:0] raw_queued;
+  logic       raw_full_next;
+  logic [1:0] slot_queued;
+  logic       slot_full_next;
+  logic       raw_push;
+  logic       raw_pop;
+  logic       slot_push;
+  logic       slot_pop;
+
+  assign rb_ready = beat_accept;
+  assign beat_transfer = rb_valid && rb_ready && !draining;
 
   always_comb begin
-    if (draining) begin
-      rb_ready = 1'b1;
-    end else if (!beat_segment_valid || control == CONTROL_REWIND) begin
-      rb_ready = 1'b0;
-    end else if (beat_compressed) begin
-      rb_ready = slot_open && dec_in_ready;
-    end else begin
-      rb_ready = beat_tail || raw_pop;
+    beat_pointer_next = beat_pointer;
+    beat_count_next = beat_count;
+    if (beat_transfer) begin
+      if (beat_last) begin
+        beat_pointer_next = beat_pointer + 1'b1;
+        beat_count_next = '0;
+      end else begin
+        beat_count_next = beat_count + 1'b1;
+      end
     end
   end
 
-  assign beat_transfer = rb_valid && rb_ready && !draining;
+  always_comb begin
+    if (rewind_done) begin
+      segment_write_next = beat_pointer;
+    end else if (segment_push) begin
+      segment_write_next = segment_write + 1'b1;
+    end else begin
+      segment_write_next = segment_write;
+    end
+  end
+
+  // the entry at the beat pointer and the one after it are looked up in parallel, and the end of a segment
+  // picks between them late
+  assign beat_advance = beat_transfer && beat_last;
+  assign following_pointer = beat_pointer + 1'b1;
+  assign following_index = following_pointer[2:0];
+  assign current_pushed = segment_push && segment_write[2:0] == beat_index;
+  assign following_pushed = segment_push && segment_write[2:0] == following_index;
+  assign current_compressed = current_pushed ? head_compressed : segment_compressed[beat_index];
+  assign current_top = current_pushed ? head_line == '0 : segment_line[beat_index] == '0;
+  assign following_compressed = following_pushed ? head_compressed : segment_compressed[following_index];
+  assign following_top = following_pushed ? head_line == '0 : segment_line[following_index] == '0;
+  assign next_valid = !rewind_done && (segment_push || (beat_advance ? following_pointer != segment_write
+                                                                     : beat_pointer != segment_write));
+  assign next_compressed = beat_advance ? following_compressed : current_compressed;
+  assign next_top = beat_advance ? following_top : current_top;
+
+  always_comb begin
+    if (tbl_rsp_valid && response_is_recheck && !rewind_start) begin
+      recheck_ok_next = 1'b1;
+    end else if (beat_transfer && beat_last) begin
+      recheck_ok_next = 1'b0;
+    end else begin
+      recheck_ok_next = recheck_ok;
+    end
+  end
+
+  assign rewind_next = rewind_start || (control == CONTROL_REWIND && !rewind_done);
+  assign draining_next = rewind_next && (request_load || requests_outstanding > 6'd1
+                                        || (requests_outstanding == 6'd1 && !request_done));
+  assign raw_full_next = !raw_pop && (raw_queued == 3'(RAW_DEPTH) || (raw_queued == 3'(RAW_DEPTH - 1) && raw_push));
+  assign slot_full_next = !slot_pop && (slot_queued == 2'd2 || (slot_queued == 2'd1 && slot_push));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_accept <= 1'b0;
       beat_count <= '0;
       beat_pointer <= '0;
-    end else if (beat_transfer) begin
-      if (beat_last) begin
-        beat_count <= '0;
-        beat_pointer <= beat_pointer + 1'b1;
-      end else begin
-        beat_count <= beat_count + 1'b1;
-      end
+    end else begin
+      beat_accept <= draining_next
+                  || (next_valid && !rewind_next && (next_compressed ? !slot_full_next && (next_top || recheck_ok_next)
+                                                                     : !raw_full_next));
+      beat_count <= beat_count_next;
+      beat_pointer <= beat_pointer_next;
     end
     if (control == CONTROL_SWEEP_WAIT) begin
       beat_line_address <= frame_base;
@@ -538,6 +609,104 @@ module fbc_fetch
       beat_line_address <= segment_frame_last[beat_index] ? frame_base : beat_line_address + frame_stride;
     end
   end
+
+  // raw queue: used raw beats, read a half beat a group by the pixel side
+  logic [RAW_DEPTH-1:0][255:0] raw_data;
+  logic [$clog2(RAW_DEPTH)-1:0] raw_write;
+  logic [$clog2(RAW_DEPTH)-1:0] raw_read;
+
+  assign raw_push = beat_transfer && !beat_compressed && !beat_tail;
+
+  for (genvar i = 0; i < RAW_DEPTH; i++) begin : g_raw
+    logic entry_clk;
+
+    fbc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (raw_push && raw_write == i),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] entry_data;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= rb_data;
+    end
+
+    assign raw_data[i] = entry_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_write <= '0;
+      raw_read <= '0;
+      raw_queued <= '0;
+    end else begin
+      if (raw_push) begin
+        raw_write <= raw_write == RAW_DEPTH - 1 ? '0 : raw_write + 1'b1;
+      end
+      if (raw_pop) begin
+        raw_read <= raw_read == RAW_DEPTH - 1 ? '0 : raw_read + 1'b1;
+      end
+      raw_queued <= raw_queued + raw_push - raw_pop;
+    end
+  end
+
+  // slot queue: rechecked slot beats on their way to the decompressor
+  logic [1:0][255:0] slot_data;
+  logic [1:0]   slot_first;
+  logic [1:0][6:0]   slot_groups;
+  logic         slot_write;
+  logic         slot_read;
+
+  assign slot_push = beat_transfer && beat_compressed;
+  assign slot_pop = dec_in_valid && dec_in_ready;
+
+  for (genvar i = 0; i < 2; i++) begin : g_slot
+    logic entry_clk;
+
+    fbc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (slot_push && slot_write == i),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] entry_data;
+    logic         entry_first;
+    logic [6:0]   entry_groups;
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= rb_data;
+      entry_first <= beat_count == '0;
+      entry_groups <= beat_groups;
+    end
+
+    assign slot_data[i] = entry_data;
+    assign slot_first[i] = entry_first;
+    assign slot_groups[i] = entry_groups;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_write <= 1'b0;
+      slot_read <= 1'b0;
+      slot_queued <= '0;
+    end else begin
+      if (slot_push) begin
+        slot_write <= !slot_write;
+      end
+      if (slot_pop) begin
+        slot_read <= !slot_read;
+      end
+      slot_queued <= slot_queued + slot_push - slot_pop;
+    end
+  end
+
+  assign dec_in_valid = slot_queued != '0;
+  assign dec_in_data = slot_data[slot_read];
+  assign dec_in_first = slot_first[slot_read];
+  assign dec_in_groups = slot_groups[slot_read];
 
   // cycles since the last beat of each column left the return buffer
   logic [4:0] column_age [LINE_SEGS];
@@ -578,11 +747,7 @@ module fbc_fetch
       end else if (tbl_rsp_valid && response_is_recheck) begin
         recheck_issued <= 1'b0;
       end
-      if (tbl_rsp_valid && response_is_recheck && !rewind_start) begin
-        recheck_ok <= 1'b1;
-      end else if (beat_transfer && beat_last) begin
-        recheck_ok <= 1'b0;
-      end
+      recheck_ok <= recheck_ok_next;
     end
   end
 
@@ -594,10 +759,8 @@ module fbc_fetch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       segment_write <= '0;
-    end else if (rewind_done) begin
-      segment_write <= beat_pointer;
-    end else if (segment_push) begin
-      segment_write <= segment_write + 1'b1;
+    end else begin
+      segment_write <= segment_write_next;
     end
   end
 
@@ -608,7 +771,6 @@ module fbc_fetch
   logic         pixel_compress;
   logic [11:0]  pixel_line;
   logic [3:0]   pixel_segment;
-  logic [6:0]   pixel_groups;
   logic [6:0]   pixel_group;
   logic         pixel_group_last;
   logic         pixel_top;
@@ -627,17 +789,15 @@ module fbc_fetch
   assign pixel_compress = segment_compress[pixel_index];
   assign pixel_line = segment_line[pixel_index];
   assign pixel_segment = segment_number[pixel_index];
-  assign pixel_groups = segment_groups[pixel_index];
-  assign pixel_group_last = pixel_group == pixel_groups - 1'b1;
+  assign pixel_group_last = pixel_group[5:0] == segment_last_group[pixel_index];
   assign pixel_top = pixel_line == '0;
 
   assign take_ready = stage_free && pixel_segment_valid && (pixel_top || above_valid)
                    && (!pixel_compress || pixel_group != '0 || credit);
   assign dec_out_ready = take_ready && pixel_compressed;
-  assign raw_ready = take_ready && !pixel_compressed && pixel_pointer == beat_pointer
-                  && control != CONTROL_REWIND;
+  assign raw_ready = take_ready && !pixel_compressed && raw_queued != '0;
   assign raw_pop = raw_ready && (pixel_group[0] || pixel_group_last);
-  assign take = (dec_out_ready && dec_out_valid) || (raw_ready && rb_valid);
+  assign take = (dec_out_ready && dec_out_valid) || raw_ready;
   assign above_pop = take && !pixel_top;
 
   always_ff @(posedge clk) begin
@@ -660,7 +820,7 @@ module fbc_fetch
   logic [127:0] pixel_group_data;
 
   assign above_group = pixel_top ? '0 : above_data;
-  assign raw_group = pixel_group[0] ? rb_data[255:128] : rb_data[127:0];
+  assign raw_group = pixel_group[0] ? raw_data[raw_read][255:128] : raw_data[raw_read][127:0];
 
   for (genvar c = 0; c < 16; c++) begin : g_channel
     assign pixel_group_data[8*c +: 8] = pixel_compressed ? above_group[8*c +: 8] + dec_out_resid[8*c +: 8]
@@ -822,6 +982,7 @@ module fbc_fetch
 
   assign pipe_empty = !tbl_lk_valid && lookups_pending == 0 && lookup_write == lookup_read && !issue_active
                    && requests_outstanding == 0 && segment_write == beat_pointer
-                   && segment_write == pixel_pointer && !stage_valid && updates_idle;
+                   && segment_write == pixel_pointer && raw_queued == '0 && slot_queued == '0 && !stage_valid
+                   && updates_idle;
 
 endmodule

@@ -16,8 +16,8 @@ module fbc_line_history (
   localparam int AHEAD_DEPTH = 4;
 
   // write queue
-  logic [127:0] queue_data [QUEUE_DEPTH];
-  logic [9:0]   queue_word [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][127:0] queue_data;
+  logic [QUEUE_DEPTH-1:0][9:0]   queue_word;
   logic [1:0]   queue_head;
   logic [1:0]   queue_tail;
   logic [2:0]   queue_count;
@@ -80,7 +80,7 @@ module fbc_line_history (
   logic        flush;
 
   // read-ahead buffer, entries allocated in order and filled when the data arrives
-  logic [127:0]           ahead_data [AHEAD_DEPTH];
+  logic [AHEAD_DEPTH-1:0][127:0] ahead_data;
   logic [AHEAD_DEPTH-1:0] ahead_filled;
   logic [1:0]             ahead_alloc;
   logic [1:0]             ahead_pop;

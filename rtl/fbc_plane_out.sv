@@ -22,7 +22,7 @@ module fbc_plane_out #(
   localparam int INDEX_BITS = $clog2(DEPTH);
 
   // queue storage
-  logic [127:0]          queue_data [DEPTH];
+  logic [DEPTH-1:0][127:0] queue_data;
   logic [DEPTH-1:0]      queue_line_end;
   logic [DEPTH-1:0]      queue_frame_start;
   logic [DEPTH-1:0]      queue_frame_end;
