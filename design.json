@@ -92,7 +92,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 27,
   "plusargs": [
    "+test=workload +seed=1",
    "+test=snoop_refetch +seed=2",

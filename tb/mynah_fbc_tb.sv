@@ -1,0 +1,1117 @@
+module mynah_fbc_tb;
+
+  import tb_pkg::*;
+
+  // register map
+  localparam logic [15:0] CTRL = 16'h00;
+  localparam logic [15:0] STATUS = 16'h04;
+  localparam logic [15:0] PLANE_BASE_LO = 16'h08;
+  localparam logic [15:0] PLANE_BASE_HI = 16'h0C;
+  localparam logic [15:0] PLANE_STRIDE = 16'h10;
+  localparam logic [15:0] PLANE_SIZE = 16'h14;
+  localparam logic [15:0] CBUF_BASE_LO = 16'h18;
+  localparam logic [15:0] CBUF_BASE_HI = 16'h1C;
+  localparam logic [15:0] FRAME_COUNT = 16'h20;
+  localparam logic [15:0] COMPRESSED_COUNT = 16'h24;
+  localparam logic [15:0] RAW_COUNT = 16'h28;
+  localparam logic [15:0] SNOOP_COUNT = 16'h2C;
+  localparam logic [31:0] STATUS_A_ON = 32'h1;
+  localparam logic [31:0] STATUS_B_ON = 32'h2;
+
+  // per-channel increment of every write, as the case generator applies it
+  localparam logic [31:0] WRITE_DELTA = 32'h0103_0205;
+
+  logic cdclk_a;
+  logic cdclk_b;
+  logic fclk;
+  logic rclk;
+  logic tclk;
+  logic core_rst_n;
+  logic fab_rst_n;
+  logic reg_rst_n;
+  logic all_rst_n;
+
+  logic         fab_rd_req_valid;
+  logic         fab_rd_req_ready;
+  logic [39:7]  fab_rd_req_addr;
+  logic [4:0]   fab_rd_req_tag;
+  logic         fab_rd_rsp_valid;
+  logic         fab_rd_rsp_ready;
+  logic [4:0]   fab_rd_rsp_tag;
+  logic [1:0]   fab_rd_rsp_beat;
+  logic [255:0] fab_rd_rsp_data;
+  logic         fab_wr_req_valid;
+  logic         fab_wr_req_ready;
+  logic [39:5]  fab_wr_req_addr;
+  logic [255:0] fab_wr_req_data;
+  logic         fab_wr_req_last;
+  logic         fab_wr_ack_valid;
+  logic         fab_wr_ack_ready;
+  logic         fab_snp_valid;
+  logic         fab_snp_ready;
+  logic [39:6]  fab_snp_addr;
+  logic         pln_clk;
+  logic         pln_valid;
+  logic         pln_ready;
+  logic [127:0] pln_data;
+  logic         pln_line_end;
+  logic         pln_frame_start;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic [279:0] pt_in;
+  logic [279:0] pt_out;
+  logic [15:0]  scan_out;
+
+  assign all_rst_n = core_rst_n && fab_rst_n && reg_rst_n;
+  assign pt_in = '0;
+
+  mynah_fbc dut (
+    .cdclk_a          (cdclk_a),
+    .cdclk_b          (cdclk_b),
+    .fclk             (fclk),
+    .rclk             (rclk),
+    .tclk             (tclk),
+    .core_rst_n       (core_rst_n),
+    .fab_rst_n        (fab_rst_n),
+    .reg_rst_n        (reg_rst_n),
+    .fab_rd_req_valid (fab_rd_req_valid),
+    .fab_rd_req_ready (fab_rd_req_ready),
+    .fab_rd_req_addr  (fab_rd_req_addr),
+    .fab_rd_req_tag   (fab_rd_req_tag),
+    .fab_rd_rsp_valid (fab_rd_rsp_valid),
+    .fab_rd_rsp_ready (fab_rd_rsp_ready),
+    .fab_rd_rsp_tag   (fab_rd_rsp_tag),
+    .fab_rd_rsp_beat  (fab_rd_rsp_beat),
+    .fab_rd_rsp_data  (fab_rd_rsp_data),
+    .fab_wr_req_valid (fab_wr_req_valid),
+    .fab_wr_req_ready (fab_wr_req_ready),
+    .fab_wr_req_addr  (fab_wr_req_addr),
+    .fab_wr_req_data  (fab_wr_req_data),
+    .fab_wr_req_last  (fab_wr_req_last),
+    .fab_wr_ack_valid (fab_wr_ack_valid),
+    .fab_wr_ack_ready (fab_wr_ack_ready),
+    .fab_snp_valid    (fab_snp_valid),
+    .fab_snp_ready    (fab_snp_ready),
+    .fab_snp_addr     (fab_snp_addr),
+    .pln_clk          (pln_clk),
+    .pln_valid        (pln_valid),
+    .pln_ready        (pln_ready),
+    .pln_data         (pln_data),
+    .pln_line_end     (pln_line_end),
+    .pln_frame_start  (pln_frame_start),
+    .reg_req          (reg_req),
+    .reg_ack          (reg_ack),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata        (reg_rdata),
+    .pt_in            (pt_in),
+    .pt_out           (pt_out),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (16'h0),
+    .scan_out         (scan_out)
+  );
+
+  tb_clocks u_clocks (
+    .cdclk_a    (cdclk_a),
+    .cdclk_b    (cdclk_b),
+    .fclk       (fclk),
+    .rclk       (rclk),
+    .tclk       (tclk),
+    .core_rst_n (core_rst_n),
+    .fab_rst_n  (fab_rst_n),
+    .reg_rst_n  (reg_rst_n)
+  );
+
+  tb_fabric u_fabric (
+    .fclk             (fclk),
+    .fab_rst_n        (fab_rst_n),
+    .other_rst_n      (core_rst_n && reg_rst_n),
+    .fab_rd_req_valid (fab_rd_req_valid),
+    .fab_rd_req_ready (fab_rd_req_ready),
+    .fab_rd_req_addr  (fab_rd_req_addr),
+    .fab_rd_req_tag   (fab_rd_req_tag),
+    .fab_rd_rsp_valid (fab_rd_rsp_valid),
+    .fab_rd_rsp_ready (fab_rd_rsp_ready),
+    .fab_rd_rsp_tag   (fab_rd_rsp_tag),
+    .fab_rd_rsp_beat  (fab_rd_rsp_beat),
+    .fab_rd_rsp_data  (fab_rd_rsp_data),
+    .fab_wr_req_valid (fab_wr_req_valid),
+    .fab_wr_req_ready (fab_wr_req_ready),
+    .fab_wr_req_addr  (fab_wr_req_addr),
+    .fab_wr_req_data  (fab_wr_req_data),
+    .fab_wr_req_last  (fab_wr_req_last),
+    .fab_wr_ack_valid (fab_wr_ack_valid),
+    .fab_wr_ack_ready (fab_wr_ack_ready)
+  );
+
+  tb_snoop_source u_snoop (
+    .fclk          (fclk),
+    .fab_rst_n     (fab_rst_n),
+    .fab_snp_valid (fab_snp_valid),
+    .fab_snp_ready (fab_snp_ready),
+    .fab_snp_addr  (fab_snp_addr)
+  );
+
+  tb_plane_sink u_sink (
+    .pln_clk         (pln_clk),
+    .core_rst_n      (core_rst_n),
+    .all_rst_n       (all_rst_n),
+    .pln_valid       (pln_valid),
+    .pln_ready       (pln_ready),
+    .pln_data        (pln_data),
+    .pln_line_end    (pln_line_end),
+    .pln_frame_start (pln_frame_start)
+  );
+
+  tb_register_driver u_registers (
+    .rclk      (rclk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_ack   (reg_ack),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata)
+  );
+
+  // protocol assertions, one for each handshake
+  tb_handshake_checker #(.WIDTH(38), .NAME("fab_rd_req"), .DUT_SOURCE(1)) u_read_request_check (
+    .clk       (fclk),
+    .own_rst_n (fab_rst_n),
+    .all_rst_n (all_rst_n),
+    .valid     (fab_rd_req_valid),
+    .ready     (fab_rd_req_ready),
+    .data      ({fab_rd_req_addr, fab_rd_req_tag})
+  );
+
+  tb_handshake_checker #(.WIDTH(1), .NAME("fab_rd_rsp"), .DUT_SOURCE(0)) u_read_return_check (
+    .clk       (fclk),
+    .own_rst_n (fab_rst_n),
+    .all_rst_n (all_rst_n),
+    .valid     (fab_rd_rsp_valid),
+    .ready     (fab_rd_rsp_ready),
+    .data      (1'b0)
+  );
+
+  tb_handshake_checker #(.WIDTH(292), .NAME("fab_wr_req"), .DUT_SOURCE(1)) u_write_check (
+    .clk       (fclk),
+    .own_rst_n (fab_rst_n),
+    .all_rst_n (all_rst_n),
+    .valid     (fab_wr_req_valid),
+    .ready     (fab_wr_req_ready),
+    .data      ({fab_wr_req_addr, fab_wr_req_data, fab_wr_req_last})
+  );
+
+  tb_handshake_checker #(.WIDTH(1), .NAME("fab_wr_ack"), .DUT_SOURCE(0)) u_ack_check (
+    .clk       (fclk),
+    .own_rst_n (fab_rst_n),
+    .all_rst_n (all_rst_n),
+    .valid     (fab_wr_ack_valid),
+    .ready     (fab_wr_ack_ready),
+    .data      (1'b0)
+  );
+
+  tb_handshake_checker #(.WIDTH(1), .NAME("fab_snp"), .DUT_SOURCE(0)) u_snoop_check (
+    .clk       (fclk),
+    .own_rst_n (fab_rst_n),
+    .all_rst_n (all_rst_n),
+    .valid     (fab_snp_valid),
+    .ready     (fab_snp_ready),
+    .data      (1'b0)
+  );
+
+  tb_handshake_checker #(.WIDTH(130), .NAME("pln"), .DUT_SOURCE(1)) u_plane_check (
+    .clk       (pln_clk),
+    .own_rst_n (core_rst_n),
+    .all_rst_n (all_rst_n),
+    .valid     (pln_valid),
+    .ready     (pln_ready),
+    .data      ({pln_data, pln_line_end, pln_frame_start})
+  );
+
+  // the core clock stops in a core reset, so the plane port is also watched on fclk
+  always @(negedge fclk) begin
+    #0.005;
+    if (!core_rst_n && pln_valid) begin
+      fail("pln_valid high while core_rst_n is asserted");
+    end
+  end
+
+  always @(posedge fclk) begin
+    if (u_sink.frames_started != u_fabric.frame_now) begin
+      u_fabric.frame_now = u_sink.frames_started;
+    end
+  end
+
+  // case files
+  logic [31:0] info [0:127];
+  logic [31:0] file_words [0:65535];
+  logic [31:0] slot_words [0:262143];
+  logic [31:0] segment_words [0:4095];
+
+  function automatic void clear_file_words();
+    foreach (file_words[i]) begin
+      file_words[i] = 0;
+    end
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 0;
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // the bench's own encoder against the model's slots, so both read the format alike
+  function automatic void check_encoder(int config_index);
+    plane_t plane;
+    logic [31:0] pixels [256];
+    logic [31:0] above [256];
+    logic [4095:0] slot;
+    int bits;
+    int count;
+    int key;
+    plane = planes[config_index];
+    for (int line = 0; line < plane.height; line++) begin
+      for (int segment = 0; segment < segments_of(plane.width); segment++) begin
+        count = plane.width - 256 * segment < 256 ? plane.width - 256 * segment : 256;
+        for (int k = 0; k < 256; k++) begin
+          pixels[k] = 0;
+          above[k] = 0;
+          if (k < count) begin
+            pixels[k] = read_word(line_address(plane, line) + 40'(1024 * segment + 4 * k));
+            if (line > 0) begin
+              above[k] = read_word(line_address(plane, line - 1) + 40'(1024 * segment + 4 * k));
+            end
+          end
+        end
+        slot = encode_segment(pixels, above, count, bits);
+        key = segment_key(config_index, line, segment);
+        if (bits != model_bits[key] || (bits <= 3072) != (model_state[key] == 2)) begin
+          fail($sformatf("bench encoder gives %0d bits for line %0d segment %0d, the model %0d", bits, line, segment,
+                         model_bits[key]));
+        end else if (bits <= 3072 && slot != model_slot[key]) begin
+          fail($sformatf("bench encoder and model differ in the slot of line %0d segment %0d", line, segment));
+        end
+      end
+    end
+  endfunction
+
+  // images into memory, configurations and model results into the tables
+  function automatic int load_case(string folder);
+    int first;
+    int index;
+    plane_t plane;
+    string path;
+    logic [39:0] origin;
+    first = planes.size();
+    foreach (info[i]) begin
+      info[i] = 0;
+    end
+    $readmemh({folder, "/info.hex"}, info);
+
+    for (int r = 0; r < 4; r++) begin
+      if (info[66 + 4 * r] != 0) begin
+        clear_file_words();
+        $readmemh($sformatf("%s/image%0d.hex", folder, r), file_words);
+        origin = {info[65 + 4 * r][5:0], info[64 + 4 * r], 2'b0};
+        for (int k = 0; k < int'(info[66 + 4 * r]); k++) begin
+          write_word(origin + 40'(4 * k), file_words[k]);
+        end
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      if (info[16 * k] != 0) begin
+        plane.width = int'(info[16 * k]);
+        plane.height = int'(info[16 * k + 1]);
+        plane.stride = int'(info[16 * k + 2]);
+        plane.base = {info[16 * k + 4][7:0], info[16 * k + 3]};
+        plane.cbuf = {info[16 * k + 6][7:0], info[16 * k + 5]};
+        plane.compressed = int'(info[16 * k + 7]);
+        plane.raw = int'(info[16 * k + 8]);
+        plane.padded = info[16 * k + 10][0];
+        plane.folder = folder;
+        index = planes.size();
+        planes.push_back(plane);
+
+        foreach (slot_words[i]) begin
+          slot_words[i] = 0;
+        end
+        foreach (segment_words[i]) begin
+          segment_words[i] = 0;
+        end
+        $readmemh($sformatf("%s/slots%0d.hex", folder, k), slot_words);
+        $readmemh($sformatf("%s/segments%0d.hex", folder, k), segment_words);
+        for (int line = 0; line < plane.height; line++) begin
+          for (int segment = 0; segment < segments_of(plane.width); segment++) begin
+            logic [4095:0] slot;
+            for (int w = 0; w < 128; w++) begin
+              slot[32 * w +: 32] = slot_words[128 * (16 * line + segment) + w];
+            end
+            model_slot[segment_key(index, line, segment)] = slot;
+            model_bits[segment_key(index, line, segment)] = int'(segment_words[16 * line + segment][31:16]);
+            model_state[segment_key(index, line, segment)] = int'(segment_words[16 * line + segment][1:0]);
+          end
+        end
+
+        path = $sformatf("%s/frame%0d.hex", folder, k);
+        if (plane.padded) begin
+          load_frame(path, plane, 2 * index);
+        end
+        path = $sformatf("%s/final%0d.hex", folder, k);
+        if (file_exists(path)) begin
+          load_frame(path, plane, 2 * index + 1);
+        end
+      end
+    end
+
+    for (int k = first; k < planes.size(); k++) begin
+      check_encoder(k);
+    end
+    return first;
+  endfunction
+
+  function automatic void load_frame(string path, plane_t plane, int key);
+    clear_file_words();
+    $readmemh(path, file_words);
+    model_frame[key] = {};
+    for (int k = 0; k < plane.width * plane.height; k++) begin
+      model_frame[key].push_back(file_words[k]);
+    end
+  endfunction
+
+  // register accesses, served in order by the register driver
+  task automatic register_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] rdata);
+    int ticket;
+    ticket = u_registers.submit(write, address, data);
+    wait (u_registers.completed > ticket);
+    rdata = u_registers.results[ticket];
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1, address, data, unused);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    register_access(0, address, 0, data);
+  endtask
+
+  task automatic expect_register(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    register_access(0, address, 0, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic program_plane(int index);
+    plane_t plane;
+    plane = planes[index];
+    write_register(PLANE_BASE_LO, plane.base[31:0]);
+    write_register(PLANE_BASE_HI, 32'(plane.base[39:32]));
+    write_register(PLANE_STRIDE, 32'(plane.stride));
+    write_register(PLANE_SIZE, 32'(plane.height) << 16 | 32'(plane.width));
+    write_register(CBUF_BASE_LO, plane.cbuf[31:0]);
+    write_register(CBUF_BASE_HI, 32'(plane.cbuf[39:32]));
+  endtask
+
+  bit clock_b = 0;
+
+  task automatic start(int index, bit use_b);
+    u_sink.config_change(index);
+    program_plane(index);
+    clock_b = use_b;
+    write_register(CTRL, {30'b0, use_b, 1'b1});
+  endtask
+
+  // waits, each bounded
+  task automatic wait_frames(int count);
+    int target;
+    realtime limit;
+    target = u_sink.frames_done + count;
+    limit = $realtime + 200000.0;
+    while (u_sink.frames_done < target) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("no frame done within 200 us (%0d of %0d)", u_sink.frames_done, target));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_line(int lines);
+    realtime limit;
+    limit = $realtime + 200000.0;
+    while (!(u_sink.in_frame && u_sink.lines_done >= lines)) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("line %0d not reached within 200 us", lines));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_snoops_taken();
+    realtime limit;
+    limit = $realtime + 100000.0;
+    while (snoop_queue.size() > 0 || u_snoop.offering) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail("snoops not taken within 100 us");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_hold();
+    realtime limit;
+    limit = $realtime + 200000.0;
+    while (!u_fabric.hold_hit) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("no request for 0x%010h within 200 us", {u_fabric.hold_address, 7'b0}));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic hold_request(logic [39:0] address, logic [39:0] alternate = address);
+    u_fabric.hold_address = address[39:7];
+    u_fabric.hold_alternate = alternate[39:7];
+    u_fabric.hold_hit = 0;
+    u_fabric.hold_armed = 1;
+  endtask
+
+  task automatic release_request();
+    u_fabric.hold_armed = 0;
+  endtask
+
+  // clear ENABLE, let the frame in progress end, then wait for quiet
+  task automatic stop();
+    longint seen;
+    write_register(CTRL, {30'b0, clock_b, 1'b0});
+    do begin
+      seen = u_sink.beats;
+      #3000;
+    end while (u_sink.beats != seen);
+    if (u_sink.in_frame) begin
+      fail($sformatf("scanout stopped inside frame %0d", u_sink.frames_started));
+    end
+  endtask
+
+  task automatic check_counters(int frames, int compressed, int raw, int snoops);
+    if (frames >= 0) begin
+      expect_register(FRAME_COUNT, frames);
+    end
+    if (compressed >= 0) begin
+      expect_register(COMPRESSED_COUNT, compressed);
+    end
+    if (raw >= 0) begin
+      expect_register(RAW_COUNT, raw);
+    end
+    if (snoops >= 0) begin
+      expect_register(SNOOP_COUNT, snoops);
+    end
+  endtask
+
+  task automatic wait_clock_side(bit use_b);
+    logic [31:0] status;
+    realtime limit;
+    limit = $realtime + 20000.0;
+    do begin
+      read_register(STATUS, status);
+      if ($realtime > limit) begin
+        fail($sformatf("STATUS 0x%08h: the clock mux did not settle on side %s", status, use_b ? "b" : "a"));
+        finish_run();
+      end
+    end while ((status & (STATUS_A_ON | STATUS_B_ON)) != (use_b ? STATUS_B_ON : STATUS_A_ON));
+  endtask
+
+  function automatic void strict_line(int index, int line);
+    plane_t plane;
+    logic [39:0] address;
+    plane = planes[index];
+    address = line_address(plane, line);
+    for (int chunk = 0; chunk < (plane.width + 31) / 32; chunk++) begin
+      strict_after[address[39:7] + 33'(chunk)] = $realtime;
+    end
+  endfunction
+
+  function automatic void write_line(int index, int line, int pixels = 0, int repeat_snoops = 1);
+    plane_t plane;
+    plane = planes[index];
+    write_pixels(line_address(plane, line), pixels > 0 ? pixels : plane.width, WRITE_DELTA, repeat_snoops);
+  endfunction
+
+  function automatic real throughput(int frame, int first_line, int last_line, int width);
+    longint cycles;
+    cycles = u_sink.line_last_cycle[frame * 4096 + last_line] - u_sink.line_first_cycle[frame * 4096 + first_line] + 1;
+    return 1000.0 * real'(width * (last_line - first_line + 1)) / real'(cycles);
+  endfunction
+
+  // the verdict comes from one process; a caller that ends the run waits here for good
+  bit run_done = 0;
+
+  task automatic finish_run();
+    run_done = 1;
+    wait (!run_done);
+  endtask
+
+  always begin
+    wait (run_done);
+    resolve_slot_writes(u_sink.frames_started, 1);
+    if (errors == 0) begin
+      $display("slot writes checked %0d, model frames compared %0d, reads %0d, snoops %0d", slot_writes_checked,
+               u_sink.expected_frames_checked, u_fabric.requests, snoops_accepted);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // common start: all resets at once, with a snoop and a register read waiting on the ports
+  task automatic bring_up();
+    logic [31:0] value;
+    queue_snoop(34'h0, -1);
+    fork
+      begin
+        #20;
+        read_register(CTRL, value);
+        if (value != 0) begin
+          fail($sformatf("CTRL reads 0x%08h after reset", value));
+        end
+      end
+      begin
+        #60;
+        u_clocks.set_resets(1, 1, 1);
+      end
+    join
+    wait_snoops_taken();
+    #100;
+  endtask
+
+  function automatic int case_config(string folder);
+    foreach (planes[k]) begin
+      if (planes[k].folder == folder) begin
+        return k;
+      end
+    end
+    fail($sformatf("case %s not loaded", folder));
+    return 0;
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    int k;
+    real compress;
+    real expand;
+    k = case_config("tests/cases/workload");
+    u_fabric.static_config = k;
+
+    // latencies up to 160 fclk stay within the 230 ns round trip that 32 tags carry at full rate
+    u_fabric.latency_max = 160;
+    start(k, 0);
+    wait_frames(3);
+    stop();
+
+    // lines 1 to 5 of the first frame and of the third, the first already compressed
+    compress = throughput(1, 1, 5, planes[k].width);
+    expand = throughput(3, 1, 5, planes[k].width);
+    check_counters(u_sink.frames_done, planes[k].compressed, planes[k].raw, snoops_accepted);
+    $display("FIGURE compress_px_per_kcycle %0.1f", compress);
+    $display("FIGURE expand_px_per_kcycle %0.1f", expand);
+    $display("FIGURE lanes %0d", fbc_pkg::LANES);
+  endtask
+
+  task automatic run_snoop_refetch();
+    int wide;
+    int narrow;
+    wide = case_config("tests/cases/workload");
+    narrow = case_config("tests/cases/narrow");
+    u_sink.ready_percent = 85;
+    u_fabric.request_ready_percent = 90;
+
+    // line 2 written and snooped once its fetch is done, before line 3 is looked up
+    start(wide, 0);
+    wait_frames(2);
+    hold_request(line_address(planes[wide], 3), planes[wide].cbuf + 40'(512 * 16 * 3));
+    wait_hold();
+    write_line(wide, 2);
+    release_request();
+    wait_frames(2);
+
+    // the same on line 4, with the requests held while the mark lands
+    hold_request(line_address(planes[wide], 5), planes[wide].cbuf + 40'(512 * 16 * 5));
+    wait_hold();
+    write_line(wide, 4);
+    repeat (300) @(posedge fclk);
+    release_request();
+    wait_frames(2);
+
+    // line 4 written before its own first request, raw or slot, is taken
+    hold_request(line_address(planes[wide], 4), planes[wide].cbuf + 40'(512 * 16 * 4));
+    wait_hold();
+    write_line(wide, 4);
+    release_request();
+    wait_frames(2);
+    u_sink.expect_frame(wide, 2 * wide + 1);
+    wait_frames(1);
+    stop();
+
+    // narrow plane: line 10 written while its raw read waits and lines below are looked up
+    start(narrow, 0);
+    wait_frames(2);
+    hold_request(line_address(planes[narrow], 10), planes[narrow].cbuf + 40'(512 * 16 * 10));
+    wait_hold();
+    repeat (400) @(posedge fclk);
+    write_line(narrow, 10);
+    wait_snoops_taken();
+    #100;
+    strict_line(narrow, 10);
+    release_request();
+    wait_frames(2);
+
+    // mark bound: line 12's slot request waits until its snoop is marked, so it must be shown new
+    hold_request(planes[narrow].cbuf + 40'(512 * 16 * 12), line_address(planes[narrow], 12));
+    wait_hold();
+    write_line(narrow, 12);
+    wait_snoops_taken();
+    #(mark_bound);
+    strict_line(narrow, 12);
+    release_request();
+    wait_frames(2);
+    u_sink.expect_frame(narrow, 2 * narrow + 1);
+    wait_frames(1);
+    stop();
+    check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
+  endtask
+
+  task automatic run_snoop_fifo();
+    int k;
+    k = case_config("tests/cases/tall");
+    u_sink.ready_percent = 90;
+    u_fabric.request_ready_percent = 90;
+    start(k, 1);
+    wait_clock_side(1);
+    wait_frames(1);
+
+    // a burst of 64 snoops for line 40 fills the snoop FIFO while its slot request waits
+    hold_request(planes[k].cbuf + 40'(512 * 16 * 40), line_address(planes[k], 40));
+    wait_hold();
+    write_line(k, 40, 0, 4);
+    wait_snoops_taken();
+    #(mark_bound);
+    strict_line(k, 40);
+    release_request();
+    wait_frames(1);
+
+    // one snoop an fclk for lines 0, 10, ..., 90, all in one table macro, with lines 40 and 41 in flight
+    wait_line(36);
+    for (int line = 0; line < 96; line += 10) begin
+      write_line(k, line, 16);
+    end
+    wait_snoops_taken();
+    raw_expected_config = k;
+    for (int line = 0; line < 96; line += 10) begin
+      if (line != 40) begin
+        raw_expected[line] = 1;
+        raw_expected[line + 1] = 1;
+      end
+    end
+    wait_frames(2);
+    if (raw_expected.size() != 0) begin
+      fail($sformatf("%0d snooped lines were not fetched again", raw_expected.size()));
+    end
+    raw_expected_config = -1;
+    u_sink.expect_frame(k, 2 * k + 1);
+    wait_frames(1);
+    stop();
+    check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
+  endtask
+
+  bit streaming = 0;
+
+  task automatic run_snoop_stream();
+    int k;
+    int rewrites;
+    real rate;
+    int first;
+    k = case_config("tests/cases/workload");
+    start(k, 0);
+    wait_frames(2);
+
+    // every line rewritten in turn, one snoop an fclk for as long as the stream runs
+    streaming = 1;
+    rewrites = 0;
+    fork
+      while (streaming) begin
+        if (snoop_queue.size() < 64) begin
+          write_line(k, rewrites % planes[k].height);
+          rewrites++;
+        end
+        @(posedge fclk);
+      end
+    join_none
+    wait_frames(1);
+    first = u_sink.frames_started + 1;
+    wait_frames(3);
+    streaming = 0;
+    rate = 1000.0 * real'(2 * planes[k].width * planes[k].height)
+           / real'(u_sink.line_last_cycle[(first + 1) * 4096 + planes[k].height - 1]
+                   - u_sink.line_first_cycle[first * 4096] + 1);
+    wait_snoops_taken();
+    wait_frames(3);
+    stop();
+    check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
+    $display("stream: %0d line rewrites, %0d snoops", rewrites, snoops_accepted);
+    $display("FIGURE snoop_stream_px_per_kcycle %0.1f", rate);
+    if (rate < 500.0 * fbc_pkg::LANES) begin
+      fail($sformatf("throughput under a full snoop stream is %0.1f pixels per 1000 cycles", rate));
+    end
+  endtask
+
+  task automatic run_uncompressible();
+    int k;
+    k = case_config("tests/cases/uncompressible");
+    u_fabric.static_config = k;
+    u_sink.ready_percent = 70;
+    u_fabric.request_ready_percent = 80;
+    u_fabric.write_ready_percent = 70;
+    start(k, 0);
+    for (int frame = 0; frame < 3; frame++) begin
+      u_sink.expect_frame(k, 2 * k);
+      wait_frames(1);
+    end
+    stop();
+    check_counters(u_sink.frames_done, planes[k].compressed, planes[k].raw, snoops_accepted);
+  endtask
+
+  task automatic run_page_flip();
+    int first;
+    first = case_config("tests/cases/flip");
+    u_sink.ready_percent = 85;
+    u_fabric.request_ready_percent = 90;
+    start(first, 0);
+    wait_frames(3);
+
+    // the second buffer is written while the first is shown, so its snoops are dropped, then flipped to
+    wait_line(3);
+    write_line(first + 1, 1);
+    write_line(first + 1, 4);
+    wait_snoops_taken();
+    u_sink.config_change(first + 1);
+    write_register(PLANE_BASE_LO, planes[first + 1].base[31:0]);
+    wait_frames(4);
+    u_sink.expect_frame(first + 1, 2 * (first + 1) + 1);
+    wait_frames(1);
+
+    // a new stride, then a write that only the new stride maps into the plane
+    u_sink.config_change(first + 2);
+    write_register(PLANE_STRIDE, 32'(planes[first + 2].stride));
+    wait_frames(4);
+    wait_line(2);
+    write_line(first + 2, 9);
+    wait_frames(3);
+    u_sink.expect_frame(first + 2, 2 * (first + 2) + 1);
+    wait_frames(1);
+
+    // a new height, then a write below the old last line
+    u_sink.config_change(first + 3);
+    write_register(PLANE_SIZE, 32'(planes[first + 3].height) << 16 | 32'(planes[first + 3].width));
+    wait_frames(4);
+    wait_line(3);
+    write_line(first + 3, 15);
+    wait_frames(3);
+    u_sink.expect_frame(first + 3, 2 * (first + 3) + 1);
+    wait_frames(1);
+    stop();
+    if (u_sink.committed != first + 3) begin
+      fail("the last configuration was never shown");
+    end
+    check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
+  endtask
+
+  // a reset alone in mid-frame, then an access and a snoop in the first cycle after it
+  task automatic reset_alone(bit core, bit fabric, bit registers, int index, int line);
+    u_clocks.set_resets(!core, !fabric, !registers);
+    u_sink.reset_seen();
+    #40;
+    u_sink.hold = 0;
+    u_clocks.set_resets(1, 1, 1);
+    fork
+      write_register(CTRL, {30'b0, clock_b, !registers});
+      write_line(index, line);
+    join
+  endtask
+
+  task automatic run_reset_core();
+    int k;
+    k = case_config("tests/cases/workload");
+    u_sink.ready_percent = 85;
+    start(k, 0);
+    wait_frames(2);
+    wait_line(2);
+    u_sink.hold = 1;
+    repeat (40) @(posedge fclk);
+    if (!pln_valid) begin
+      fail("no plane beat waiting before the core reset");
+    end
+    reset_alone(1, 0, 0, k, 1);
+    wait_frames(3);
+    stop();
+    check_counters(u_sink.frames_since_reset, -1, -1, -1);
+  endtask
+
+  task automatic run_reset_fab();
+    int k;
+    k = case_config("tests/cases/workload");
+    u_sink.ready_percent = 85;
+    u_fabric.ack_delay_min = 100;
+    u_fabric.ack_delay_max = 200;
+    start(k, 0);
+
+    // in the first frame, with writes and acknowledgments outstanding
+    wait_line(2);
+    write_line(k, 5);
+    reset_alone(0, 1, 0, k, 3);
+    wait_frames(3);
+
+    // in mid-refetch
+    wait_line(3);
+    write_line(k, 0);
+    reset_alone(0, 1, 0, k, 4);
+    wait_frames(3);
+    stop();
+    check_counters(u_sink.frames_since_reset, -1, -1, -1);
+  endtask
+
+  task automatic run_reset_reg();
+    int k;
+    longint beats;
+    longint cycles;
+    k = case_config("tests/cases/workload");
+    u_sink.ready_percent = 85;
+    start(k, 0);
+    wait_frames(2);
+
+    // a counter read waits while the register reset comes, then CTRL reads 0 and scanout stops
+    wait_line(2);
+    u_registers.start_read(FRAME_COUNT);
+    u_clocks.set_resets(1, 1, 0);
+    u_sink.reset_seen();
+    u_registers.drop_request();
+    #40;
+    u_clocks.set_resets(1, 1, 1);
+    expect_register(CTRL, 0);
+    beats = u_sink.beats;
+    #4000;
+    if (u_sink.beats != beats) begin
+      fail("scanout went on after a register reset cleared ENABLE");
+    end
+    start(k, 0);
+    wait_frames(3);
+
+    // in FUNC_LO with cdclk_a stopped, the clock select survives a register reset alone
+    write_register(CTRL, 32'h3);
+    clock_b = 1;
+    wait_clock_side(1);
+    wait_frames(1);
+    u_clocks.stop_a();
+    #100;
+    u_clocks.set_resets(1, 1, 0);
+    u_sink.reset_seen();
+    #40;
+    u_clocks.set_resets(1, 1, 1);
+    expect_register(CTRL, 32'h2);
+    expect_register(STATUS, STATUS_B_ON, STATUS_A_ON | STATUS_B_ON);
+    cycles = u_sink.cycle;
+    beats = u_sink.beats;
+    #200;
+    if (u_sink.cycle - cycles < 100) begin
+      fail($sformatf("the core clock ran %0d cycles in 200 ns after the register reset", u_sink.cycle - cycles));
+    end
+    #2000;
+    if (u_sink.beats != beats) begin
+      fail("scanout went on after a register reset cleared ENABLE");
+    end
+    start(k, 1);
+    wait_frames(3);
+    stop();
+    check_counters(u_sink.frames_since_reset, -1, -1, -1);
+    u_clocks.start_a();
+  endtask
+
+  task automatic run_clock_switch();
+    int k;
+    k = case_config("tests/cases/workload");
+    u_sink.ready_percent = 90;
+    start(k, 0);
+    wait_frames(2);
+    wait_line(1);
+    write_register(CTRL, 32'h3);
+    clock_b = 1;
+    wait_clock_side(1);
+    wait_frames(2);
+    wait_line(3);
+    write_register(CTRL, 32'h1);
+    clock_b = 0;
+    wait_clock_side(0);
+    wait_frames(2);
+    stop();
+    check_counters(u_sink.frames_done, planes[k].compressed, planes[k].raw, snoops_accepted);
+  endtask
+
+  task automatic run_odd_widths();
+    int first;
+    int compressed;
+    int raw;
+    first = case_config("tests/cases/odd_widths");
+    u_sink.ready_percent = 80;
+    u_fabric.request_ready_percent = 85;
+    u_fabric.write_ready_percent = 85;
+    compressed = 0;
+    raw = 0;
+    for (int k = first; k < first + 4; k++) begin
+      u_fabric.static_config = k;
+      start(k, 0);
+      for (int frame = 0; frame < 3; frame++) begin
+        u_sink.expect_frame(k, 2 * k);
+        wait_frames(1);
+      end
+      stop();
+      compressed += planes[k].compressed;
+      raw += planes[k].raw;
+      check_counters(u_sink.frames_done, compressed, raw, snoops_accepted);
+    end
+  endtask
+
+  task automatic run_registers();
+    int k;
+    int other;
+    plane_t plane;
+    logic [15:0] unmapped [8] = '{16'h0030, 16'h0034, 16'h003C, 16'h0040, 16'h0100, 16'h1000, 16'h8000, 16'hFFFC};
+
+    // reset values
+    expect_register(CTRL, 0);
+    expect_register(STATUS, STATUS_A_ON, STATUS_A_ON | STATUS_B_ON);
+    for (logic [15:0] address = 16'h08; address <= 16'h28; address += 4) begin
+      expect_register(address, 0);
+    end
+    expect_register(SNOOP_COUNT, snoops_accepted);
+
+    // reserved bits read 0, read-only registers and unmapped addresses ignore writes
+    write_register(CTRL, 32'hFFFF_FFFC);
+    expect_register(CTRL, 0);
+    for (logic [15:0] address = 16'h08; address <= 16'h1C; address += 4) begin
+      write_register(address, 32'hFFFF_FFFF);
+    end
+    for (logic [15:0] address = 16'h20; address <= 16'h2C; address += 4) begin
+      write_register(address, 32'hFFFF_FFFF);
+    end
+    write_register(STATUS, 32'hFFFF_FFFF);
+    foreach (unmapped[i]) begin
+      write_register(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 0);
+    end
+    expect_register(CTRL, 0);
+    expect_register(STATUS, STATUS_A_ON);
+    expect_register(PLANE_BASE_LO, 32'hFFFF_FF80);
+    expect_register(PLANE_BASE_HI, 32'h0000_00FF);
+    expect_register(PLANE_STRIDE, 32'h0000_7F80);
+    expect_register(PLANE_SIZE, 32'h0FFF_1FFF);
+    expect_register(CBUF_BASE_LO, 32'hFFFF_FE00);
+    expect_register(CBUF_BASE_HI, 32'h0000_00FF);
+    expect_register(FRAME_COUNT, 0);
+    expect_register(COMPRESSED_COUNT, 0);
+    expect_register(RAW_COUNT, 0);
+    expect_register(SNOOP_COUNT, snoops_accepted);
+
+    // a second compressed buffer, written against frame starts at a spread of distances
+    k = case_config("tests/cases/workload");
+    plane = planes[k];
+    plane.cbuf = plane.cbuf + 40'h10_0000;
+    other = planes.size();
+    planes.push_back(plane);
+    u_sink.ready_percent = 75;
+    u_fabric.request_ready_percent = 85;
+    u_fabric.write_ready_percent = 85;
+    start(k, 0);
+    wait_frames(2);
+    for (int i = 0; i < 4; i++) begin
+      wait_line(planes[k].height - 1);
+      #(real'(i * 97));
+      u_sink.config_change(i % 2 == 0 ? other : k);
+      write_register(CBUF_BASE_LO, planes[i % 2 == 0 ? other : k].cbuf[31:0]);
+      wait_frames(2);
+    end
+    stop();
+    check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us)) begin
+      limit_us = 2000.0;
+    end
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL watchdog: no verdict after %0.0f us", limit_us);
+    $finish;
+  end
+
+  initial begin
+    string test;
+    string folders[$];
+    int seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_seed(seed);
+
+    // every case a run uses is loaded once, before the resets end
+    case (test)
+      "snoop_refetch": folders = '{"tests/cases/workload", "tests/cases/narrow"};
+      "snoop_fifo": folders = '{"tests/cases/tall"};
+      "uncompressible": folders = '{"tests/cases/uncompressible"};
+      "page_flip": folders = '{"tests/cases/flip"};
+      "odd_widths": folders = '{"tests/cases/odd_widths"};
+      default: folders = '{"tests/cases/workload"};
+    endcase
+    foreach (folders[i]) begin
+      void'(load_case(folders[i]));
+    end
+    bring_up();
+    case (test)
+      "workload": run_workload();
+      "snoop_refetch": run_snoop_refetch();
+      "snoop_fifo": run_snoop_fifo();
+      "snoop_stream": run_snoop_stream();
+      "uncompressible": run_uncompressible();
+      "page_flip": run_page_flip();
+      "reset_core": run_reset_core();
+      "reset_fab": run_reset_fab();
+      "reset_reg": run_reset_reg();
+      "clock_switch": run_clock_switch();
+      "odd_widths": run_odd_widths();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
