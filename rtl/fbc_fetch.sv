@@ -119,9 +119,11 @@ module fbc_fetch
   logic [10:0] frame_words;
   logic        frame_load;
   logic        frame_clk;
-  logic [10:0] snapshot_groups_minus_one;
+  logic [10:0] snapshot_groups;
+  logic        snapshot_whole;
 
-  assign snapshot_groups_minus_one = snapshot_width[12:2] - 1'b1;
+  assign snapshot_groups = snapshot_width[12:2];
+  assign snapshot_whole = snapshot_groups[5:0] == '0;
 
   fbc_clock_gate u_frame_gate (
     .clk         (clk),
@@ -136,10 +138,19 @@ module fbc_fetch
     frame_width <= snapshot_width;
     frame_height <= snapshot_height;
     frame_cbuf <= snapshot_cbuf;
-    frame_last_segment <= snapshot_groups_minus_one[9:6];
-    frame_last_groups <= {1'b0, snapshot_groups_minus_one[5:0]} + 1'b1;
+    frame_last_segment <= snapshot_groups[9:6] - snapshot_whole;
+    frame_last_groups <= {snapshot_whole, snapshot_groups[5:0]};
     frame_last_line <= snapshot_height - 1'b1;
     frame_words <= snapshot_width[12:2];
+  end
+
+  // address steps from the last segment of a line to the first of the next, in 128 B requests and in slots
+  logic [7:0] frame_line_skip;
+  logic [4:0] frame_slot_skip;
+
+  always_ff @(posedge clk) begin
+    frame_line_skip <= frame_stride - {frame_last_segment, 3'b000};
+    frame_slot_skip <= 5'd16 - frame_last_segment;
   end
 
   assign snp_cfg_base = frame_base;
@@ -201,6 +212,9 @@ module fbc_fetch
         CONTROL_EMPTY_WAIT: begin
           if (!snapshot_enable) begin
             control <= CONTROL_IDLE;
+            need_sweep <= 1'b1;
+          end else if (pipe_empty && !need_sweep && !changed) begin
+            control <= CONTROL_RUN;
           end else if (pipe_empty) begin
             control <= CONTROL_SNOOP;
             snp_cfg_req <= !snp_cfg_req;
@@ -222,11 +236,13 @@ module fbc_fetch
           end
         end
         CONTROL_RUN: begin
+          // the next frame's first lookup waits for every segment and update of this one, because a late
+          // COMPRESSED update would otherwise land on an entry that the next frame has claimed again
           if (walker_step && walker_frame_end) begin
             if (!snapshot_enable) begin
               control <= CONTROL_IDLE;
               need_sweep <= 1'b1;
-            end else if (need_sweep || changed) begin
+            end else begin
               control <= CONTROL_EMPTY_WAIT;
             end
           end
@@ -260,45 +276,52 @@ module fbc_fetch
       if (lookup_load) begin
         tbl_lk_valid <= walker_load || recheck_load;
       end
-      lookups_pending <= lookups_pending + (walker_load || recheck_load) - tbl_rsp_valid;
+      if ((walker_load || recheck_load) && !tbl_rsp_valid) begin
+        lookups_pending <= lookups_pending + 1'b1;
+      end else if (!(walker_load || recheck_load) && tbl_rsp_valid) begin
+        lookups_pending <= lookups_pending - 1'b1;
+      end
     end
   end
 
   // walker
   logic [11:0] walker_line;
   logic [3:0]  walker_segment;
-  logic [39:7] walker_line_address;
   logic        walker_last_segment;
   logic        walker_last_line;
+  logic        walker_top;
   logic [11:0] rewind_line;
   logic [3:0]  rewind_segment;
-  logic [39:7] rewind_line_address;
+  logic        walker_restart;
+  logic        walker_rewind;
 
   assign walker_last_segment = walker_segment == frame_last_segment;
   assign walker_last_line = walker_line == frame_last_line;
   assign walker_step = walker_load;
   assign walker_frame_end = walker_last_segment && walker_last_line;
+  assign walker_restart = control == CONTROL_SWEEP_WAIT;
+  assign walker_rewind = control == CONTROL_REWIND;
 
   always_ff @(posedge clk) begin
-    if (control == CONTROL_SWEEP_WAIT) begin
+    if (walker_restart) begin
       walker_line <= '0;
       walker_segment <= '0;
-      walker_line_address <= frame_base;
-    end else if (control == CONTROL_REWIND) begin
+      walker_top <= 1'b1;
+    end else if (walker_rewind) begin
       walker_line <= rewind_line;
       walker_segment <= rewind_segment;
-      walker_line_address <= rewind_line_address;
+      walker_top <= rewind_line == '0;
     end else if (walker_step) begin
       if (!walker_last_segment) begin
         walker_segment <= walker_segment + 1'b1;
       end else if (!walker_last_line) begin
         walker_segment <= '0;
         walker_line <= walker_line + 1'b1;
-        walker_line_address <= walker_line_address + frame_stride;
+        walker_top <= 1'b0;
       end else begin
         walker_segment <= '0;
         walker_line <= '0;
-        walker_line_address <= frame_base;
+        walker_top <= 1'b1;
       end
     end
   end
@@ -307,8 +330,7 @@ module fbc_fetch
   logic [LOOKUP_DEPTH-1:0][11:0] lookup_line;
   logic [LOOKUP_DEPTH-1:0][3:0]  lookup_segment;
   logic [LOOKUP_DEPTH-1:0][6:0]  lookup_groups;
-  logic [LOOKUP_DEPTH-1:0][39:7] lookup_address;
-  logic [LOOKUP_DEPTH-1:0][2:0]  lookup_flags;
+  logic [LOOKUP_DEPTH-1:0][3:0]  lookup_flags;
   logic [1:0]  lookup_state [LOOKUP_DEPTH];
   logic [2:0]  lookup_write;
   logic [2:0]  lookup_answer;
@@ -353,8 +375,7 @@ module fbc_fetch
       lookup_line[i] <= walker_line;
       lookup_segment[i] <= walker_segment;
       lookup_groups[i] <= walker_last_segment ? frame_last_groups : 7'd64;
-      lookup_address[i] <= walker_line_address + {walker_segment, 3'b000};
-      lookup_flags[i] <= {walker_line == '0 && walker_segment == '0, walker_frame_end, walker_last_segment};
+      lookup_flags[i] <= {walker_top, walker_top && walker_segment == '0, walker_frame_end, walker_last_segment};
     end
 
     always_ff @(posedge clk) begin
@@ -388,10 +409,19 @@ module fbc_fetch
   logic [3:0]  head_segment;
   logic [6:0]  head_groups;
   logic        head_compressed;
-  logic [39:9] head_slot;
+  logic        head_top;
   logic        issue_active;
   logic [3:0]  issue_remaining;
   logic [39:7] issue_address;
+  logic        issue_settled;
+  logic        head_line_last;
+  logic        head_frame_last;
+  logic [39:7] take_address;
+  logic [39:9] take_slot;
+  logic        take_address_settled;
+  logic        take_slot_settled;
+  logic [39:7] beat_address;
+  logic [39:9] beat_slot;
   logic [5:0]  requests_outstanding;
   logic [5:0]  requests_outstanding_next;
   logic        request_load;
@@ -404,12 +434,15 @@ module fbc_fetch
   assign head_segment = lookup_segment[lookup_read[1:0]];
   assign head_groups = lookup_groups[lookup_read[1:0]];
   assign head_compressed = head_state == SEG_COMPRESSED;
-  assign head_slot = frame_cbuf + {head_line, head_segment};
+  assign head_top = lookup_flags[lookup_read[1:0]][3];
+  assign head_frame_last = lookup_flags[lookup_read[1:0]][1];
+  assign head_line_last = lookup_flags[lookup_read[1:0]][0];
 
-  assign lookup_take = control != CONTROL_REWIND && !issue_active && lookup_read != lookup_answer && segment_space;
+  assign lookup_take = control != CONTROL_REWIND && !issue_active && lookup_read != lookup_answer && segment_space
+                    && take_address_settled && take_slot_settled;
   assign segment_push = lookup_take;
   assign request_load = (!rd_req_valid || rd_req_ready) && issue_active && control != CONTROL_REWIND
-                     && requests_outstanding < TAGS;
+                     && requests_outstanding < TAGS && issue_settled;
   assign request_done = rb_valid && rb_ready && rb_last;
   assign requests_outstanding_next = requests_outstanding + request_load - request_done;
 
@@ -422,13 +455,45 @@ module fbc_fetch
       issue_active <= 1'b0;
     end
     if (lookup_take) begin
-      issue_address <= head_compressed ? {head_slot, 2'b00} : lookup_address[lookup_read[1:0]];
       issue_remaining <= head_compressed ? 4'd4 : 4'((head_groups + 7'd7) >> 3);
     end else if (request_load) begin
-      issue_address <= issue_address + 1'b1;
       issue_remaining <= issue_remaining - 1'b1;
     end
   end
+
+  // raw address and slot of the segment at the lookup read pointer, which restart at the rewind target
+  fbc_fetch_address #(.WIDTH(33)) u_take_address (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (walker_restart || queue_reset || (lookup_take && head_frame_last)),
+    .load_value (queue_reset ? beat_address : frame_base),
+    .add        (lookup_take && !head_frame_last),
+    .increment  (head_line_last ? frame_line_skip : 8'd8),
+    .value      (take_address),
+    .settled    (take_address_settled)
+  );
+
+  fbc_fetch_address #(.WIDTH(31)) u_take_slot (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (walker_restart || queue_reset || (lookup_take && head_frame_last)),
+    .load_value (queue_reset ? beat_slot : frame_cbuf),
+    .add        (lookup_take && !head_frame_last),
+    .increment  (head_line_last ? 8'(frame_slot_skip) : 8'd1),
+    .value      (take_slot),
+    .settled    (take_slot_settled)
+  );
+
+  fbc_fetch_address #(.WIDTH(33)) u_issue_address (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (lookup_take),
+    .load_value (head_compressed ? {take_slot, 2'b00} : take_address),
+    .add        (request_load),
+    .increment  (8'd1),
+    .value      (issue_address),
+    .settled    (issue_settled)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -456,6 +521,7 @@ module fbc_fetch
   logic [SEGMENT_DEPTH-1:0] segment_line_last;
   logic [SEGMENT_DEPTH-1:0] segment_frame_last;
   logic [SEGMENT_DEPTH-1:0] segment_frame_first;
+  logic [SEGMENT_DEPTH-1:0] segment_top;
   logic [3:0]  segment_write;
   logic [3:0]  beat_pointer;
   logic [3:0]  pixel_pointer;
@@ -472,8 +538,8 @@ module fbc_fetch
       segment_last_beat[segment_write[2:0]] <= head_compressed ? 5'd15 : 5'({(head_groups + 7'd7) >> 3, 2'b00} - 1'b1);
       segment_compressed[segment_write[2:0]] <= head_compressed;
       segment_compress[segment_write[2:0]] <= head_state == SEG_INVALID || head_state == SEG_PENDING;
-      {segment_frame_first[segment_write[2:0]], segment_frame_last[segment_write[2:0]],
-       segment_line_last[segment_write[2:0]]} <= lookup_flags[lookup_read[1:0]];
+      {segment_top[segment_write[2:0]], segment_frame_first[segment_write[2:0]],
+       segment_frame_last[segment_write[2:0]], segment_line_last[segment_write[2:0]]} <= lookup_flags[lookup_read[1:0]];
     end
   end
 
@@ -490,7 +556,10 @@ module fbc_fetch
   logic        recheck_ok;
   logic        draining;
   logic        beat_transfer;
-  logic [39:7] beat_line_address;
+  logic        beat_top;
+  logic        beat_end;
+  logic        beat_address_settled;
+  logic        beat_slot_settled;
 
   assign beat_index = beat_pointer[2:0];
   assign beat_segment_valid = beat_pointer != segment_write;
@@ -500,6 +569,8 @@ module fbc_fetch
   assign beat_groups = segment_groups[beat_index];
   assign beat_tail = !beat_compressed && {beat_count, 1'b0} >= {1'b0, beat_groups};
   assign beat_last = beat_count == segment_last_beat[beat_index];
+  assign beat_top = segment_top[beat_index];
+  assign beat_end = beat_transfer && beat_last;
   assign draining = control == CONTROL_REWIND && requests_outstanding != 0;
 
   // rb_ready leaves a flop because it drives the return buffer's macro read enable. It is the ready that the
@@ -567,9 +638,9 @@ module fbc_fetch
   assign current_pushed = segment_push && segment_write[2:0] == beat_index;
   assign following_pushed = segment_push && segment_write[2:0] == following_index;
   assign current_compressed = current_pushed ? head_compressed : segment_compressed[beat_index];
-  assign current_top = current_pushed ? head_line == '0 : segment_line[beat_index] == '0;
+  assign current_top = current_pushed ? head_top : segment_top[beat_index];
   assign following_compressed = following_pushed ? head_compressed : segment_compressed[following_index];
-  assign following_top = following_pushed ? head_line == '0 : segment_line[following_index] == '0;
+  assign following_top = following_pushed ? head_top : segment_top[following_index];
   assign next_valid = !rewind_done && (segment_push || (beat_advance ? following_pointer != segment_write
                                                                      : beat_pointer != segment_write));
   assign next_compressed = beat_advance ? following_compressed : current_compressed;
@@ -603,12 +674,31 @@ module fbc_fetch
       beat_count <= beat_count_next;
       beat_pointer <= beat_pointer_next;
     end
-    if (control == CONTROL_SWEEP_WAIT) begin
-      beat_line_address <= frame_base;
-    end else if (beat_transfer && beat_last && segment_line_last[beat_index]) begin
-      beat_line_address <= segment_frame_last[beat_index] ? frame_base : beat_line_address + frame_stride;
-    end
   end
+
+  // raw address and slot of the segment at the beat pointer, the rewind target
+
+  fbc_fetch_address #(.WIDTH(33)) u_beat_address (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (walker_restart || (beat_end && segment_frame_last[beat_index])),
+    .load_value (frame_base),
+    .add        (beat_end && !segment_frame_last[beat_index]),
+    .increment  (segment_line_last[beat_index] ? frame_line_skip : 8'd8),
+    .value      (beat_address),
+    .settled    (beat_address_settled)
+  );
+
+  fbc_fetch_address #(.WIDTH(31)) u_beat_slot (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (walker_restart || (beat_end && segment_frame_last[beat_index])),
+    .load_value (frame_cbuf),
+    .add        (beat_end && !segment_frame_last[beat_index]),
+    .increment  (segment_line_last[beat_index] ? 8'(frame_slot_skip) : 8'd1),
+    .value      (beat_slot),
+    .settled    (beat_slot_settled)
+  );
 
   // raw queue: used raw beats, read a half beat a group by the pixel side
   logic [RAW_DEPTH-1:0][255:0] raw_data;
@@ -726,16 +816,28 @@ module fbc_fetch
   // recheck of a compressed segment below line 0, once the same column of the line above is out
   logic [3:0] pixels_behind;
   logic       above_delivered;
+  logic       recheck_ready;
 
   assign pixels_behind = beat_pointer - pixel_pointer;
   assign above_delivered = pixels_behind <= frame_last_segment;
-  assign recheck_wanted = beat_segment_valid && beat_compressed && beat_line != '0 && !recheck_ok
-                       && beat_count == '0 && control != CONTROL_REWIND && above_delivered
-                       && column_age[beat_segment] == 5'(RECHECK_DELAY);
+  assign recheck_wanted = beat_segment_valid && beat_compressed && !beat_top && !recheck_ok
+                       && beat_count == '0 && control != CONTROL_REWIND && recheck_ready;
   assign rewind_start = tbl_rsp_valid && response_is_recheck && tbl_rsp_state != SEG_COMPRESSED;
   assign rewind_done = control == CONTROL_REWIND && requests_outstanding == 0 && lookups_pending == 0
-                    && !tbl_lk_valid;
+                    && !tbl_lk_valid && beat_address_settled && beat_slot_settled;
   assign queue_reset = rewind_done;
+
+  // Both conditions only ever turn true for one segment at the beat pointer, so the flag is registered. It is
+  // cleared for the cycle after the pointer moves or while no segment is there, because it was formed from the
+  // entry that was there before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recheck_ready <= 1'b0;
+    end else begin
+      recheck_ready <= beat_segment_valid && !beat_advance && above_delivered
+                    && column_age[beat_segment] == 5'(RECHECK_DELAY);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -754,7 +856,6 @@ module fbc_fetch
   // the beat queue head is the rewind target while a recheck is open
   assign rewind_line = beat_line;
   assign rewind_segment = beat_segment;
-  assign rewind_line_address = beat_line_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -780,6 +881,9 @@ module fbc_fetch
   logic         credit;
   logic         stage_free;
   logic         take_ready;
+  logic [39:9]  pixel_slot;
+  logic         pixel_slot_settled;
+  logic         pixel_end;
   logic         raw_ready;
   logic         take;
 
@@ -790,15 +894,29 @@ module fbc_fetch
   assign pixel_line = segment_line[pixel_index];
   assign pixel_segment = segment_number[pixel_index];
   assign pixel_group_last = pixel_group[5:0] == segment_last_group[pixel_index];
-  assign pixel_top = pixel_line == '0;
+  assign pixel_top = segment_top[pixel_index];
 
+  // a segment to compress starts only with its slot address settled and a free update entry
   assign take_ready = stage_free && pixel_segment_valid && (pixel_top || above_valid)
-                   && (!pixel_compress || pixel_group != '0 || credit);
+                   && (!pixel_compress || pixel_group != '0 || (credit && pixel_slot_settled));
   assign dec_out_ready = take_ready && pixel_compressed;
   assign raw_ready = take_ready && !pixel_compressed && raw_queued != '0;
   assign raw_pop = raw_ready && (pixel_group[0] || pixel_group_last);
   assign take = (dec_out_ready && dec_out_valid) || raw_ready;
   assign above_pop = take && !pixel_top;
+
+  assign pixel_end = take && pixel_group_last;
+
+  fbc_fetch_address #(.WIDTH(31)) u_pixel_slot (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .load       (walker_restart || (pixel_end && segment_frame_last[pixel_index])),
+    .load_value (frame_cbuf),
+    .add        (pixel_end && !segment_frame_last[pixel_index]),
+    .increment  (segment_line_last[pixel_index] ? 8'(frame_slot_skip) : 8'd1),
+    .value      (pixel_slot),
+    .settled    (pixel_slot_settled)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -822,8 +940,16 @@ module fbc_fetch
   assign above_group = pixel_top ? '0 : above_data;
   assign raw_group = pixel_group[0] ? raw_data[raw_read][255:128] : raw_data[raw_read][127:0];
 
+  // the upper half of each channel sum is formed for both carries, to keep the add short after the read
   for (genvar c = 0; c < 16; c++) begin : g_channel
-    assign pixel_group_data[8*c +: 8] = pixel_compressed ? above_group[8*c +: 8] + dec_out_resid[8*c +: 8]
+    logic [4:0] low_sum;
+    logic [3:0] high_sum;
+    logic [3:0] high_sum_carry;
+
+    assign low_sum = above_group[8*c +: 4] + dec_out_resid[8*c +: 4];
+    assign high_sum = above_group[8*c+4 +: 4] + dec_out_resid[8*c+4 +: 4];
+    assign high_sum_carry = above_group[8*c+4 +: 4] + dec_out_resid[8*c+4 +: 4] + 1'b1;
+    assign pixel_group_data[8*c +: 8] = pixel_compressed ? {low_sum[4] ? high_sum_carry : high_sum, low_sum[3:0]}
                                                          : raw_group[8*c +: 8];
   end
 
@@ -861,7 +987,7 @@ module fbc_fetch
   always_ff @(posedge stage_clk) begin
     stage_pixels <= pixel_group_data;
     stage_above <= above_group;
-    stage_slot <= frame_cbuf + {pixel_line, pixel_segment};
+    stage_slot <= pixel_slot;
     stage_line <= pixel_line;
     stage_segment <= pixel_segment;
   end
@@ -948,13 +1074,12 @@ module fbc_fetch
     .frame_done      (frame_done)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_count <= '0;
-    end else if (frame_done) begin
-      frame_count <= frame_count + 1'b1;
-    end
-  end
+  fbc_fetch_counter u_frame_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (frame_done),
+    .count     (frame_count)
+  );
 
   // acknowledgment tracking and table updates
   logic updates_idle;

@@ -105,9 +105,17 @@ module fbc_fetch_updates #(
     ack_count <= wr_ack_count;
   end
 
-  // reached when the acknowledged count is at or past the total, modulo 256
+  // reached when the acknowledged count is at or past the total, modulo 256. The flag is a cycle late and is
+  // cleared for the cycle after a pop, so it never speaks for an entry that has left.
   assign ack_margin = ack_count - fit_entry[fit_head][7:0];
-  assign fit_acknowledged = fit_count_queued != 0 && !ack_margin[7];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fit_acknowledged <= 1'b0;
+    end else begin
+      fit_acknowledged <= fit_count_queued != 0 && !ack_margin[7] && !fit_pop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,17 +157,18 @@ module fbc_fetch_updates #(
   end
 
   // counters
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      compressed_count <= '0;
-      raw_count <= '0;
-    end else if (update_sent) begin
-      if (tbl_up_fit) begin
-        compressed_count <= compressed_count + 1'b1;
-      end else begin
-        raw_count <= raw_count + 1'b1;
-      end
-    end
-  end
+  fbc_fetch_counter u_compressed_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (update_sent && tbl_up_fit),
+    .count     (compressed_count)
+  );
+
+  fbc_fetch_counter u_raw_count (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .increment (update_sent && !tbl_up_fit),
+    .count     (raw_count)
+  );
 
 endmodule

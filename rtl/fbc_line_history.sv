@@ -109,8 +109,9 @@ module fbc_line_history (
 
   assign read_sram = read_issue && !read_hit;
 
-  // reads take the bank first; a colliding write waits in the queue
-  assign drain = queue_count != 0 && !(read_sram && queue_word[queue_head][1:0] == read_word[1:0]);
+  // Reads take the bank first, and a colliding write waits in the queue. A read served from the queue holds
+  // the write back as well, so the write does not wait for the queue search.
+  assign drain = queue_count != 0 && !(read_issue && queue_word[queue_head][1:0] == read_word[1:0]);
 
   // bank inputs leave flops
   logic [3:0]   bank_enable;
