@@ -7,13 +7,13 @@
   "rtl/fbc_clock_mux.sv",
   "rtl/fbc_clock_test_mux.sv",
   "rtl/fbc_compressor.sv",
+  "rtl/fbc_counter.sv",
   "rtl/fbc_decompressor.sv",
   "rtl/fbc_fabric_if.sv",
   "rtl/fbc_fabric_pointer_sync.sv",
   "rtl/fbc_fetch.sv",
   "rtl/fbc_fetch_address.sv",
   "rtl/fbc_fetch_config.sv",
-  "rtl/fbc_fetch_counter.sv",
   "rtl/fbc_fetch_updates.sv",
   "rtl/fbc_line_history.sv",
   "rtl/fbc_passthrough.sv",

@@ -1074,7 +1074,7 @@ module fbc_fetch
     .frame_done      (frame_done)
   );
 
-  fbc_fetch_counter u_frame_count (
+  fbc_counter u_frame_count (
     .clk       (clk),
     .rst_n     (rst_n),
     .increment (frame_done),

@@ -157,14 +157,14 @@ module fbc_fetch_updates #(
   end
 
   // counters
-  fbc_fetch_counter u_compressed_count (
+  fbc_counter u_compressed_count (
     .clk       (clk),
     .rst_n     (rst_n),
     .increment (update_sent && tbl_up_fit),
     .count     (compressed_count)
   );
 
-  fbc_fetch_counter u_raw_count (
+  fbc_counter u_raw_count (
     .clk       (clk),
     .rst_n     (rst_n),
     .increment (update_sent && !tbl_up_fit),

@@ -157,13 +157,13 @@ module fbc_snoop
     end
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (!fab_rst_n) begin
-      snoop_count <= '0;
-    end else if (accept) begin
-      snoop_count <= snoop_count + 32'd1;
-    end
-  end
+  // counted a cycle after acceptance, off the port's input budget
+  fbc_counter u_snoop_count (
+    .clk       (fab_clk),
+    .rst_n     (fab_rst_n),
+    .increment (s1_valid),
+    .count     (snoop_count)
+  );
 
   // capture
   logic capture_clk;

@@ -1,4 +1,4 @@
-module fbc_fetch_counter (
+module fbc_counter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        increment,
