@@ -165,7 +165,7 @@ reserved bits read 0.
      - COMPRESSED updates issued to the table, including those that its conditions then decline
    * - 0x28
      - RAW_COUNT (read only)
-     - RAW updates written to the table
+     - RAW updates issued to the table, including those that its conditions then decline
    * - 0x2C
      - SNOOP_COUNT (read only)
      - snoops accepted at the port
