@@ -195,7 +195,16 @@ read-modify-write forwarding are the tightest loops.
 
 Outline. The architecture planned about 19,000 um2 of cells and macros at a starting utilization of 52%, which
 gives a core of about 36,500 um2, 175 um wide and 210 um high at 1.2:1 with the long sides west and east. The first
-synthesis fixes it, and the floorplan script derives the outline from the synthesized area.
+synthesis at LANES = 4 gave 21,666 um2 of cells and macros, so the floorplan script, which derives the outline from
+the synthesized area, sets a core of 187.3 um by 224.6 um (51.5% utilized at the floorplan).
+
+Size and LANES. The first synthesis counted 84,901 cells, of which 78,543 are logic cells in the sense of the
+sign-off size check (buffers and ties aside) and 19,284 are registers. That is about 1.6 times the planned 50,000,
+and within the specification's ceiling of 100,000. The registers are most of the difference: the fabric interface,
+the compressor, the decompressor and the fetch sequencer each hold 3,800 to 5,400 flops in 256-bit holding
+registers, FIFO words, the header stores and the residual window, none of which LANES narrows. LANES = 2 would
+narrow only the residual and pixel datapaths, and the fetch sequencer and line history implement LANES = 4 alone,
+so LANES stays at 4. The count stays far from 50,000 at that setting; nothing was cut or padded to move it.
 
 Floorplan
 ---------
@@ -209,7 +218,9 @@ the 256-bit return data, the line-history traffic and the pass-through bus cross
 logic. Fabric pins are on the west edge on M4 and M6, plane pins on the east edge on M4 and M6, register, scan,
 clock and reset pins and ``pt_out`` on the south edge on M5 and M7, and ``pt_in`` on the north edge in the same bit
 order and x positions as ``pt_out``. Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and M8
-and M9 straps as the block's supply pins.
+and M9 straps as the block's supply pins. M6 and M8 both run east to west, so sparse M7 straps at a 16.2 um pitch
+carry the supply between them. The pass-through stages and the plane output flops are placed beside their pins in
+bit order and held during global placement.
 
 Flow
 ----
