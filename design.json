@@ -94,7 +94,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 27,
+  "seconds": 28,
   "plusargs": [
    "+test=workload +seed=1",
    "+test=snoop_refetch +seed=2",

@@ -246,14 +246,18 @@ class SegmentTable:
             self.states[line + 1] = [INVALID] * LINE_SEGMENTS
 
     def update(self, line, segment, fits):
+        """Conditional update, counted as issued; True when it wrote the entry."""
+        pending = self.states[line][segment] == PENDING
         if not fits:
-            self.states[line][segment] = RAW
+            # a mark that landed during compression is kept
             self.raw_count += 1
-            return True
+            if pending:
+                self.states[line][segment] = RAW
+            return pending
+        self.compressed_count += 1
         above_ok = line == 0 or self.states[line - 1][segment] != INVALID
-        if self.states[line][segment] == PENDING and above_ok:
+        if pending and above_ok:
             self.states[line][segment] = COMPRESSED
-            self.compressed_count += 1
             return True
         return False
 

@@ -131,6 +131,7 @@ def test_table_transitions():
     assert table.lookup(5, 3) == m.COMPRESSED
     assert table.lookup(6, 3, claim=False) == m.INVALID
     assert table.states[6][3] == m.INVALID
+    table.lookup(6, 4)
     assert table.update(6, 4, fits=False) and table.states[6][4] == m.RAW
     assert table.lookup(6, 4) == m.RAW
 
@@ -141,7 +142,7 @@ def test_table_transitions():
     table.drain()
     assert table.states[4] == [m.INVALID] * 16 and table.states[5] == [m.INVALID] * 16
     table.mark(2559)
-    assert table.compressed_count == 1 and table.raw_count == 1
+    assert table.compressed_count == 2 and table.raw_count == 1
 
 
 def test_update_after_mark_is_dropped():
@@ -150,6 +151,18 @@ def test_update_after_mark_is_dropped():
     table.mark(3)
     assert not table.update(3, 0, fits=True)
     assert table.states[3][0] == m.INVALID
+
+
+def test_raw_update_keeps_mark():
+    table = m.SegmentTable()
+    table.lookup(0, 2)
+    table.lookup(1, 2)
+    table.mark(0)
+    assert not table.update(0, 2, fits=False)
+    assert table.states[0][2] == m.INVALID and table.raw_count == 1
+    table.lookup(1, 2)
+    assert not table.update(1, 2, fits=True)
+    assert table.states[1][2] == m.PENDING and table.compressed_count == 1
 
 
 def test_update_blocked_by_invalid_line_above():
@@ -232,6 +245,60 @@ def test_snoop_on_line_above_before_lookup_below():
     third = scanout.run_frame()
     assert third.pixels == scanout.expected_frame()
     assert third.kinds == ["slot", "raw"] * 4
+
+
+def raw_over_mark_plane():
+    generator = random.Random(5)
+    plane = m.Plane(base=0x40_0000, stride=2048, width=512, height=2, cbuf=0x80_0000)
+    noise = noise_line(256, generator)
+    lines = [noise + gradient_line(256, 0), [m.add_channels(p, 0x00010100) for p in noise] + gradient_line(256, 1)]
+    memory = m.Memory()
+    fill(memory, plane, lines)
+    return memory, plane
+
+
+def test_write_before_raw_update_refetches_line_below():
+    memory, plane = raw_over_mark_plane()
+    scanout = m.Scanout(memory, plane)
+    new = [m.add_channels(p, 0x01030205) for p in memory.read_pixels(plane.base, 256)]
+
+    def write_line_zero(unit):
+        unit.write_and_snoop(plane.base, new)
+
+    # line 0 segment 0 does not fit and is written after its raw read, before its RAW update
+    first = scanout.run_frame({("update", 0, 0): write_line_zero})
+    assert first.pixels[:256] != new
+    assert scanout.table.states[0][0] == m.INVALID and scanout.table.states[1][0] == m.PENDING
+    assert scanout.table.raw_count == 1
+    second = scanout.run_frame()
+    assert second.pixels == scanout.expected_frame()
+    assert second.kinds[2] == "raw"
+    assert scanout.table.states[0][0] == m.RAW and scanout.table.states[1][0] == m.COMPRESSED
+    third = scanout.run_frame()
+    assert third.pixels == scanout.expected_frame()
+    assert third.kinds == ["raw", "slot", "slot", "slot"]
+    assert scanout.table.raw_count == 2
+
+
+def test_single_line_write_before_late_update():
+    plane = m.Plane(base=0x10_0000, stride=1024, width=256, height=1, cbuf=0x20_0000)
+    memory = m.Memory()
+    fill(memory, plane, [[m.make_pixel([0xFF, 1, 1, x % 2]) for x in range(256)]])
+    scanout = m.Scanout(memory, plane)
+    new = [m.add_channels(p, 0x00010000) for p in memory.line(plane, 0)]
+
+    def write_line_zero(unit):
+        unit.write_and_snoop(plane.base, new)
+
+    # the slot of frame F is written, then line 0 changes before F's update; F + 1 needs no update of F
+    first = scanout.run_frame({("update", 0, 0): write_line_zero})
+    assert first.kinds == ["raw"] and first.slot_writes
+    assert scanout.table.states[0][0] == m.INVALID
+    second = scanout.run_frame()
+    assert second.kinds == ["raw"] and second.pixels == new
+    third = scanout.run_frame()
+    assert third.kinds == ["slot"] and third.pixels == new
+    assert scanout.table.compressed_count == 2
 
 
 def narrow_plane(height=16):

@@ -243,6 +243,85 @@ module mynah_fbc_tb;
     end
   end
 
+  // core clock side selected by the last CTRL write
+  bit clock_b = 0;
+
+  // every reset is held 20 ns or more with fclk, rclk and the selected core clock running
+  longint fclk_edges = 0;
+  longint rclk_edges = 0;
+  longint core_edges = 0;
+  realtime reset_start [3] = '{-1.0, -1.0, -1.0};
+  longint reset_edges [3][3];
+  bit first_snoop_check = 0;
+  bit first_register_check = 0;
+  bit first_plane_check = 0;
+
+  always @(posedge fclk) fclk_edges++;
+  always @(posedge rclk) rclk_edges++;
+  always @(posedge cdclk_a) if (!clock_b) core_edges++;
+  always @(posedge cdclk_b) if (clock_b) core_edges++;
+
+  function automatic void reset_asserted(int which);
+    reset_start[which] = $realtime;
+    reset_edges[which] = '{fclk_edges, rclk_edges, core_edges};
+  endfunction
+
+  function automatic void reset_released(int which, string name);
+    if (reset_start[which] < 0.0) begin
+      return;
+    end
+    if ($realtime - reset_start[which] < 20.0) begin
+      fail($sformatf("%s held for %0.3f ns, under 20 ns", name, $realtime - reset_start[which]));
+    end
+    if (fclk_edges - reset_edges[which][0] < 3 || rclk_edges - reset_edges[which][1] < 3
+        || core_edges - reset_edges[which][2] < 3) begin
+      fail($sformatf("%s held while a clock was stopped (%0d fclk, %0d rclk, %0d core clock edges)", name,
+                     fclk_edges - reset_edges[which][0], rclk_edges - reset_edges[which][1],
+                     core_edges - reset_edges[which][2]));
+    end
+    case (which)
+      0: first_plane_check = 1;
+      1: first_snoop_check = 1;
+      default: first_register_check = 1;
+    endcase
+  endfunction
+
+  always @(negedge core_rst_n) reset_asserted(0);
+  always @(negedge fab_rst_n) reset_asserted(1);
+  always @(negedge reg_rst_n) reset_asserted(2);
+  always @(posedge core_rst_n) reset_released(0, "core_rst_n");
+  always @(posedge fab_rst_n) reset_released(1, "fab_rst_n");
+  always @(posedge reg_rst_n) reset_released(2, "reg_rst_n");
+
+  // and the ports of the domain have an access up in the first cycle after its reset ends
+  always @(posedge fclk) begin
+    if (first_snoop_check && all_rst_n) begin
+      first_snoop_check = 0;
+      if (!fab_snp_valid) begin
+        fail("no snoop offered in the first fclk cycle after a reset");
+      end
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (first_register_check && all_rst_n) begin
+      first_register_check = 0;
+      if (!reg_req) begin
+        fail("no register request in the first rclk cycle after a reset");
+      end
+    end
+  end
+
+  always @(posedge pln_clk) begin
+    if (first_plane_check && all_rst_n) begin
+      first_plane_check = 0;
+      if (!pln_ready) begin
+        fail("pln_ready low in the first pln_clk cycle after a reset");
+      end
+      u_sink.force_ready = 0;
+    end
+  end
+
   always @(posedge fclk) begin
     if (u_sink.frames_started != u_fabric.frame_now) begin
       u_fabric.frame_now = u_sink.frames_started;
@@ -340,6 +419,7 @@ module mynah_fbc_tb;
         plane.compressed = int'(info[16 * k + 7]);
         plane.raw = int'(info[16 * k + 8]);
         plane.padded = info[16 * k + 10][0];
+        plane.raw_issued = int'(info[16 * k + 11]);
         plane.folder = folder;
         index = planes.size();
         planes.push_back(plane);
@@ -426,8 +506,6 @@ module mynah_fbc_tb;
     write_register(CBUF_BASE_HI, 32'(plane.cbuf[39:32]));
   endtask
 
-  bit clock_b = 0;
-
   task automatic start(int index, bit use_b);
     u_sink.config_change(index);
     program_plane(index);
@@ -481,6 +559,42 @@ module mynah_fbc_tb;
       @(posedge fclk);
       if ($realtime > limit) begin
         fail($sformatf("no request for 0x%010h within 200 us", {u_fabric.hold_address, 7'b0}));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_return_hold();
+    realtime limit;
+    limit = $realtime + 200000.0;
+    while (!u_fabric.return_hold_hit) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("no read of 0x%010h within 200 us", {u_fabric.return_hold_address, 7'b0}));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_ack_hold();
+    realtime limit;
+    limit = $realtime + 200000.0;
+    while (!u_fabric.ack_hold_hit) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("no burst at 0x%010h within 200 us", {u_fabric.ack_hold_address, 5'b0}));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_started(int frame);
+    realtime limit;
+    limit = $realtime + 200000.0;
+    while (u_sink.frames_started < frame) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("frame %0d not started within 200 us", frame));
         finish_run();
       end
     end
@@ -595,6 +709,7 @@ module mynah_fbc_tb;
       end
       begin
         #60;
+        u_sink.ready_now();
         u_clocks.set_resets(1, 1, 1);
       end
     join
@@ -638,6 +753,8 @@ module mynah_fbc_tb;
   task automatic run_snoop_refetch();
     int wide;
     int narrow;
+    int single;
+    int started;
     wide = case_config("tests/cases/workload");
     narrow = case_config("tests/cases/narrow");
     u_sink.ready_percent = 85;
@@ -695,6 +812,41 @@ module mynah_fbc_tb;
     u_sink.expect_frame(narrow, 2 * narrow + 1);
     wait_frames(1);
     stop();
+
+    // a plane of one line: frame F's header burst is written, line 0 is written and marked, and the burst's
+    // acknowledgment waits for 2 us, long enough for several frames, so frame F + 1 must wait for F's update
+    single = narrow + 1;
+    u_fabric.ack_hold_address = planes[single].cbuf[39:5];
+    u_fabric.ack_hold_hit = 0;
+    u_fabric.ack_hold_armed = 1;
+    start(single, 0);
+    wait_ack_hold();
+    write_line(single, 0);
+    wait_snoops_taken();
+    #(mark_bound);
+
+    // frame F stays open at the plane until the next frame start, since the configuration before it shows alike
+    wait_line(1);
+    started = u_sink.frames_started;
+    strict_line(single, 0);
+    repeat (1600) @(posedge fclk);
+    if (u_sink.frames_started != started) begin
+      fail($sformatf("%0d frames started while the update of frame %0d waited for its acknowledgment",
+                     u_sink.frames_started - started, started));
+    end
+    raw_expected_config = single;
+    raw_expected[0] = 2;
+    u_fabric.ack_hold_armed = 0;
+    wait_started(started + 1);
+    u_sink.expect_frame(single, 2 * single + 1);
+    wait_frames(1);
+    u_sink.expect_frame(single, 2 * single + 1);
+    wait_frames(1);
+    stop();
+    if (raw_expected.size() != 0) begin
+      fail("line 0 was not fetched raw in the two frames after the held acknowledgment");
+    end
+    raw_expected_config = -1;
     check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
   endtask
 
@@ -726,8 +878,8 @@ module mynah_fbc_tb;
     raw_expected_config = k;
     for (int line = 0; line < 96; line += 10) begin
       if (line != 40) begin
-        raw_expected[line] = 1;
-        raw_expected[line + 1] = 1;
+        raw_expected[16 * line] = 1;
+        raw_expected[16 * (line + 1)] = 1;
       end
     end
     wait_frames(2);
@@ -741,50 +893,73 @@ module mynah_fbc_tb;
     check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
   endtask
 
-  bit streaming = 0;
+  // snoop_stream writes, as the case generator applies them: 64 B each, over 37 lines of 48 in turn, the block
+  // advancing once per round
+  localparam int STREAM_WRITES = 37 * 16 * 14;
+
+  function automatic logic [39:0] stream_address(plane_t plane, int write);
+    return line_address(plane, (7 * (write % 37) + 3) % 48) + 40'(64 * (write / 37 % 16));
+  endfunction
 
   task automatic run_snoop_stream();
     int k;
-    int rewrites;
-    real rate;
     int first;
-    k = case_config("tests/cases/workload");
-    start(k, 0);
-    wait_frames(2);
-
-    // every line rewritten in turn, one snoop an fclk for as long as the stream runs
-    streaming = 1;
-    rewrites = 0;
-    fork
-      while (streaming) begin
-        if (snoop_queue.size() < 64) begin
-          write_line(k, rewrites % planes[k].height);
-          rewrites++;
-        end
-        @(posedge fclk);
-      end
-    join_none
+    int last;
+    int written;
+    longint refused;
+    longint cycles;
+    real rate;
+    k = case_config("tests/cases/tall") + 1;
+    start(k, 1);
+    wait_clock_side(1);
     wait_frames(1);
+
+    // in FUNC_LO a snoop offered every fclk is 1.28 a core cycle, and the snoops in the FIFO never share a line, so marks take the table
     first = u_sink.frames_started + 1;
-    wait_frames(3);
-    streaming = 0;
-    rate = 1000.0 * real'(2 * planes[k].width * planes[k].height)
-           / real'(u_sink.line_last_cycle[(first + 1) * 4096 + planes[k].height - 1]
-                   - u_sink.line_first_cycle[first * 4096] + 1);
+    written = 0;
+    refused = u_snoop.refused;
+    cycles = fclk_edges;
+    while (written < STREAM_WRITES) begin
+      if (snoop_queue.size() < 8) begin
+        write_pixels(stream_address(planes[k], written), 16, WRITE_DELTA);
+        written++;
+      end
+      @(posedge fclk);
+    end
     wait_snoops_taken();
-    wait_frames(3);
+    last = u_sink.frames_done;
+    refused = u_snoop.refused - refused;
+    cycles = fclk_edges - cycles;
+    $display("stream: %0d snoops accepted in %0d fclk cycles, %0d refused, frames %0d to %0d inside the stream",
+             snoops_accepted, cycles, refused, first, last);
+    if (refused == 0) begin
+      fail("the snoop FIFO never filled during the stream, so no lookup or update waited for marks");
+    end
+    if (last - first + 1 < 2) begin
+      fail($sformatf("only %0d whole frames inside the snoop stream, 2 needed for the rate", last - first + 1));
+    end else begin
+      rate = 1000.0 * real'(planes[k].width * planes[k].height * (last - first + 1))
+             / real'(u_sink.line_last_cycle[last * 4096 + planes[k].height - 1] - u_sink.line_first_cycle[first * 4096] + 1);
+      $display("FIGURE snoop_stream_px_per_kcycle %0.1f", rate);
+      if (rate < 750.0 * fbc_pkg::LANES) begin
+        fail($sformatf("throughput under a full snoop stream is %0.1f pixels per 1000 cycles", rate));
+      end
+    end
+
+    // once the last mark has landed, the frame after the one in progress must be the model's
+    wait_frames(2);
+    u_sink.expect_frame(k, 2 * k + 1);
+    wait_frames(1);
     stop();
     check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
-    $display("stream: %0d line rewrites, %0d snoops", rewrites, snoops_accepted);
-    $display("FIGURE snoop_stream_px_per_kcycle %0.1f", rate);
-    if (rate < 500.0 * fbc_pkg::LANES) begin
-      fail($sformatf("throughput under a full snoop stream is %0.1f pixels per 1000 cycles", rate));
-    end
   endtask
 
   task automatic run_uncompressible();
     int k;
+    int wide;
+    logic [39:0] segment;
     k = case_config("tests/cases/uncompressible");
+    wide = k + 1;
     u_fabric.static_config = k;
     u_sink.ready_percent = 70;
     u_fabric.request_ready_percent = 80;
@@ -796,6 +971,34 @@ module mynah_fbc_tb;
     end
     stop();
     check_counters(u_sink.frames_done, planes[k].compressed, planes[k].raw, snoops_accepted);
+
+    // line 0 segment 0 does not fit and line 1 segment 0 does; line 0 is written after its raw reads and before any
+    // of their data returns, so the RAW update must keep the mark and line 1 must be fetched raw again
+    u_fabric.static_config = -1;
+    segment = line_address(planes[wide], 0);
+    u_fabric.return_hold_address = segment[39:7];
+    u_fabric.return_hold_blocks = 8;
+    u_fabric.return_hold_hit = 0;
+    u_fabric.return_hold_armed = 1;
+    start(wide, 0);
+    wait_return_hold();
+    write_line(wide, 0, 256);
+    wait_snoops_taken();
+    #(mark_bound);
+    raw_expected_config = wide;
+    raw_expected[16] = 2;
+    u_fabric.return_hold_armed = 0;
+    wait_frames(1);
+    u_sink.expect_frame(wide, 2 * wide + 1);
+    wait_frames(1);
+    u_sink.expect_frame(wide, 2 * wide + 1);
+    wait_frames(1);
+    stop();
+    if (raw_expected.size() != 0) begin
+      fail("line 1 segment 0 was not fetched raw in the frame with the write and the frame after it");
+    end
+    raw_expected_config = -1;
+    check_counters(u_sink.frames_done, -1, planes[k].raw + planes[wide].raw_issued, snoops_accepted);
   endtask
 
   task automatic run_page_flip();
@@ -843,17 +1046,28 @@ module mynah_fbc_tb;
     check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
   endtask
 
-  // a reset alone in mid-frame, then an access and a snoop in the first cycle after it
+  // a register access, a snoop and plane ready raised while the resets are asserted, so that each is up in the
+  // first cycle after their release
+  task automatic release_with_access(int index, int line, bit write, logic [15:0] address, logic [31:0] data,
+                                     output logic [31:0] rdata);
+    int ticket;
+    ticket = u_registers.submit(write, address, data);
+    write_line(index, line);
+    u_sink.hold = 0;
+    u_sink.ready_now();
+    #10;
+    u_clocks.set_resets(1, 1, 1);
+    wait (u_registers.completed > ticket);
+    rdata = u_registers.results[ticket];
+  endtask
+
+  // a reset alone in mid-frame, held 40 ns
   task automatic reset_alone(bit core, bit fabric, bit registers, int index, int line);
+    logic [31:0] unused;
     u_clocks.set_resets(!core, !fabric, !registers);
     u_sink.reset_seen();
-    #40;
-    u_sink.hold = 0;
-    u_clocks.set_resets(1, 1, 1);
-    fork
-      write_register(CTRL, {30'b0, clock_b, !registers});
-      write_line(index, line);
-    join
+    #30;
+    release_with_access(index, line, 1, CTRL, {30'b0, clock_b, !registers}, unused);
   endtask
 
   task automatic run_reset_core();
@@ -901,6 +1115,7 @@ module mynah_fbc_tb;
     int k;
     longint beats;
     longint cycles;
+    logic [31:0] value;
     k = case_config("tests/cases/workload");
     u_sink.ready_percent = 85;
     start(k, 0);
@@ -912,9 +1127,11 @@ module mynah_fbc_tb;
     u_clocks.set_resets(1, 1, 0);
     u_sink.reset_seen();
     u_registers.drop_request();
-    #40;
-    u_clocks.set_resets(1, 1, 1);
-    expect_register(CTRL, 0);
+    #25;
+    release_with_access(k, 2, 0, CTRL, 0, value);
+    if (value != 0) begin
+      fail($sformatf("CTRL reads 0x%08h after a register reset", value));
+    end
     beats = u_sink.beats;
     #4000;
     if (u_sink.beats != beats) begin
@@ -932,9 +1149,11 @@ module mynah_fbc_tb;
     #100;
     u_clocks.set_resets(1, 1, 0);
     u_sink.reset_seen();
-    #40;
-    u_clocks.set_resets(1, 1, 1);
-    expect_register(CTRL, 32'h2);
+    #30;
+    release_with_access(k, 3, 0, CTRL, 0, value);
+    if (value != 32'h2) begin
+      fail($sformatf("CTRL reads 0x%08h after a register reset in FUNC_LO, expected 0x00000002", value));
+    end
     expect_register(STATUS, STATUS_B_ON, STATUS_A_ON | STATUS_B_ON);
     cycles = u_sink.cycle;
     beats = u_sink.beats;
@@ -1086,7 +1305,7 @@ module mynah_fbc_tb;
     // every case a run uses is loaded once, before the resets end
     case (test)
       "snoop_refetch": folders = '{"tests/cases/workload", "tests/cases/narrow"};
-      "snoop_fifo": folders = '{"tests/cases/tall"};
+      "snoop_fifo", "snoop_stream": folders = '{"tests/cases/tall"};
       "uncompressible": folders = '{"tests/cases/uncompressible"};
       "page_flip": folders = '{"tests/cases/flip"};
       "odd_widths": folders = '{"tests/cases/odd_widths"};

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u
 cd "$(dirname "$0")/.."
-out=build/tb
+out=${1:-build/tb}
 mkdir -p "$out"
 
 # kit models of the clock cells that the RTL instantiates, at the threshold the RTL names

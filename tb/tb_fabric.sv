@@ -42,6 +42,17 @@ module tb_fabric (
   bit hold_hit = 0;
   int hold_latency = 40;
 
+  // the beats of reads of these consecutive 128 B blocks wait while armed; hit once the last is taken
+  bit return_hold_armed = 0;
+  logic [39:7] return_hold_address = '0;
+  int return_hold_blocks = 1;
+  bit return_hold_hit = 0;
+
+  // the acknowledgment of the burst that starts at this address, and so every later one, waits while armed
+  bit ack_hold_armed = 0;
+  logic [39:5] ack_hold_address = '0;
+  bit ack_hold_hit = 0;
+
   // outstanding reads
   bit tag_busy [32];
   logic [39:7] tag_address [32];
@@ -62,12 +73,22 @@ module tb_fabric (
   // write bursts and acknowledgments
   bit in_burst = 0;
   logic [39:5] burst_next = '0;
+  logic [39:5] burst_start = '0;
   int burst_beats = 0;
   bit burst_headers = 0;
+  int burst_epoch = 0;
   longint ack_due[$];
+  logic [39:5] ack_burst[$];
+  bit ack_headers[$];
+  int ack_epoch[$];
   bit ack_offering = 0;
   bit in_reset = 0;
   int settled = 0;
+
+  // resets seen, so that bursts from before a reset are told apart
+  int epoch = 0;
+  bit other_in_reset = 0;
+  bit frame_request_reported = 0;
 
   // transfers due at the coming rising edge
   bit request_transfer = 0;
@@ -106,6 +127,10 @@ module tb_fabric (
     end
     if (any_time) begin
       return 1;
+    end
+    if (return_hold_armed && tag_address[tag] >= return_hold_address
+        && tag_address[tag] < return_hold_address + 33'(return_hold_blocks)) begin
+      return 0;
     end
     if (beat_due[tag][beat] > cycle) begin
       return 0;
@@ -170,25 +195,72 @@ module tb_fabric (
     end
   endfunction
 
-  function automatic void line_fetched(logic [39:0] address);
+  // the first request of a segment's fetch, raw or slot, against the fetches that must be raw
+  function automatic void segment_fetched(logic [39:0] address);
     plane_t plane;
+    logic [39:0] offset;
     int line;
+    int segment;
     bit slot;
     plane = planes[raw_expected_config];
-    slot = 0;
     if (address >= plane.base && address < plane.base + 40'(plane.height * plane.stride)) begin
-      line = int'((address - plane.base) / 40'(plane.stride));
+      offset = address - plane.base;
+      line = int'(offset / 40'(plane.stride));
+      offset = offset - 40'(line) * 40'(plane.stride);
+      if (offset[9:0] != 0 || offset >= 40'(4 * plane.width)) begin
+        return;
+      end
+      segment = int'(offset / 1024);
+      slot = 0;
     end else if (address >= plane.cbuf && address < plane.cbuf + 40'(8192 * plane.height)) begin
-      line = int'((address - plane.cbuf) / 8192);
+      offset = address - plane.cbuf;
+      if (offset[8:0] != 0) begin
+        return;
+      end
+      line = int'(offset / 8192);
+      segment = int'(offset[12:9]);
       slot = 1;
     end else begin
       return;
     end
-    if (raw_expected.exists(line)) begin
+    if (raw_expected.exists(16 * line + segment)) begin
       if (slot) begin
-        fail($sformatf("line %0d fetched from its slot after a snoop marked it", line));
+        fail($sformatf("line %0d segment %0d fetched from its slot, where it must be fetched raw", line, segment));
       end
-      raw_expected.delete(line);
+      raw_expected[16 * line + segment] -= 1;
+      if (raw_expected[16 * line + segment] == 0) begin
+        raw_expected.delete(16 * line + segment);
+      end
+    end
+  endfunction
+
+  // the first request of a frame comes only after every header burst of the frame before is acknowledged
+  function automatic bit frame_first(logic [39:7] address);
+    foreach (planes[k]) begin
+      if (address == planes[k].base[39:7] || address == planes[k].cbuf[39:7]) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_frame_request();
+    int waiting;
+    int oldest;
+    waiting = 0;
+    oldest = -1;
+    foreach (ack_due[i]) begin
+      if (ack_headers[i] && ack_epoch[i] == epoch) begin
+        waiting++;
+        if (oldest < 0) begin
+          oldest = i;
+        end
+      end
+    end
+    if (waiting > 0 && !frame_request_reported) begin
+      fail($sformatf("first read request of a frame (0x%010h) while %0d header bursts are unacknowledged, the oldest at 0x%010h",
+                     {fab_rd_req_addr, 7'b0}, waiting, {ack_burst[oldest], 5'b0}));
+      frame_request_reported = 1;
     end
   endfunction
 
@@ -209,12 +281,23 @@ module tb_fabric (
       ack_offering = 0;
       in_burst = 0;
       previous_tag = -1;
+      ack_burst.delete();
+      ack_headers.delete();
+      ack_epoch.delete();
+      epoch++;
     end
     if (!other_rst_n) begin
       previous_tag = -1;
     end
+    if (!other_rst_n && !other_in_reset) begin
+      epoch++;
+    end
+    other_in_reset = !other_rst_n;
 
     fab_rd_req_ready = random_percent(request_ready_percent);
+    if (fab_rst_n && fab_rd_req_valid && frame_first(fab_rd_req_addr)) begin
+      check_frame_request();
+    end
     if (hold_armed && fab_rd_req_valid && (fab_rd_req_addr == hold_address || fab_rd_req_addr == hold_alternate)) begin
       fab_rd_req_ready = 0;
       hold_hit = 1;
@@ -231,7 +314,8 @@ module tb_fabric (
 
     fab_wr_req_ready = random_percent(write_ready_percent);
 
-    if (!ack_offering && ack_due.size() > 0 && (ack_due[0] <= cycle || !fab_rst_n)) begin
+    if (!ack_offering && ack_due.size() > 0 && (ack_due[0] <= cycle || !fab_rst_n)
+        && !(ack_hold_armed && ack_burst[0] == ack_hold_address)) begin
       ack_offering = 1;
     end
     fab_wr_ack_valid = ack_offering;
@@ -283,8 +367,12 @@ module tb_fabric (
           beat_sent[tag][b] = 0;
         end
         requests++;
+        frame_request_reported = 0;
+        if (return_hold_armed && request_address == return_hold_address + 33'(return_hold_blocks - 1)) begin
+          return_hold_hit = 1;
+        end
         if (raw_expected_config >= 0) begin
-          line_fetched({request_address, 7'b0});
+          segment_fetched({request_address, 7'b0});
         end
       end
 
@@ -307,6 +395,8 @@ module tb_fabric (
             fail($sformatf("write at 0x%010h outside every compressed buffer", address));
           end
           burst_beats = 0;
+          burst_start = write_address;
+          burst_epoch = epoch;
           burst_headers = address[8:5] < 4;
           if (burst_headers && address[8:5] != 0) begin
             fail($sformatf("header burst starts at 0x%010h, not at its slot", address));
@@ -332,6 +422,12 @@ module tb_fabric (
             due = ack_due[$];
           end
           ack_due.push_back(due);
+          ack_burst.push_back(burst_start);
+          ack_headers.push_back(burst_headers);
+          ack_epoch.push_back(burst_epoch);
+          if (ack_hold_armed && burst_start == ack_hold_address) begin
+            ack_hold_hit = 1;
+          end
           bursts++;
         end
         memory[write_address] = write_data;
@@ -346,6 +442,9 @@ module tb_fabric (
 
       if (ack_transfer) begin
         void'(ack_due.pop_front());
+        void'(ack_burst.pop_front());
+        void'(ack_headers.pop_front());
+        void'(ack_epoch.pop_front());
         ack_offering = 0;
       end
     end

@@ -91,6 +91,7 @@ package tb_pkg;
     int compressed;
     int raw;
     bit padded;
+    int raw_issued;
     string folder;
   } plane_t;
 
@@ -409,8 +410,8 @@ package tb_pkg;
     slot_writes = keep;
   endfunction
 
-  // first request of an armed line must be raw
-  bit raw_expected [int];
+  // fetches of a segment (16 x line + segment) still to come that must be raw
+  int raw_expected [int];
   int raw_expected_config = -1;
 
 endpackage

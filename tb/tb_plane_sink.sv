@@ -14,6 +14,7 @@ module tb_plane_sink (
   // back-pressure, set by the run
   int ready_percent = 100;
   bit hold = 0;
+  bit force_ready = 0;
 
   // beats as far back as the fetch can run ahead of the plane, 4 KB of requests and the queues
   localparam int AHEAD_BEATS = 1024;
@@ -82,6 +83,12 @@ module tb_plane_sink (
     expect_config = config_index;
     expect_key = key;
   endtask
+
+  // ready from now until the run clears force_ready, whether pln_clk runs or not
+  function automatic void ready_now();
+    force_ready = 1;
+    pln_ready = 1;
+  endfunction
 
   task automatic reset_seen();
     abandoned = 1;
@@ -320,7 +327,7 @@ module tb_plane_sink (
 
   // sample and drive on the falling edge
   always @(negedge pln_clk) begin
-    pln_ready = !hold && random_percent(ready_percent);
+    pln_ready = force_ready || (!hold && random_percent(ready_percent));
     transfer = pln_valid && pln_ready;
     data = pln_data;
     line_end = pln_line_end;

@@ -11,6 +11,7 @@ module tb_snoop_source (
   bit offering = 0;
   bit transfer = 0;
   snoop_t current;
+  longint refused = 0;
 
   initial begin
     fab_snp_valid = 0;
@@ -28,6 +29,9 @@ module tb_snoop_source (
     fab_snp_valid = offering;
     fab_snp_addr = current.block;
     transfer = offering && fab_snp_ready;
+    if (offering && !fab_snp_ready && fab_rst_n) begin
+      refused++;
+    end
   end
 
   always @(posedge fclk) begin
