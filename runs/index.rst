@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at the slow corner (SS) with ideal clocks, the locked uncertainties, 5%
+derates on cells and nets and 10% on the SRAM instances, which have typical views only, so every figure here is an
+estimate. Hold, overflow and DRC count are not measured before the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS, FUNC_HI core / fclk (ps)
+     - TNS, FUNC_HI (ps)
+     - FUNC_LO core WNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells / utilization
+   * - :doc:`place_1 <place_1>`
+     - after 5a8f855
+     - placement
+     - -288.3 / -128.1
+     - -4,460 / -742
+     - +53.7
+     - not measured
+     - not routed
+     - not routed
+     - 93,138 / 56.7%
+   * - :doc:`place_2 <place_2>`
+     - 515c7b4
+     - placement
+     - +18.0 / +37.3
+     - 0 / 0
+     - +383.7
+     - not measured
+     - not routed
+     - not routed
+     - 92,737 / 56.6%

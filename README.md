@@ -1,0 +1,53 @@
+# Mynah-FBC
+
+Mynah-FBC is the frame-buffer compression unit of one display pipe. It sits between a display plane and the memory
+fabric: on a frame's first scanout it fetches each line uncompressed, passes it to the plane at four pixels per core
+cycle and compresses every 1 KB segment into a 512 B slot; later frames fetch the slots and expand them. Snooped GPU
+and CPU writes invalidate the segments they touch. The block is written in SystemVerilog and implemented in ASAP7
+with OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages, for FUNC_HI (cdclk_a, 1.0 GHz),
+FUNC_LO (cdclk_b, 625 MHz) and SHIFT (tclk) on one database.
+
+![Placed layout](doc/images/placed.png)
+
+The specification is [doc/interface.rst](doc/interface.rst); the plan, with clocking, memories, floorplan and the
+derived sizes, is [doc/plan.rst](doc/plan.rst); the review findings are in
+[doc/design_review.rst](doc/design_review.rst) and the protocol model checking in
+[doc/model_checking.rst](doc/model_checking.rst). Run records are in [runs/](runs/index.rst).
+
+## Status
+
+The design is not signed off. The RTL, testbench, constraints and the flow through placement are in; clock tree
+synthesis, routing, GDS and the whole sign-off run are not done yet.
+
+| Target | Limit | Measured | Where from |
+| --- | --- | --- | --- |
+| Setup, SS with OCV, three modes | no negative slack after routing | at placement with ideal clocks: FUNC_HI core +18.0 ps, fclk +37.3 ps; FUNC_LO core +383.7 ps; SHIFT tclk +4,937 ps (estimates: typical-only SRAM views) | run place_2, commit 515c7b4 |
+| Hold, SS and FF | no negative slack | not measured: no clock tree yet | |
+| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | not built | |
+| fclk tree | insertion 350 ps, skew 80 ps | not built | |
+| Crossings and Gray pointer buses | 600 ps a bit, spread 250 ps | every crossing bounded by set_max_delay 600 ps, worst +20.6 ps at placement; spread not measured | run place_2 |
+| Minimum pulse width at the mux output | 45% of the period | constrained in the SDC; not judged without a tree | |
+| SLVT share | at most 35% of cells | 4.0% at placement | run place_2 |
+| Static IR drop | 3% per rail | not measured | |
+| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload run |
+| Expansion throughput | 980 pixels per lane per 1000 core cycles | 948.2, missed | bench workload run |
+| Size | about 50,000 cells at LANES 2 to 4 | 84,938 cells (78,543 logic cells) at LANES = 4 | synthesis of run place_2 |
+| Snoop marking | 2 fclk + 14 core cycles | checked by bench assertions in snoop_fifo and snoop_refetch | bench |
+| Mutants | 26 of 30, and 14 of 20 in control | 22 of 30, 15 of 20 | signoff mutants, commit 07d03f3 |
+
+## Use
+
+Tools: Verilator, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (at `$FLOW_HOME`), KLayout, Python 3
+with pytest, and the `signoff` command, which is the project's sign-off and must be installed. rumur (Debian package)
+is needed only for `make model`.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make test` | model tests and the twelve bench runs (`tb/run.sh`) |
+| `make model` | the two Murphi models (outside CI) |
+| `make synth`, `floorplan`, `pdn`, `scan`, `place` | flow stages into `build/flow/`; a stage is redone only when its inputs' content changes |
+| `make check-floorplan` | holds the placed database to the floorplan and scan targets |
+| `make early` | `signoff run --early` on the placed database |
+
+`build/` holds every generated file and is not committed.
