@@ -33,7 +33,8 @@ First review
      - A snoop stream at one per ``fclk`` takes every table slot, starving lookups until the plane underruns.
      - high
      - Queued snoops for one line merge; a waiting lookup or update gets a slot at least once in 8 cycles.
-     - bench ``snoop_stream``; table pipeline model
+     - bench ``snoop_stream`` (one snoop per ``fclk`` over 37 lines in FUNC_LO, plane fed at 3,645 pixels per 1000
+       cycles); table pipeline model
    * - R4
      - A page flip, plane re-enable or a reset of one domain leaves COMPRESSED entries for data that changed.
      - high

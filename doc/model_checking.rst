@@ -132,3 +132,9 @@ because a mark that is already selected reaches a later lookup through the macro
 comparisons are needed. Merged FIFO entries are marked as skipped when their line is popped and leave the FIFO one a
 cycle, so the read pointer moves one Gray step at a time. A lookup that meets a queued snoop claims PENDING, and the
 mark that follows leaves the entry INVALID, so that compression is wasted but no stale slot is used.
+
+Each finding is also a case of the top-level bench: M1 in the ``uncompressible`` run (a 4096 x 2 plane whose segment
+0 does not fit on line 0 and fits on line 1, with a write to line 0 before the lookup of line 1), M2 in the
+``snoop_refetch`` run (a one-line plane whose slot acknowledgment is held past the next frame start, with a write to
+line 0 in between), and P1 and P2 in the ``snoop_stream`` run (one snoop per ``fclk`` over 37 lines in FUNC_LO while
+the plane is fed).
