@@ -77,7 +77,10 @@ module fbc_fetch
   localparam int LOOKUP_DEPTH = 4;
   localparam int SEGMENT_DEPTH = 8;
   localparam int RECHECK_DELAY = 16;
-  localparam int RAW_DEPTH = 4;
+  // Six raw beats are 12 cycles of pixels, about the decompressor's start from its first header beat, so a
+  // compressed segment that follows a raw one starts with at most a few cycles of gap.
+  localparam int RAW_DEPTH = 6;
+  localparam int RAW_BITS = $clog2(RAW_DEPTH + 1);
 
   // configuration snapshot
   logic        snapshot_enable;
@@ -292,6 +295,8 @@ module fbc_fetch
   logic        walker_top;
   logic [11:0] rewind_line;
   logic [3:0]  rewind_segment;
+  logic [11:0] recheck_line;
+  logic [3:0]  recheck_segment;
   logic        walker_restart;
   logic        walker_rewind;
 
@@ -338,6 +343,8 @@ module fbc_fetch
   logic        lookup_space;
   logic        lookup_take;
   logic        recheck_wanted;
+  logic        head_wanted;
+  logic        follow_wanted;
   logic        recheck_issued;
   logic        queue_reset;
 
@@ -348,8 +355,8 @@ module fbc_fetch
 
   always_ff @(posedge clk) begin
     if (recheck_load) begin
-      tbl_lk_line <= rewind_line;
-      tbl_lk_seg <= rewind_segment;
+      tbl_lk_line <= recheck_line;
+      tbl_lk_seg <= recheck_segment;
       tbl_lk_claim <= 1'b0;
     end else if (walker_load) begin
       tbl_lk_line <= walker_line;
@@ -522,6 +529,8 @@ module fbc_fetch
   logic [SEGMENT_DEPTH-1:0] segment_frame_last;
   logic [SEGMENT_DEPTH-1:0] segment_frame_first;
   logic [SEGMENT_DEPTH-1:0] segment_top;
+  logic [SEGMENT_DEPTH-1:0] segment_checked;
+  logic [SEGMENT_DEPTH-1:0] segment_tried;
   logic [3:0]  segment_write;
   logic [3:0]  beat_pointer;
   logic [3:0]  pixel_pointer;
@@ -553,7 +562,6 @@ module fbc_fetch
   logic [4:0]  beat_count;
   logic        beat_tail;
   logic        beat_last;
-  logic        recheck_ok;
   logic        draining;
   logic        beat_transfer;
   logic        beat_top;
@@ -589,13 +597,19 @@ module fbc_fetch
   logic       current_top;
   logic       following_compressed;
   logic       following_top;
+  logic       current_checked;
+  logic       following_checked;
+  logic       next_checked;
+  logic       recheck_pass;
+  logic [2:0] recheck_index;
+  logic       recheck_head;
+  logic       recheck_ok;
   logic       next_valid;
   logic       next_compressed;
   logic       next_top;
-  logic       recheck_ok_next;
   logic       rewind_next;
   logic       draining_next;
-  logic [2:0] raw_queued;
+  logic [RAW_BITS-1:0] raw_queued;
   logic       raw_full_next;
   logic [1:0] slot_queued;
   logic       slot_full_next;
@@ -646,20 +660,18 @@ module fbc_fetch
   assign next_compressed = beat_advance ? following_compressed : current_compressed;
   assign next_top = beat_advance ? following_top : current_top;
 
-  always_comb begin
-    if (tbl_rsp_valid && response_is_recheck && !rewind_start) begin
-      recheck_ok_next = 1'b1;
-    end else if (beat_transfer && beat_last) begin
-      recheck_ok_next = 1'b0;
-    end else begin
-      recheck_ok_next = recheck_ok;
-    end
-  end
+  // A passed recheck marks its own entry, which may be the one after the beat pointer. The mark is cleared
+  // when the beat pointer leaves the entry, so an entry pushed in this cycle is never seen as checked.
+  assign recheck_pass = tbl_rsp_valid && response_is_recheck && tbl_rsp_state == SEG_COMPRESSED;
+  assign current_checked = segment_checked[beat_index] || (recheck_pass && recheck_head);
+  assign following_checked = segment_checked[following_index] || (recheck_pass && !recheck_head);
+  assign next_checked = beat_advance ? following_checked : current_checked;
 
   assign rewind_next = rewind_start || (control == CONTROL_REWIND && !rewind_done);
   assign draining_next = rewind_next && (request_load || requests_outstanding > 6'd1
                                         || (requests_outstanding == 6'd1 && !request_done));
-  assign raw_full_next = !raw_pop && (raw_queued == 3'(RAW_DEPTH) || (raw_queued == 3'(RAW_DEPTH - 1) && raw_push));
+  assign raw_full_next = !raw_pop && (raw_queued == RAW_BITS'(RAW_DEPTH)
+                                     || (raw_queued == RAW_BITS'(RAW_DEPTH - 1) && raw_push));
   assign slot_full_next = !slot_pop && (slot_queued == 2'd2 || (slot_queued == 2'd1 && slot_push));
 
   always_ff @(posedge clk) begin
@@ -669,7 +681,7 @@ module fbc_fetch
       beat_pointer <= '0;
     end else begin
       beat_accept <= draining_next
-                  || (next_valid && !rewind_next && (next_compressed ? !slot_full_next && (next_top || recheck_ok_next)
+                  || (next_valid && !rewind_next && (next_compressed ? !slot_full_next && (next_top || next_checked)
                                                                      : !raw_full_next));
       beat_count <= beat_count_next;
       beat_pointer <= beat_pointer_next;
@@ -817,12 +829,28 @@ module fbc_fetch
   logic [3:0] pixels_behind;
   logic       above_delivered;
   logic       recheck_ready;
+  logic [3:0] following_behind;
+  logic       following_delivered;
+  logic       following_valid;
+  logic       follow_ready;
 
   assign pixels_behind = beat_pointer - pixel_pointer;
   assign above_delivered = pixels_behind <= frame_last_segment;
-  assign recheck_wanted = beat_segment_valid && beat_compressed && !beat_top && !recheck_ok
-                       && beat_count == '0 && control != CONTROL_REWIND && recheck_ready;
-  assign rewind_start = tbl_rsp_valid && response_is_recheck && tbl_rsp_state != SEG_COMPRESSED;
+  assign head_wanted = beat_segment_valid && beat_compressed && !beat_top && !recheck_ok
+                    && beat_count == '0 && control != CONTROL_REWIND && recheck_ready;
+
+  // The segment after the beat pointer is rechecked while the one at the pointer still streams, so that a
+  // compressed segment behind a raw one meets no table round trip. A failed early recheck changes nothing
+  // and is made again when the segment reaches the pointer, which is where a rewind starts. With one segment
+  // a line the segment above is the one still streaming, so the early recheck is not made.
+  assign following_behind = following_pointer - pixel_pointer;
+  assign following_delivered = following_behind <= frame_last_segment;
+  assign following_valid = beat_segment_valid && following_pointer != segment_write;
+  assign follow_wanted = follow_ready && !recheck_issued && control != CONTROL_REWIND;
+  assign recheck_wanted = head_wanted || follow_wanted;
+  assign recheck_line = follow_wanted ? segment_line[following_index] : beat_line;
+  assign recheck_segment = follow_wanted ? segment_number[following_index] : beat_segment;
+  assign rewind_start = tbl_rsp_valid && response_is_recheck && tbl_rsp_state != SEG_COMPRESSED && recheck_head;
   assign rewind_done = control == CONTROL_REWIND && requests_outstanding == 0 && lookups_pending == 0
                     && !tbl_lk_valid && beat_address_settled && beat_slot_settled;
   assign queue_reset = rewind_done;
@@ -841,6 +869,19 @@ module fbc_fetch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      follow_ready <= 1'b0;
+    end else begin
+      follow_ready <= following_valid && !beat_advance && control != CONTROL_REWIND && frame_last_segment != '0
+                   && segment_compressed[following_index] && !segment_top[following_index]
+                   && !segment_tried[following_index] && !(recheck_load && follow_wanted) && following_delivered
+                   && column_age[segment_number[following_index]] == 5'(RECHECK_DELAY);
+    end
+  end
+
+  // An early recheck turns into one of the segment at the pointer when the pointer moves on to it. The
+  // pointer never moves while a recheck of its own segment is open, because that segment takes no beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       recheck_issued <= 1'b0;
       recheck_ok <= 1'b0;
     end else begin
@@ -849,7 +890,42 @@ module fbc_fetch
       end else if (tbl_rsp_valid && response_is_recheck) begin
         recheck_issued <= 1'b0;
       end
-      recheck_ok <= recheck_ok_next;
+      recheck_ok <= next_checked;
+    end
+    if (recheck_load) begin
+      recheck_index <= follow_wanted ? following_index : beat_index;
+      recheck_head <= !follow_wanted || beat_advance;
+    end else if (beat_advance) begin
+      recheck_head <= 1'b1;
+    end
+  end
+
+  // recheck outcome of each queued segment
+  always_ff @(posedge clk) begin
+    if (!rst_n || queue_reset) begin
+      segment_checked <= '0;
+    end else begin
+      for (int i = 0; i < SEGMENT_DEPTH; i++) begin
+        if (beat_advance && beat_index == 3'(i)) begin
+          segment_checked[i] <= 1'b0;
+        end else if (recheck_pass && recheck_index == 3'(i)) begin
+          segment_checked[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_tried <= '0;
+    end else begin
+      for (int i = 0; i < SEGMENT_DEPTH; i++) begin
+        if (segment_push && segment_write[2:0] == 3'(i)) begin
+          segment_tried[i] <= 1'b0;
+        end else if (recheck_load && follow_wanted && following_index == 3'(i)) begin
+          segment_tried[i] <= 1'b1;
+        end
+      end
     end
   end
 
