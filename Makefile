@@ -25,6 +25,6 @@ model:
 
 # the checks that every landing runs
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 ci: model-test signoff-ci place check-floorplan early

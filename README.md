@@ -29,11 +29,12 @@ synthesis, routing, GDS and the whole sign-off run are not done yet.
 | Minimum pulse width at the mux output | 45% of the period | constrained in the SDC; not judged without a tree | |
 | SLVT share | at most 35% of cells | 4.0% at placement | run place_2 |
 | Static IR drop | 3% per rail | not measured | |
-| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload run |
-| Expansion throughput | 980 pixels per lane per 1000 core cycles | 948.2, missed | bench workload run |
+| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload run, commit f28d0c0 |
+| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload run, commit f28d0c0 |
 | Size | about 50,000 cells at LANES 2 to 4 | 84,938 cells (78,543 logic cells) at LANES = 4 | synthesis of run place_2 |
 | Snoop marking | 2 fclk + 14 core cycles | checked by bench assertions in snoop_fifo and snoop_refetch | bench |
 | Mutants | 26 of 30, and 14 of 20 in control | 22 of 30, 15 of 20 | signoff mutants, commit 07d03f3 |
+| Coverage | 90% of lines and of branches | 99.2% of lines, 98.6% of branches | signoff coverage, commit cb97ce4 |
 
 ## Use
 
@@ -43,7 +44,7 @@ is needed only for `make model`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make test` | model tests and the twelve bench runs (`tb/run.sh`) |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | flow stages into `build/flow/`; a stage is redone only when its inputs' content changes |
