@@ -27,4 +27,4 @@ model:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: model-test signoff-ci place check-floorplan early
+ci: model-test signoff-ci place check-floorplan check-floorplan-fault early
