@@ -36,7 +36,7 @@ Synthesis gave 84,938 cells (19,307 registers); placement ended at 56.6% utiliza
      - 
      - +4,937.3
 
-No endpoint fails at placement, so the issue's placement targets (core at least -50 ps in FUNC_HI and -80 ps in
+No endpoint fails at placement, so the placement targets (core at least -50 ps in FUNC_HI and -80 ps in
 FUNC_LO, fclk at least -62 ps) are met. The worst core path runs from the segment table's forwarding register
 through the merge logic into a table macro's data input; the worst crossing is the snoop FIFO's merge compare
 against the head line. These figures use ideal clocks: the clock tree, hold repair and routing are not done, and
