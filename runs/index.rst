@@ -38,3 +38,13 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - not routed
      - not routed
      - 92,737 / 56.6%
+   * - :doc:`place_3 <place_3>`
+     - b1af77e
+     - placement
+     - +20.5 / +30.1
+     - 0 / 0
+     - +366.7
+     - not measured
+     - not routed
+     - not routed
+     - 94,641 / 56.7%

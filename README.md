@@ -21,17 +21,17 @@ synthesis, routing, GDS and the whole sign-off run are not done yet.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack after routing | at placement with ideal clocks: FUNC_HI core +18.0 ps, fclk +37.3 ps; FUNC_LO core +383.7 ps; SHIFT tclk +4,937 ps (estimates: typical-only SRAM views) | run place_2, commit 515c7b4 |
+| Setup, SS with OCV, three modes | no negative slack after routing | at placement with ideal clocks: FUNC_HI core +20.5 ps, fclk +30.1 ps; FUNC_LO core +366.7 ps; SHIFT tclk +4,844 ps (estimates: typical-only SRAM views) | run place_3, commit b1af77e |
 | Hold, SS and FF | no negative slack | not measured: no clock tree yet | |
 | Core tree from either PLL pin | insertion 400 ps, skew 80 ps | not built | |
 | fclk tree | insertion 350 ps, skew 80 ps | not built | |
-| Crossings and Gray pointer buses | 600 ps a bit, spread 250 ps | every crossing bounded by set_max_delay 600 ps, worst +20.6 ps at placement; spread not measured | run place_2 |
+| Crossings and Gray pointer buses | 600 ps a bit, spread 250 ps | every crossing bounded by set_max_delay 600 ps, worst +36.1 ps at placement; spread not measured | run place_3 |
 | Minimum pulse width at the mux output | 45% of the period | constrained in the SDC; not judged without a tree | |
-| SLVT share | at most 35% of cells | 4.0% at placement | run place_2 |
+| SLVT share | at most 35% of cells | 4.0% at placement | run place_3 |
 | Static IR drop | 3% per rail | not measured | |
 | Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload run, commit f28d0c0 |
 | Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload run, commit f28d0c0 |
-| Size | about 50,000 cells at LANES 2 to 4 | 84,938 cells (78,543 logic cells) at LANES = 4 | synthesis of run place_2 |
+| Size | about 50,000 cells at LANES 2 to 4 | 86,671 cells, 80,261 logic cells (buffers and ties aside), 19,842 registers, at LANES = 4 | synthesis of run place_3 |
 | Snoop marking | 2 fclk + 14 core cycles | checked by bench assertions in snoop_fifo and snoop_refetch | bench |
 | Mutants | 26 of 30, and 14 of 20 in control | 22 of 30, 15 of 20 | signoff mutants, commit 07d03f3 |
 | Coverage | 90% of lines and of branches | 99.2% of lines, 98.6% of branches | signoff coverage, commit cb97ce4 |
