@@ -194,17 +194,17 @@ about 920 ps of logic and wire. The decompressor's offset select and shift, the 
 read-modify-write forwarding are the tightest loops.
 
 Outline. The architecture planned about 19,000 um2 of cells and macros at a starting utilization of 52%, which
-gives a core of about 36,500 um2, 175 um wide and 210 um high at 1.2:1 with the long sides west and east. The first
-synthesis at LANES = 4 gave 21,666 um2 of cells and macros, so the floorplan script, which derives the outline from
-the synthesized area, sets a core of 187.3 um by 224.6 um (51.5% utilized at the floorplan).
+gives a core of about 36,500 um2, 175 um wide and 210 um high at 1.2:1 with the long sides west and east. The floorplan
+script derives the outline from the synthesized area. The synthesis of run place_3 (the trial netlist) gives a core of
+188.4 um by 226.3 um, 51.5% utilized at the floorplan.
 
-Size and LANES. The first synthesis counted 84,901 cells, of which 78,543 are logic cells in the sense of the
-sign-off size check (buffers and ties aside) and 19,284 are registers. That is about 1.6 times the planned 50,000,
-and within the specification's ceiling of 100,000. The registers are most of the difference: the fabric interface,
-the compressor, the decompressor and the fetch sequencer each hold 3,800 to 5,400 flops in 256-bit holding
-registers, FIFO words, the header stores and the residual window, none of which LANES narrows. LANES = 2 would
-narrow only the residual and pixel datapaths, and the fetch sequencer and line history implement LANES = 4 alone,
-so LANES stays at 4. The count stays far from 50,000 at that setting; nothing was cut or padded to move it.
+Size and LANES. At LANES = 4 the trial netlist has 86,671 cells, of which 80,261 are logic cells in the sense of the
+sign-off size check (buffers and ties aside) and 19,842 are registers. That is about 1.6 times the planned 50,000 and
+within the specification's ceiling of 100,000. The registers are most of the difference: the fabric interface, the
+compressor, the decompressor and the fetch sequencer each hold 3,800 to 5,400 flops in 256-bit holding registers,
+FIFO words, the header stores and the residual window, none of which LANES narrows. LANES = 2 would narrow only the
+residual and pixel datapaths, and the fetch sequencer and line history implement LANES = 4 alone, so LANES stays at
+4. The count stays far from 50,000 at that setting; nothing was cut or padded to move it.
 
 Floorplan
 ---------
