@@ -57,7 +57,7 @@
   },
   {
    "port": "tclk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -87,6 +87,7 @@
    "tb/tb_snoop_source.sv",
    "tb/tb_plane_sink.sv",
    "tb/tb_register_driver.sv",
+   "tb/tb_passthrough.sv",
    "tb/tb_handshake_checker.sv",
    "tb/mynah_fbc_tb.sv"
   ],

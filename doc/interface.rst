@@ -50,8 +50,9 @@ clock pulse is shortened during the switch, and no plane beat is lost or repeate
 ``pln_clk`` and never sees the mux inputs.
 
 Each reset is synchronized in its own domain: it is asserted asynchronously and released on the domain's clock.
-A reset must be held for at least 20 ns with ``fclk``, ``rclk`` and the selected core clock running, so that every
-domain sees it.
+A reset must be held for at least 20 ns with ``fclk``, ``rclk`` and the selected PLL clock running, so that every
+domain sees it. ``core_rst_n`` also resets the mux's enables, so after it is asserted the core clock and ``pln_clk``
+give at most one more rising edge and rest until the reset is released; the selected side then turns on again.
 Every domain also sees the other two resets through two-flop synchronizers. A reset of any one domain returns the
 whole unit to idle:
 
@@ -124,8 +125,9 @@ Register port
 
 All signals are synchronous to ``rclk``. The master raises ``reg_req`` with address, direction and write data stable,
 the unit raises ``reg_ack`` when the access is done, the master lowers ``reg_req``, and the unit lowers ``reg_ack``.
-A new request may start only after ``reg_ack`` has fallen. Addresses not listed below read 0 and ignore writes, and
-reserved bits read 0.
+A new request may start only after ``reg_ack`` has fallen. ``reg_rdata`` changes only in the ``rclk`` cycle in which
+``reg_ack`` rises and holds until the next acknowledgment; a register reset clears it. Addresses not listed below read
+0 and ignore writes, and reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -409,4 +411,7 @@ Scan
      - in, out
      - 16 chains, each within one clock domain
 
-In the functional modes ``scan_mode`` and ``scan_en`` are 0 and ``scan_out`` is constant.
+In the functional modes ``scan_mode`` and ``scan_en`` are 0 and ``scan_out`` is constant. With ``scan_mode`` high and
+``scan_en`` low, ``tclk`` clocks every register in place of the functional clocks, so the unit works as in the
+functional modes on ``tclk``: ``pt_out`` follows ``pt_in`` after two ``tclk`` edges and the register port answers
+on ``tclk``.

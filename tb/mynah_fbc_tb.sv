@@ -64,10 +64,20 @@ module mynah_fbc_tb;
   logic [31:0]  reg_rdata;
   logic [279:0] pt_in;
   logic [279:0] pt_out;
+  logic         scan_mode;
   logic [15:0]  scan_out;
 
+  // clocks as the test muxes pass them, tclk in scan mode
+  logic         pass_clock;
+  logic         register_clock;
+
   assign all_rst_n = core_rst_n && fab_rst_n && reg_rst_n;
-  assign pt_in = '0;
+  assign pass_clock = scan_mode ? tclk : fclk;
+  assign register_clock = scan_mode ? tclk : rclk;
+
+  initial begin
+    scan_mode = 0;
+  end
 
   mynah_fbc dut (
     .cdclk_a          (cdclk_a),
@@ -111,7 +121,7 @@ module mynah_fbc_tb;
     .reg_rdata        (reg_rdata),
     .pt_in            (pt_in),
     .pt_out           (pt_out),
-    .scan_mode        (1'b0),
+    .scan_mode        (scan_mode),
     .scan_en          (1'b0),
     .scan_in          (16'h0),
     .scan_out         (scan_out)
@@ -150,6 +160,12 @@ module mynah_fbc_tb;
     .fab_wr_ack_ready (fab_wr_ack_ready)
   );
 
+  tb_passthrough u_passthrough (
+    .clk    (pass_clock),
+    .pt_in  (pt_in),
+    .pt_out (pt_out)
+  );
+
   tb_snoop_source u_snoop (
     .fclk          (fclk),
     .fab_rst_n     (fab_rst_n),
@@ -170,8 +186,9 @@ module mynah_fbc_tb;
   );
 
   tb_register_driver u_registers (
-    .rclk      (rclk),
+    .rclk      (register_clock),
     .reg_rst_n (reg_rst_n),
+    .all_rst_n (all_rst_n),
     .reg_req   (reg_req),
     .reg_ack   (reg_ack),
     .reg_write (reg_write),
@@ -240,6 +257,23 @@ module mynah_fbc_tb;
     #0.005;
     if (!core_rst_n && pln_valid) begin
       fail("pln_valid high while core_rst_n is asserted");
+    end
+  end
+
+  // the running side of the clock mux sees a core reset at its next edge, so pln_clk gives one more pulse and
+  // then rests until the release
+  int core_reset_pulses = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_pulses = 0;
+  end
+
+  always @(posedge pln_clk) begin
+    if (!core_rst_n && !scan_mode && $realtime > 10.0) begin
+      core_reset_pulses++;
+      if (core_reset_pulses == 2) begin
+        fail("pln_clk ran on for more than one pulse after core_rst_n was asserted");
+      end
     end
   end
 
@@ -1084,6 +1118,14 @@ module mynah_fbc_tb;
     end
     reset_alone(1, 0, 0, k, 1);
     wait_frames(3);
+
+    // again in FUNC_LO, where the cdclk_b side of the mux must stop the core clock
+    write_register(CTRL, 32'h3);
+    clock_b = 1;
+    wait_clock_side(1);
+    wait_line(2);
+    reset_alone(1, 0, 0, k, 1);
+    wait_frames(1);
     stop();
     check_counters(u_sink.frames_since_reset, -1, -1, -1);
   endtask
@@ -1277,6 +1319,48 @@ module mynah_fbc_tb;
     end
     stop();
     check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
+    scan_capture(k);
+  endtask
+
+  // Scan mode with scan_en low, as in a capture cycle: tclk alone clocks every domain, so the pass-through moves
+  // on its edges and a register is written and read back. A reset of all three domains then returns the unit to
+  // functional mode on cdclk_a, although CLK_SEL was set before.
+  task automatic scan_capture(int k);
+    longint checked;
+    logic [31:0] value;
+    write_register(CTRL, 32'h2);
+    clock_b = 1;
+    wait_clock_side(1);
+    u_clocks.hold_functional(1);
+    #5;
+    scan_mode = 1;
+    u_clocks.run_tester(1);
+    checked = u_passthrough.checked;
+    write_register(PLANE_SIZE, 32'h0123_0456);
+    expect_register(PLANE_SIZE, 32'h0123_0456);
+    repeat (8) @(posedge tclk);
+    if (u_passthrough.checked - checked < 8) begin
+      fail($sformatf("pt_out checked on only %0d tclk edges in scan mode", u_passthrough.checked - checked));
+    end
+
+    // tclk rests low before scan_mode falls, so no clock root sees a short pulse
+    u_clocks.run_tester(0);
+    #10;
+    u_clocks.set_resets_now(0, 0, 0);
+    u_sink.reset_seen();
+    #1;
+    scan_mode = 0;
+    #1;
+    u_clocks.hold_functional(0);
+    #40;
+    release_with_access(k, 0, 0, PLANE_SIZE, 0, value);
+    if (value != 0) begin
+      fail($sformatf("PLANE_SIZE reads 0x%08h after the reset that ends scan mode", value));
+    end
+    expect_register(CTRL, 0);
+    clock_b = 0;
+    wait_clock_side(0);
+    check_counters(0, 0, 0, -1);
   endtask
 
   // watchdog

@@ -15,6 +15,12 @@ module tb_clocks (
   realtime register_half = 2.5;
   bit a_running = 1;
 
+  // In scan mode the tester owns every clock and tclk runs at 100 MHz. fclk and rclk rest high, so only the test
+  // muxes keep them off their trees. The PLL clocks rest low, because a clock gate's latch would pass a high one.
+  bit functional_held = 0;
+  bit tester_running = 0;
+  realtime tester_half = 5.0;
+
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period)) begin
@@ -30,22 +36,27 @@ module tb_clocks (
   // a stopped clock rests low
   always begin
     #(a_half);
-    cdclk_a = a_running ? !cdclk_a : 1'b0;
+    cdclk_a = functional_held ? 1'b0 : a_running ? !cdclk_a : 1'b0;
   end
 
   always begin
     #(b_half);
-    cdclk_b = !cdclk_b;
+    cdclk_b = functional_held ? 1'b0 : !cdclk_b;
   end
 
   always begin
     #(fabric_half);
-    fclk = !fclk;
+    fclk = functional_held ? 1'b1 : !fclk;
   end
 
   always begin
     #(register_half);
-    rclk = !rclk;
+    rclk = functional_held ? 1'b1 : !rclk;
+  end
+
+  always begin
+    #(tester_half);
+    tclk = tester_running ? !tclk : 1'b0;
   end
 
   // resets fall at 0.3 ns, so every synchronizer sees an assertion edge
@@ -72,12 +83,27 @@ module tb_clocks (
     reg_rst_n = registers;
   endtask
 
+  // while the functional clocks are held there is no edge to align to
+  task automatic set_resets_now(bit core, bit fabric, bit registers);
+    core_rst_n = core;
+    fab_rst_n = fabric;
+    reg_rst_n = registers;
+  endtask
+
   task automatic stop_a();
     a_running = 0;
   endtask
 
   task automatic start_a();
     a_running = 1;
+  endtask
+
+  task automatic hold_functional(bit held);
+    functional_held = held;
+  endtask
+
+  task automatic run_tester(bit running);
+    tester_running = running;
   endtask
 
 endmodule

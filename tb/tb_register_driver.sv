@@ -1,6 +1,7 @@
 module tb_register_driver (
   input  logic        rclk,
   input  logic        reg_rst_n,
+  input  logic        all_rst_n,
   output logic        reg_req,
   input  logic        reg_ack,
   output logic        reg_write,
@@ -108,6 +109,10 @@ module tb_register_driver (
   logic previous_ack = 0;
   logic [31:0] previous_rdata = 0;
 
+  // reg_rdata moves only as reg_ack rises, and is cleared by a reset of any domain, which reaches the register
+  // block through synchronizers a few rclk edges after its assertion
+  int since_reset = 0;
+
   // sampled 5 ps after the fall, once this driver's own changes have settled
   always @(negedge rclk) begin
     #0.005;
@@ -121,7 +126,11 @@ module tb_register_driver (
       if (reg_ack && previous_ack && reg_rdata !== previous_rdata && !reg_write) begin
         fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", previous_rdata, reg_rdata));
       end
+      if (!reg_ack && reg_rdata !== previous_rdata && since_reset > 4) begin
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was low", previous_rdata, reg_rdata));
+      end
     end
+    since_reset = all_rst_n ? since_reset + 1 : 0;
     previous_req = reg_req;
     previous_ack = reg_ack;
     previous_rdata = reg_rdata;
