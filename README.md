@@ -11,8 +11,10 @@ FUNC_LO (cdclk_b, 625 MHz) and SHIFT (tclk) on one database.
 
 The specification is [doc/interface.rst](doc/interface.rst); the plan, with clocking, memories, floorplan and the
 derived sizes, is [doc/plan.rst](doc/plan.rst); the review findings are in
-[doc/design_review.rst](doc/design_review.rst) and the protocol model checking in
-[doc/model_checking.rst](doc/model_checking.rst). Run records are in [runs/](runs/index.rst).
+[doc/design_review.rst](doc/design_review.rst), the protocol model checking in
+[doc/model_checking.rst](doc/model_checking.rst), the bench and its results in
+[doc/verification.rst](doc/verification.rst), and what the chip must provide in
+[doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/index.rst).
 
 ## Status
 
@@ -33,7 +35,7 @@ synthesis, routing, GDS and the whole sign-off run are not done yet.
 | Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload run, commit f28d0c0 |
 | Size | about 50,000 cells at LANES 2 to 4 | 86,671 cells, 80,261 logic cells (buffers and ties aside), 19,842 registers, at LANES = 4 | synthesis of run place_3 |
 | Snoop marking | 2 fclk + 14 core cycles | checked by bench assertions in snoop_fifo and snoop_refetch | bench |
-| Mutants | 26 of 30, and 14 of 20 in control | 22 of 30, 15 of 20 | signoff mutants, commit 07d03f3 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | signoff mutants, commit db7602e |
 | Coverage | 90% of lines and of branches | 99.2% of lines, 98.6% of branches | signoff coverage, commit cb97ce4 |
 
 ## Use
