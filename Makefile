@@ -3,7 +3,7 @@ BUILD ?= build
 THREADS ?= 8
 SIGNOFF_CONFIG := signoff/mynah_fbc.toml
 
-.PHONY: all test model-test bench model ci signoff-ci early check-floorplan signoff
+.PHONY: all test model-test bench reset-x model ci signoff-ci early check-floorplan signoff
 
 all: test
 
@@ -13,6 +13,10 @@ model-test:
 
 bench:
 	tb/run.sh
+
+# four-state check of the control outputs after reset
+reset-x:
+	tests/reset_x/run.sh
 
 test: model-test bench
 
@@ -27,4 +31,4 @@ model:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-ci: model-test signoff-ci place check-floorplan check-floorplan-fault early
+ci: model-test reset-x signoff-ci place check-floorplan check-floorplan-fault early

@@ -441,9 +441,11 @@ module fbc_fetch
   assign head_segment = lookup_segment[lookup_read[1:0]];
   assign head_groups = lookup_groups[lookup_read[1:0]];
   assign head_compressed = head_state == SEG_COMPRESSED;
-  assign head_top = lookup_flags[lookup_read[1:0]][3];
-  assign head_frame_last = lookup_flags[lookup_read[1:0]][1];
-  assign head_line_last = lookup_flags[lookup_read[1:0]][0];
+  logic [3:0] head_flags;
+  assign head_flags = lookup_flags[lookup_read[1:0]];
+  assign head_top = head_flags[3];
+  assign head_frame_last = head_flags[1];
+  assign head_line_last = head_flags[0];
 
   assign lookup_take = control != CONTROL_REWIND && !issue_active && lookup_read != lookup_answer && segment_space
                     && take_address_settled && take_slot_settled;
@@ -724,7 +726,7 @@ module fbc_fetch
 
     fbc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (raw_push && raw_write == i),
+      .enable      (raw_push && raw_write == int'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -769,7 +771,7 @@ module fbc_fetch
 
     fbc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (slot_push && slot_write == i),
+      .enable      (slot_push && slot_write == int'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -1014,7 +1016,9 @@ module fbc_fetch
   logic [127:0] pixel_group_data;
 
   assign above_group = pixel_top ? '0 : above_data;
-  assign raw_group = pixel_group[0] ? raw_data[raw_read][255:128] : raw_data[raw_read][127:0];
+  logic [255:0] raw_head;
+  assign raw_head = raw_data[raw_read];
+  assign raw_group = pixel_group[0] ? raw_head[255:128] : raw_head[127:0];
 
   // the upper half of each channel sum is formed for both carries, to keep the add short after the read
   for (genvar c = 0; c < 16; c++) begin : g_channel

@@ -111,7 +111,9 @@ module fbc_line_history (
 
   // Reads take the bank first, and a colliding write waits in the queue. A read served from the queue holds
   // the write back as well, so the write does not wait for the queue search.
-  assign drain = queue_count != 0 && !(read_issue && queue_word[queue_head][1:0] == read_word[1:0]);
+  logic [9:0] head_word;
+  assign head_word = queue_word[queue_head];
+  assign drain = queue_count != 0 && !(read_issue && head_word[1:0] == read_word[1:0]);
 
   // bank inputs leave flops
   logic [3:0]   bank_enable;
@@ -137,7 +139,7 @@ module fbc_line_history (
     logic write_here;
 
     assign read_here = read_sram && read_word[1:0] == b;
-    assign write_here = drain && queue_word[queue_head][1:0] == b;
+    assign write_here = drain && head_word[1:0] == b;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -147,7 +149,7 @@ module fbc_line_history (
         bank_enable[b] <= read_here || write_here;
         bank_write[b] <= write_here;
       end
-      bank_address[b] <= write_here ? queue_word[queue_head][9:2] : read_word[9:2];
+      bank_address[b] <= write_here ? head_word[9:2] : read_word[9:2];
     end
 
     fbc_sram_256x128 u_bank (
