@@ -36,18 +36,20 @@ synthesis, routing, GDS and the whole sign-off run are not done yet.
 | Size | about 50,000 cells at LANES 2 to 4 | 86,671 cells, 80,261 logic cells (buffers and ties aside), 19,842 registers, at LANES = 4 | synthesis of run place_3 |
 | Snoop marking | 2 fclk + 14 core cycles | checked by bench assertions in snoop_fifo and snoop_refetch | bench |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | signoff mutants, commit db7602e |
-| Coverage | 90% of lines and of branches | 99.2% of lines, 98.6% of branches | signoff coverage, commit cb97ce4 |
+| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff coverage, commit db7602e |
+| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x`, commit ede5829 |
 
 ## Use
 
-Tools: Verilator, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (at `$FLOW_HOME`), KLayout, Python 3
+Tools: Verilator, Icarus Verilog, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (at `$FLOW_HOME`), KLayout, Python 3
 with pytest, and the `signoff` command, which is the project's sign-off and must be installed. rumur (Debian package)
 is needed only for `make model`.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check (and its rejection of a faulty copy) and `signoff run --early` on the placed database |
 | `make test` | model tests and the twelve bench runs (`tb/run.sh`) |
+| `make reset-x` | four-state simulation in Icarus: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | flow stages into `build/flow/`; a stage is redone only when its inputs' content changes |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
