@@ -6,7 +6,18 @@ MODE_SDC := constraints/func_hi.sdc constraints/func_lo.sdc constraints/shift.sd
 STAGE := flow/stage.sh
 export FLOW_HOME
 
-.PHONY: synth floorplan pdn scan place check-floorplan check-floorplan-fault early flow-clean
+# timing of a stage's database in every mode, at the corners given
+define stage_timing
+	mkdir -p $(FLOW_OUT)/reports
+	for corner in $(2); do for mode in func_hi func_lo shift; do \
+	  $(STAGE) timing_$(1)_$${mode}_$$corner $(FLOW_OUT)/reports/$(1)_$${mode}_$$corner.txt $(FLOW_OUT)/$(1).odb \
+	    flow/setup.tcl flow/report_timing.tcl $(MODE_SDC) -- \
+	    env MODE=$$mode STAGE=$(1) CORNER=$$corner $(OPENROAD_RUN) flow/report_timing.tcl || exit 1; \
+	  cat $(FLOW_OUT)/reports/$(1)_$${mode}_$$corner.txt; \
+	done; done
+endef
+
+.PHONY: synth floorplan pdn scan place cts clocks global-route route check-floorplan check-floorplan-fault early flow-clean
 
 synth:
 	$(STAGE) synth $(FLOW_OUT)/1_synth.v $(RTL_FILES) flow/config.mk flow/mynah_fbc.sdc constraints/functional.sdc flow/synth.sh -- \
@@ -31,14 +42,38 @@ place: scan
 	$(STAGE) place $(FLOW_OUT)/4_place.odb $(FLOW_OUT)/4_1_global.odb flow/setup.tcl flow/floorplan_settings.tcl flow/place.tcl \
 	  flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  $(OPENROAD_RUN) flow/place.tcl
-	mkdir -p $(FLOW_OUT)/reports
-	for mode in func_hi func_lo shift; do \
-	  $(STAGE) timing_$$mode $(FLOW_OUT)/reports/4_place_$$mode.txt $(FLOW_OUT)/4_place.odb flow/setup.tcl flow/report_timing.tcl $(MODE_SDC) -- \
-	    env MODE=$$mode STAGE=4_place $(OPENROAD_RUN) flow/report_timing.tcl || exit 1; \
-	  cat $(FLOW_OUT)/reports/4_place_$$mode.txt; \
-	done
+	$(call stage_timing,4_place,ss)
 	$(STAGE) image $(FLOW_OUT)/4_place.png $(FLOW_OUT)/4_place.odb flow/image.tcl -- \
-	  env QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl
+	  env QT_QPA_PLATFORM=offscreen STAGE=4_place $(OPENROAD_RUN) flow/image.tcl
+
+cts: place
+	$(STAGE) cts $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/4_place.odb flow/setup.tcl flow/cts.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
+	  $(OPENROAD_RUN) flow/cts.tcl
+	$(call stage_timing,5_cts,ss ff)
+	$(STAGE) image_5_cts $(FLOW_OUT)/5_cts.png $(FLOW_OUT)/5_cts.odb flow/image.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen STAGE=5_cts $(OPENROAD_RUN) flow/image.tcl
+
+# tree insertion and skew against the clocking targets, in both functional modes
+clocks: cts
+	mkdir -p $(FLOW_OUT)/reports
+	status=0; \
+	for mode in func_hi func_lo; do \
+	  env MODE=$$mode STAGE=5_cts $(OPENROAD_RUN) flow/clock_report.tcl > $(FLOW_OUT)/logs/clocks_5_cts_$$mode.log 2>&1 || status=1; \
+	  cat $(FLOW_OUT)/reports/5_cts_clocks_$$mode.txt || status=1; \
+	done; \
+	exit $$status
+
+global-route: cts
+	$(STAGE) global_route $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/floorplan_settings.tcl flow/global_route.tcl \
+	  flow/mynah_fbc.sdc constraints/functional.sdc -- \
+	  env QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/global_route.tcl
+	$(call stage_timing,5_1_grt,ss ff)
+	$(STAGE) image_5_1_grt $(FLOW_OUT)/5_1_grt.png $(FLOW_OUT)/5_1_grt.odb flow/image.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen STAGE=5_1_grt $(OPENROAD_RUN) flow/image.tcl
+
+route: global-route
+	$(STAGE) route $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_1_grt.odb flow/setup.tcl flow/floorplan_settings.tcl flow/route.tcl -- \
+	  $(OPENROAD_RUN) flow/route.tcl
 
 check-floorplan: place
 	$(OPENROAD_RUN) flow/check_floorplan.tcl

@@ -1,23 +1,35 @@
-# usage: MODE=func_hi STAGE=4_place openroad -exit flow/report_timing.tcl
+# usage: MODE=func_hi STAGE=4_place CORNER=ss openroad -exit flow/report_timing.tcl
 source flow/setup.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
-read_corners {ss}
+set corner $::env(CORNER)
+read_corners [list $corner]
 read_db $out/$stage.odb
-read_sdc constraints/$mode.sdc
-set_wire_estimates
-estimate_parasitics -placement
 
-# worst and total negative slack of each path group, setup at SS with the SDC's derates
-proc group_slacks {} {
-  with_output_to_variable report {
-    report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -format end
-  }
+# stages after placement time the built tree, and port budgets follow it
+if {$stage ne "4_place"} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/$mode.sdc
+if {$stage ne "4_place"} {
+  set_propagated_clock [all_clocks]
+}
+set_wire_estimates
+if {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# worst and total negative slack of each path group, setup (max) or hold (min) with the SDC's derates
+proc group_slacks {side} {
+  with_output_to_variable report \
+    "report_checks -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint -format end"
   set worst [dict create]
   set total [dict create]
   set group ""
   foreach line [split $report "\n"] {
-    if {[regexp {^max_delay/setup group (.+)$} $line -> group]} {
+    if {[regexp {^(max|min)_delay/(setup|hold) group (.+)$} $line -> kind check group]} {
       continue
     }
     if {[regexp {^(\S+).*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} $line -> endpoint slack]} {
@@ -57,16 +69,19 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 
-set file [open $out/reports/${stage}_$mode.txt w]
-puts $file [format "mode %s, stage %s, corner ss, utilization %.1f%%, %d cells, SLVT %.1f%%" $mode $stage $utilization $cells [expr {100.0 * $slvt / $cells}]]
-puts $file "setup (ps)"
-puts $file [format "%-24s %10s %12s" group wns tns]
-foreach row [group_slacks] {
-  puts $file $row
+set report $out/reports/${stage}_${mode}_$corner
+set file [open $report.txt w]
+puts $file [format "mode %s, stage %s, corner %s, utilization %.1f%%, %d cells, SLVT %.1f%%" $mode $stage $corner $utilization $cells [expr {100.0 * $slvt / $cells}]]
+foreach {side title} {max setup min hold} {
+  puts $file "$title (ps)"
+  puts $file [format "%-24s %10s %12s" group wns tns]
+  foreach row [group_slacks $side] {
+    puts $file $row
+  }
 }
 close $file
 
-puts "timing: $mode"
-puts [exec cat $out/reports/${stage}_$mode.txt]
-report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 > $out/reports/${stage}_${mode}_paths.txt
-report_checks -path_delay min -group_path_count 1 -digits 1 >> $out/reports/${stage}_${mode}_paths.txt
+puts "timing: $mode $corner"
+puts [exec cat $report.txt]
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1 > ${report}_paths.txt
+report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1 >> ${report}_paths.txt
