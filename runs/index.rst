@@ -48,3 +48,23 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - not routed
      - not routed
      - 94,641 / 56.7%
+   * - :doc:`cts_1 <cts_1>`
+     - f45fc57 on the place_2 database
+     - clock tree
+     - -0.1 / +18.4
+     - -0.1 / 0
+     - +341.9
+     - FF: core -49.9, fclk -41.8, pln_clk -12.7; SHIFT -176.7
+     - not routed
+     - not routed
+     - 109,985 / 60.9%
+   * - :doc:`cts_1 <cts_1>` (global route)
+     - f45fc57 on the place_2 database
+     - global route
+     - -33.5 / +9.3
+     - -1,164 / 0
+     - +350.1
+     - FF: core -49.6, fclk -48.0, pln_clk -15.2; SHIFT -185.2
+     - 0
+     - detailed route stopped at half of its first pass (7,874 violations then)
+     - 109,985 / 60.9%
