@@ -63,12 +63,14 @@ First review
      - medium
      - OR3 root with the test clock ANDed with ``scan_mode``; 65 ps mux, 305 ps tree, 30 ps RTL gates; LVT or SLVT
        trunk buffers; clock wires estimated on M5.
-     - clock tree insertion and skew script, both functional modes (not yet run)
+     - ``flow/clock_report.tcl`` in both functional modes; run cts_1 measured 481 ps and 102 ps, so the budget is
+       still missed
    * - R9
      - In SHIFT the mux's own select flops have no clock.
      - medium
      - Their branches pass a test mux; ``scan_mode`` forces both side enables off.
-     - SHIFT timing with no unclocked register; scan shift simulation (not yet run)
+     - SHIFT timing with no unclocked register (``signoff run --early``, constrained, run place_3); scan shift
+       simulation (not yet written)
    * - R10
      - A port accepts a transfer in the cycles before its domain learns of a reset, and the transfer is lost.
      - medium

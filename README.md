@@ -18,15 +18,18 @@ derived sizes, is [doc/plan.rst](doc/plan.rst); the review findings are in
 
 ## Status
 
-The design is not signed off. The RTL, testbench, constraints and the flow through placement are in; clock tree
-synthesis, routing, GDS and the whole sign-off run are not done yet.
+The design is not signed off. Closed: the RTL of every unit at full size with LANES = 4, the testbench (12 runs,
+all passing), the reference model, the Murphi models, the constraints of the three modes, and the flow through
+placement, where no endpoint fails with ideal clocks. Open: the clock trees miss their insertion and skew targets and
+hold is not yet repaired (run cts_1); detailed routing, GDS, the hand-off views and the whole sign-off run are not
+done; the cell count is 1.6 times the planned 50,000.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
 | Setup, SS with OCV, three modes | no negative slack after routing | at placement with ideal clocks: FUNC_HI core +20.5 ps, fclk +30.1 ps; FUNC_LO core +366.7 ps; SHIFT tclk +4,844 ps (estimates: typical-only SRAM views) | run place_3, commit b1af77e |
-| Hold, SS and FF | no negative slack | not measured: no clock tree yet | |
-| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | not built | |
-| fclk tree | insertion 350 ps, skew 80 ps | not built | |
+| Hold, SS and FF | no negative slack | after the first tree and global route: FF core -49.6 ps, fclk -48.0 ps, pln_clk -15.2 ps; SHIFT -185.2 ps; missed | run cts_1 on the place_2 database, commit f45fc57 |
+| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 481.0 ps and 101.9 ps (FUNC_HI), 482.3 ps and 101.9 ps (FUNC_LO); missed | run cts_1 |
+| fclk tree | insertion 350 ps, skew 80 ps | 361.0 ps and 51.5 ps; insertion missed | run cts_1 |
 | Crossings and Gray pointer buses | 600 ps a bit, spread 250 ps | every crossing bounded by set_max_delay 600 ps, worst +36.1 ps at placement; spread not measured | run place_3 |
 | Minimum pulse width at the mux output | 45% of the period | constrained in the SDC; not judged without a tree | |
 | SLVT share | at most 35% of cells | 4.0% at placement | run place_3 |
