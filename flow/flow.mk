@@ -17,7 +17,7 @@ define stage_timing
 	done; done
 endef
 
-.PHONY: synth floorplan pdn scan place cts clocks global-route route check-floorplan check-floorplan-fault early flow-clean
+.PHONY: synth floorplan pdn scan place cts clocks global-route route check-floorplan check-floorplan-fault early flow-clean slvt-share gray-spread
 
 synth:
 	$(STAGE) synth $(FLOW_OUT)/1_synth.v $(RTL_FILES) flow/config.mk flow/mynah_fbc.sdc constraints/functional.sdc flow/synth.sh -- \
@@ -87,6 +87,28 @@ check-floorplan-fault: place
 	grep -q "pins must face west" $(FLOW_OUT)/logs/check_floorplan_fault.log
 	grep -q "pln_valid south" $(FLOW_OUT)/logs/check_floorplan_fault.log
 	echo "check_floorplan rejects the faulty database"
+
+# SLVT cells against the limit on the share of standard cells
+slvt-share: place
+	mkdir -p $(FLOW_OUT)/logs
+	status=0; \
+	$(OPENROAD_RUN) flow/slvt_share.tcl > $(FLOW_OUT)/logs/slvt_share.log 2>&1 || status=1; \
+	tail -n 1 $(FLOW_OUT)/logs/slvt_share.log; \
+	exit $$status
+
+# Gray pointer bus delay and spread between the core clock and fclk, in both functional modes
+gray-spread: cts
+	mkdir -p $(FLOW_OUT)/logs
+	status=0; \
+	for mode in func_hi func_lo; do \
+	  if env MODE=$$mode $(OPENROAD_RUN) flow/gray_spread.tcl > $(FLOW_OUT)/logs/gray_spread_$$mode.log 2>&1; then \
+	    sed -n '/^Gray pointer buses/,$$p' $(FLOW_OUT)/logs/gray_spread_$$mode.log; \
+	  else \
+	    status=1; \
+	    tail -n 20 $(FLOW_OUT)/logs/gray_spread_$$mode.log; \
+	  fi; \
+	done; \
+	exit $$status
 
 early: place
 	signoff run signoff/mynah_fbc.toml --early $(FLOW_OUT)/4_place.odb
