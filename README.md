@@ -30,7 +30,7 @@ done; the cell count is 1.6 times the planned 50,000.
 | Hold, SS and FF | no negative slack | after the first tree and global route: FF core -49.6 ps, fclk -48.0 ps, pln_clk -15.2 ps; SHIFT -185.2 ps; missed | run cts_1 on the place_2 database, commit f45fc57 |
 | Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 481.0 ps and 101.9 ps (FUNC_HI), 482.3 ps and 101.9 ps (FUNC_LO); missed | run cts_1 |
 | fclk tree | insertion 350 ps, skew 80 ps | 361.0 ps and 51.5 ps; insertion missed | run cts_1 |
-| Crossings and Gray pointer buses | 600 ps a bit, spread 250 ps | every crossing bounded by set_max_delay 600 ps, worst +36.1 ps at placement (run place_3); 9 Gray buses, 42 bits, worst bit 137.2 ps and worst spread 47.7 ps after global route (`make gray-spread`) | runs place_3 and cts_1, commit of this README |
+| Crossings and Gray pointer buses | 600 ps a bit, spread 250 ps | every crossing bounded by set_max_delay 600 ps, worst +36.1 ps at placement (run place_3); 9 Gray buses, 42 bits, worst bit 137.2 ps and worst spread 47.7 ps after global route (`make gray-spread`) | runs place_3 and cts_1, scripts of commit af9482f |
 | Minimum pulse width at the mux output | 45% of the period | constrained in the SDC; not judged without a tree | |
 | SLVT share | at most 35% of cells | 4.4% of standard cells at placement, 6.6% after the tree and hold repair (`make slvt-share`) | runs place_2 and cts_1 |
 | Static IR drop | 3% per rail | not measured | |
