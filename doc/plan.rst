@@ -195,10 +195,10 @@ read-modify-write forwarding are the tightest loops.
 
 Outline. The architecture planned about 19,000 um2 of cells and macros at a starting utilization of 52%, which
 gives a core of about 36,500 um2, 175 um wide and 210 um high at 1.2:1 with the long sides west and east. The floorplan
-script derives the outline from the synthesized area. The synthesis of run place_3 (the trial netlist) gives a core of
-188.4 um by 226.3 um, 51.5% utilized at the floorplan.
+script derives the outline from the synthesized area. The synthesis of run place_4 (the trial netlist) gives a core of
+188.5 um by 226.3 um, 51.5% utilized at the floorplan.
 
-Size and LANES. At LANES = 4 the trial netlist has 86,671 cells, of which 80,261 are logic cells in the sense of the
+Size and LANES. At LANES = 4 the trial netlist (run place_4) has 87,014 cells, of which 80,599 are logic cells in the sense of the
 sign-off size check (buffers and ties aside) and 19,842 are registers. That is about 1.6 times the planned 50,000 and
 within the specification's ceiling of 100,000. The registers are most of the difference: the fabric interface, the
 compressor, the decompressor and the fetch sequencer each hold 3,800 to 5,400 flops in 256-bit holding registers,

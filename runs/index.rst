@@ -48,6 +48,16 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - not routed
      - not routed
      - 94,641 / 56.7%
+   * - :doc:`place_4 <place_4>`
+     - f45fc57
+     - placement
+     - +17.4 / +30.5
+     - 0 / 0
+     - +367.6
+     - not measured
+     - not routed
+     - not routed
+     - 94,750 / 56.6%
    * - :doc:`cts_1 <cts_1>`
      - f45fc57 on the place_2 database
      - clock tree

@@ -7,7 +7,7 @@ and CPU writes invalidate the segments they touch. The block is written in Syste
 with OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages, for FUNC_HI (cdclk_a, 1.0 GHz),
 FUNC_LO (cdclk_b, 625 MHz) and SHIFT (tclk) on one database.
 
-![Placed layout](doc/images/placed.png)
+![Placed layout, run place_4](doc/images/placed.png)
 
 The specification is [doc/interface.rst](doc/interface.rst); the plan, with clocking, memories, floorplan and the
 derived sizes, is [doc/plan.rst](doc/plan.rst); the review findings are in
@@ -26,17 +26,17 @@ done; the cell count is 1.6 times the planned 50,000.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack after routing | at placement with ideal clocks: FUNC_HI core +20.5 ps, fclk +30.1 ps; FUNC_LO core +366.7 ps; SHIFT tclk +4,844 ps (estimates: typical-only SRAM views) | run place_3, commit b1af77e |
+| Setup, SS with OCV, three modes | no negative slack after routing | at placement with ideal clocks: FUNC_HI core +17.4 ps, fclk +30.5 ps; FUNC_LO core +367.6 ps; SHIFT tclk +4,897 ps (estimates: typical-only SRAM views) | run place_4, commit f45fc57 |
 | Hold, SS and FF | no negative slack | after the first tree and global route: FF core -49.6 ps, fclk -48.0 ps, pln_clk -15.2 ps; SHIFT -185.2 ps; missed | run cts_1 on the place_2 database, commit f45fc57 |
 | Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 481.0 ps and 101.9 ps (FUNC_HI), 482.3 ps and 101.9 ps (FUNC_LO); missed | run cts_1 |
 | fclk tree | insertion 350 ps, skew 80 ps | 361.0 ps and 51.5 ps; insertion missed | run cts_1 |
-| Crossings and Gray pointer buses | 600 ps a bit, spread 250 ps | every crossing bounded by set_max_delay 600 ps, worst +36.1 ps at placement (run place_3); 9 Gray buses, 42 bits, worst bit 137.2 ps and worst spread 47.7 ps after global route (`make gray-spread`) | runs place_3 and cts_1, scripts of commit af9482f |
+| Crossings and Gray pointer buses | 600 ps a bit, spread 250 ps | every crossing bounded by set_max_delay 600 ps, worst +20.9 ps at placement (run place_4); 9 Gray buses, 42 bits, worst bit 137.2 ps and worst spread 47.7 ps after global route (`make gray-spread`) | runs place_4 and cts_1, scripts of commit af9482f |
 | Minimum pulse width at the mux output | 45% of the period | constrained in the SDC; not judged without a tree | |
 | SLVT share | at most 35% of cells | 4.4% of standard cells at placement, 6.6% after the tree and hold repair (`make slvt-share`) | runs place_2 and cts_1 |
 | Static IR drop | 3% per rail | not measured | |
 | Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload run, commit f28d0c0 |
 | Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload run, commit f28d0c0 |
-| Size | about 50,000 cells at LANES 2 to 4 | 86,671 cells, 80,261 logic cells (buffers and ties aside), 19,842 registers, at LANES = 4 | synthesis of run place_3 |
+| Size | about 50,000 cells at LANES 2 to 4 | 87,014 cells, 80,599 logic cells (buffers and ties aside), 19,842 registers, at LANES = 4 | synthesis of run place_4 |
 | Snoop marking | 2 fclk + 14 core cycles | checked by bench assertions in snoop_fifo and snoop_refetch | bench |
 | Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | signoff mutants, commit db7602e |
 | Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff coverage, commit db7602e |
