@@ -38,14 +38,14 @@ done; the cell count is 1.6 times the planned 50,000.
 | Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload run, commit f28d0c0 |
 | Size | about 50,000 cells at LANES 2 to 4 | 87,014 cells, 80,599 logic cells (buffers and ties aside), 19,842 registers, at LANES = 4 | synthesis of run place_4 |
 | Snoop marking | 2 fclk + 14 core cycles | checked by bench assertions in snoop_fifo and snoop_refetch | bench |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | signoff mutants, commit db7602e |
-| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff coverage, commit db7602e |
-| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x`, commit ede5829 |
+| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | signoff mutants in CI, run place_4, commit f45fc57 |
+| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff coverage in CI, run place_4, commit f45fc57 |
+| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x` in CI, run place_4, commit f45fc57 |
 
 ## Use
 
-Tools: Verilator, Icarus Verilog, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (at `$FLOW_HOME`), KLayout, Python 3
-with pytest, and the `signoff` command, which is the project's sign-off and must be installed. rumur (Debian package)
+Tools: Verilator, Icarus Verilog, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (at `$FLOW_HOME`),
+KLayout, Python 3 with pytest, and the `signoff` command, which is the project's sign-off and must be installed. rumur (Debian package)
 is needed only for `make model`.
 
 | Command | What it does |
@@ -55,7 +55,9 @@ is needed only for `make model`.
 | `make reset-x` | four-state simulation in Icarus: no control output unknown after reset |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | flow stages into `build/flow/`; a stage is redone only when its inputs' content changes |
+| `make cts`, `clocks`, `global-route`, `route` | clock trees with their repair, the tree report against the clocking targets, global and detailed routing (not yet closed) |
+| `make slvt-share`, `gray-spread` | the SLVT share and the Gray pointer buses' delay and spread against their targets |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 
-`build/` holds every generated file and is not committed.
+`build/` holds every generated file and is not committed. `make ci` took 34 minutes on a clean clone (run place_4), most of it in the flow through placement.
