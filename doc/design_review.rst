@@ -63,8 +63,8 @@ First review
      - medium
      - OR3 root with the test clock ANDed with ``scan_mode``; 65 ps mux, 305 ps tree, 30 ps RTL gates; LVT or SLVT
        trunk buffers; clock wires estimated on M5.
-     - ``flow/clock_report.tcl`` in both functional modes; run cts_1 measured 481 ps and 102 ps, so the budget is
-       still missed
+     - ``flow/clock_report.tcl`` in both functional modes; runs cts_1 and cts_2 measured 481 ps and 102 ps, then
+       475 ps and 96 ps, so the budget is still missed
    * - R9
      - In SHIFT the mux's own select flops have no clock.
      - medium

@@ -78,3 +78,13 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 0
      - detailed route stopped at half of its first pass (7,874 violations then)
      - 109,985 / 60.9%
+   * - :doc:`cts_2 <cts_2>`
+     - cts.tcl of the commit that adds this row, on the place_2 database
+     - clock tree
+     - +10.0 / +31.7
+     - 0 / 0
+     - +364.5
+     - FF: core -49.9, fclk -35.1, pln_clk -1.5; SHIFT -178.0
+     - not routed
+     - not routed
+     - 109,874 / 60.9%

@@ -21,15 +21,15 @@ derived sizes, is [doc/plan.rst](doc/plan.rst); the review findings are in
 The design is not signed off. Closed: the RTL of every unit at full size with LANES = 4, the testbench (12 runs,
 all passing), the reference model, the Murphi models, the constraints of the three modes, and the flow through
 placement, where no endpoint fails with ideal clocks. Open: the clock trees miss their insertion and skew targets and
-hold is not yet repaired (run cts_1); detailed routing, GDS, the hand-off views and the whole sign-off run are not
+hold is not yet repaired (runs cts_1 and cts_2); detailed routing, GDS, the hand-off views and the whole sign-off run are not
 done; the cell count is 1.6 times the planned 50,000.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
 | Setup, SS with OCV, three modes | no negative slack after routing | at placement with ideal clocks: FUNC_HI core +17.4 ps, fclk +30.5 ps; FUNC_LO core +367.6 ps; SHIFT tclk +4,897 ps (estimates: typical-only SRAM views) | run place_4, commit f45fc57 |
-| Hold, SS and FF | no negative slack | after the first tree and global route: FF core -49.6 ps, fclk -48.0 ps, pln_clk -15.2 ps; SHIFT -185.2 ps; missed | run cts_1 on the place_2 database, commit f45fc57 |
-| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 481.0 ps and 101.9 ps (FUNC_HI), 482.3 ps and 101.9 ps (FUNC_LO); missed | run cts_1 |
-| fclk tree | insertion 350 ps, skew 80 ps | 361.0 ps and 51.5 ps; insertion missed | run cts_1 |
+| Hold, SS and FF | no negative slack | after the tree: FF core -49.9 ps, fclk -35.1 ps, pln_clk -1.5 ps; SHIFT -178.0 ps; missed | run cts_2 on the place_2 database |
+| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 475.0 ps and 95.9 ps (FUNC_HI), 476.3 ps and 95.9 ps (FUNC_LO); missed | run cts_2 on the place_2 database |
+| fclk tree | insertion 350 ps, skew 80 ps | 356.5 ps and 47.0 ps; insertion missed | run cts_2 |
 | Crossings and Gray pointer buses | 600 ps a bit, spread 250 ps | every crossing bounded by set_max_delay 600 ps, worst +20.9 ps at placement (run place_4); 9 Gray buses, 42 bits, worst bit 137.2 ps and worst spread 47.7 ps after global route (`make gray-spread`) | runs place_4 and cts_1, scripts of commit af9482f |
 | Minimum pulse width at the mux output | 45% of the period | constrained in the SDC; not judged without a tree | |
 | SLVT share | at most 35% of cells | 4.4% of standard cells at placement, 6.6% after the tree and hold repair (`make slvt-share`) | runs place_2 and cts_1 |
