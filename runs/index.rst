@@ -79,7 +79,7 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - detailed route stopped at half of its first pass (7,874 violations then)
      - 109,985 / 60.9%
    * - :doc:`cts_2 <cts_2>`
-     - cts.tcl of the commit that adds this row, on the place_2 database
+     - eccf6b6 on the place_2 database
      - clock tree
      - +10.0 / +31.7
      - 0 / 0
