@@ -1,12 +1,14 @@
+// Clocks and resets start by their declarations rather than by an assignment at time 0, which a start with every
+// variable at one, or at random, would see as an edge ahead of the first reset.
 module tb_clocks (
-  output logic cdclk_a,
-  output logic cdclk_b,
-  output logic fclk,
-  output logic rclk,
-  output logic tclk,
-  output logic core_rst_n,
-  output logic fab_rst_n,
-  output logic reg_rst_n
+  output logic cdclk_a = 0,
+  output logic cdclk_b = 0,
+  output logic fclk = 0,
+  output logic rclk = 0,
+  output logic tclk = 0,
+  output logic core_rst_n = 1,
+  output logic fab_rst_n = 1,
+  output logic reg_rst_n = 1
 );
 
   realtime a_half = 0.5;
@@ -26,11 +28,6 @@ module tb_clocks (
     if ($value$plusargs("period_ns=%f", period)) begin
       a_half = period / 2.0;
     end
-    cdclk_a = 0;
-    cdclk_b = 0;
-    fclk = 0;
-    rclk = 0;
-    tclk = 0;
   end
 
   // a stopped clock rests low
@@ -61,9 +58,6 @@ module tb_clocks (
 
   // resets fall at 0.3 ns, so every synchronizer sees an assertion edge
   initial begin
-    core_rst_n = 1;
-    fab_rst_n = 1;
-    reg_rst_n = 1;
     #0.312;
     core_rst_n = 0;
     fab_rst_n = 0;
