@@ -1,6 +1,7 @@
 # usage: MODE=func_hi STAGE=5_cts openroad -exit flow/clock_report.tcl; limits in ps from CORE_INSERTION, CORE_SKEW,
 # FCLK_INSERTION and FCLK_SKEW
 source flow/setup.tcl
+source flow/parasitics.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
 set core_clock [dict get {func_hi cdclk_a func_lo cdclk_b} $mode]
@@ -110,8 +111,7 @@ set ::clock_tree_built 1
 set status [catch {
   read_sdc constraints/$mode.sdc
   set_propagated_clock [all_clocks]
-  set_wire_estimates
-  estimate_parasitics -placement
+  load_parasitics
   sta::worst_slack_cmd max
   judge $mode $core_clock [tree_figures core_clk $core_clock] [dict get $limits core_insertion] [dict get $limits core_skew]
   judge $mode fclk [tree_figures fab_clk fclk] [dict get $limits fclk_insertion] [dict get $limits fclk_skew]

@@ -292,12 +292,20 @@ foreach entry $hung {
 report_clock_latency -clocks {cdclk_a fclk rclk} -digits 1
 
 # setup and hold at both corners
-repair_timing -setup_margin 10 -hold_margin 10 -max_utilization 75 -verbose
+# The plane outputs leave this repair: with both corners in one session pln_clk, a generated clock, gets a latency
+# that mixes them, and the repair chased -168 ps on pln_data that the one-corner reports show as -1.5 ps (run cts_2).
+# They are judged by the one-corner stage reports instead. This exception lives in the flow session only.
+set_false_path -hold -to [get_ports {pln_valid pln_data* pln_line_end pln_frame_start}]
+repair_timing -setup -setup_margin 10 -max_utilization 75 -verbose
+# Hold buffers may be the platform's delay cells, which its *xp* pattern bars; one of them replaces two or three
+# buffers on a shift path.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -setup_margin 10 -hold_margin 10 -max_utilization 75 -verbose
 detailed_placement
 check_placement -verbose
 optimize_mirroring
 
-write_db $out/5_cts.odb
+write_db $out/5_cts_func.odb
 report_design_area
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -6,18 +6,23 @@ MODE_SDC := constraints/func_hi.sdc constraints/func_lo.sdc constraints/shift.sd
 STAGE := flow/stage.sh
 export FLOW_HOME
 
-# timing of a stage's database in every mode, at the corners given
+# timing of a stage's database in every mode, at the corners given, the sessions side by side
 define stage_timing
 	mkdir -p $(FLOW_OUT)/reports
+	status=0; \
 	for corner in $(2); do for mode in func_hi func_lo shift; do \
 	  $(STAGE) timing_$(1)_$${mode}_$$corner $(FLOW_OUT)/reports/$(1)_$${mode}_$$corner.txt $(FLOW_OUT)/$(1).odb \
-	    flow/setup.tcl flow/report_timing.tcl $(MODE_SDC) -- \
-	    env MODE=$$mode STAGE=$(1) CORNER=$$corner $(OPENROAD_RUN) flow/report_timing.tcl || exit 1; \
-	  cat $(FLOW_OUT)/reports/$(1)_$${mode}_$$corner.txt; \
-	done; done
+	    flow/setup.tcl flow/parasitics.tcl flow/report_timing.tcl $(MODE_SDC) -- \
+	    env MODE=$$mode STAGE=$(1) CORNER=$$corner $(OPENROAD_RUN) flow/report_timing.tcl & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for corner in $(2); do for mode in func_hi func_lo shift; do \
+	  cat $(FLOW_OUT)/reports/$(1)_$${mode}_$$corner.txt || status=1; \
+	done; done; \
+	exit $$status
 endef
 
-.PHONY: synth floorplan pdn scan place cts clocks global-route route check-floorplan check-floorplan-fault early flow-clean slvt-share gray-spread
+.PHONY: synth floorplan pdn scan place cts clocks global-route route check-floorplan check-floorplan-fault early flow-clean slvt-share gray-spread final-checks
 
 synth:
 	$(STAGE) synth $(FLOW_OUT)/1_synth.v $(RTL_FILES) flow/config.mk flow/mynah_fbc.sdc constraints/functional.sdc flow/synth.sh -- \
@@ -47,24 +52,34 @@ place: scan
 	  env QT_QPA_PLATFORM=offscreen STAGE=4_place $(OPENROAD_RUN) flow/image.tcl
 
 cts: place
-	$(STAGE) cts $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/4_place.odb flow/setup.tcl flow/cts.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
+	$(STAGE) cts $(FLOW_OUT)/5_cts_func.odb $(FLOW_OUT)/4_place.odb flow/setup.tcl flow/cts.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  $(OPENROAD_RUN) flow/cts.tcl
-	$(call stage_timing,5_cts,ss ff)
-	$(STAGE) image_5_cts $(FLOW_OUT)/5_cts.png $(FLOW_OUT)/5_cts.odb flow/image.tcl -- \
-	  env QT_QPA_PLATFORM=offscreen STAGE=5_cts $(OPENROAD_RUN) flow/image.tcl
+	$(STAGE) cts_shift $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/5_cts_func.odb flow/setup.tcl flow/cts_shift.tcl constraints/shift.sdc -- \
+	  $(OPENROAD_RUN) flow/cts_shift.tcl
+	$(STAGE) cts_plane_ff $(FLOW_OUT)/5_cts_plane_ff.odb $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/cts_plane.tcl flow/mynah_fbc.sdc \
+	  constraints/functional.sdc -- env CORNER=ff $(OPENROAD_RUN) flow/cts_plane.tcl
+	$(STAGE) cts_plane_ss $(FLOW_OUT)/5_cts_plane_ss.odb $(FLOW_OUT)/5_cts_plane_ff.odb flow/setup.tcl flow/cts_plane.tcl flow/mynah_fbc.sdc \
+	  constraints/functional.sdc -- env CORNER=ss $(OPENROAD_RUN) flow/cts_plane.tcl
+	$(call stage_timing,5_cts_plane_ss,ss ff)
+	$(STAGE) image_5_cts $(FLOW_OUT)/5_cts_plane_ss.png $(FLOW_OUT)/5_cts_plane_ss.odb flow/image.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen STAGE=5_cts_plane_ss $(OPENROAD_RUN) flow/image.tcl
 
 # tree insertion and skew against the clocking targets, in both functional modes
-clocks: cts
-	mkdir -p $(FLOW_OUT)/reports
+define clock_figures
+	mkdir -p $(FLOW_OUT)/reports $(FLOW_OUT)/logs
 	status=0; \
 	for mode in func_hi func_lo; do \
-	  env MODE=$$mode STAGE=5_cts $(OPENROAD_RUN) flow/clock_report.tcl > $(FLOW_OUT)/logs/clocks_5_cts_$$mode.log 2>&1 || status=1; \
-	  cat $(FLOW_OUT)/reports/5_cts_clocks_$$mode.txt || status=1; \
+	  env MODE=$$mode STAGE=$(1) $(OPENROAD_RUN) flow/clock_report.tcl > $(FLOW_OUT)/logs/clocks_$(1)_$$mode.log 2>&1 || status=1; \
+	  cat $(FLOW_OUT)/reports/$(1)_clocks_$$mode.txt || status=1; \
 	done; \
 	exit $$status
+endef
+
+clocks: cts
+	$(call clock_figures,5_cts_plane_ss)
 
 global-route: cts
-	$(STAGE) global_route $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/floorplan_settings.tcl flow/global_route.tcl \
+	$(STAGE) global_route $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_cts_plane_ss.odb flow/setup.tcl flow/floorplan_settings.tcl flow/global_route.tcl \
 	  flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  env QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/global_route.tcl
 	$(call stage_timing,5_1_grt,ss ff)
@@ -115,3 +130,41 @@ early: place
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
+
+# the project's own checks on the final database: stage timing at every corner, the trees, the Gray buses, the SLVT
+# share and the scan shift simulation; each runs, and the target fails if any failed
+final-checks: final
+	status=0; \
+	$(MAKE) --no-print-directory final-timing || status=1; \
+	$(MAKE) --no-print-directory final-clocks || status=1; \
+	$(MAKE) --no-print-directory final-gray || status=1; \
+	$(MAKE) --no-print-directory final-slvt || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	exit $$status
+
+.PHONY: final-timing final-clocks final-gray final-slvt
+final-timing:
+	$(call stage_timing,6_final,ss tt ff)
+
+final-clocks:
+	$(call clock_figures,6_final)
+
+final-gray:
+	mkdir -p $(FLOW_OUT)/logs
+	status=0; \
+	for mode in func_hi func_lo; do \
+	  if env MODE=$$mode GRAY_DB=$(FLOW_OUT)/6_final.odb $(OPENROAD_RUN) flow/gray_spread.tcl > $(FLOW_OUT)/logs/gray_6_final_$$mode.log 2>&1; then \
+	    sed -n '/^Gray pointer buses/,$$p' $(FLOW_OUT)/logs/gray_6_final_$$mode.log; \
+	  else \
+	    status=1; \
+	    tail -n 20 $(FLOW_OUT)/logs/gray_6_final_$$mode.log; \
+	  fi; \
+	done; \
+	exit $$status
+
+final-slvt:
+	mkdir -p $(FLOW_OUT)/logs
+	status=0; \
+	SLVT_DB=$(FLOW_OUT)/6_final.odb $(OPENROAD_RUN) flow/slvt_share.tcl > $(FLOW_OUT)/logs/slvt_6_final.log 2>&1 || status=1; \
+	tail -n 1 $(FLOW_OUT)/logs/slvt_6_final.log; \
+	exit $$status

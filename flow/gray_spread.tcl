@@ -1,6 +1,7 @@
 # usage: MODE=func_hi openroad -exit flow/gray_spread.tcl; GRAY_DB names another database, GRAY_DELAY and
 # GRAY_SPREAD the limits in ps
 source flow/setup.tcl
+source flow/parasitics.tcl
 set mode $::env(MODE)
 set database $out/5_cts.odb
 if {![file exists $database]} {
@@ -33,12 +34,7 @@ read_sdc constraints/$mode.sdc
 if {![string match 4_* $stage]} {
   set_propagated_clock [all_clocks]
 }
-set_wire_estimates
-if {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+load_parasitics
 
 # latest arrival at a synchronizer D pin, rise or fall, with the launching register and clocks
 proc bit_arrival {pin} {

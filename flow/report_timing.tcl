@@ -1,5 +1,6 @@
 # usage: MODE=func_hi STAGE=4_place CORNER=ss openroad -exit flow/report_timing.tcl
 source flow/setup.tcl
+source flow/parasitics.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
 set corner $::env(CORNER)
@@ -14,12 +15,7 @@ read_sdc constraints/$mode.sdc
 if {$stage ne "4_place"} {
   set_propagated_clock [all_clocks]
 }
-set_wire_estimates
-if {[grt::have_routes]} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+set parasitics [load_parasitics]
 
 # worst and total negative slack of each path group, setup (max) or hold (min) with the SDC's derates
 proc group_slacks {side} {
@@ -71,7 +67,7 @@ set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 
 set report $out/reports/${stage}_${mode}_$corner
 set file [open $report.txt w]
-puts $file [format "mode %s, stage %s, corner %s, utilization %.1f%%, %d cells, SLVT %.1f%%" $mode $stage $corner $utilization $cells [expr {100.0 * $slvt / $cells}]]
+puts $file [format "mode %s, stage %s, corner %s, parasitics %s, utilization %.1f%%, %d cells, SLVT %.1f%%" $mode $stage $corner $parasitics $utilization $cells [expr {100.0 * $slvt / $cells}]]
 foreach {side title} {max setup min hold} {
   puts $file "$title (ps)"
   puts $file [format "%-24s %10s %12s" group wns tns]

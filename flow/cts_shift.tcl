@@ -1,0 +1,143 @@
+# SHIFT after the functional repair of flow/cts.tcl, in a session of its own so that only the SHIFT constraints are
+# loaded. tclk reaches every root through a test mux, so in SHIFT the crossings between the functional domains are
+# paths inside one clock between trees of different latency: the rclk and fclk trees are 150 to 300 ps shorter than
+# the core tree, and run cts_3's first pass put 882 hold buffers on those paths, which pushed the functional crossings
+# past their 600 ps bound. Instead, delay cells on each test mux's tclk input bring every tree's mean register arrival
+# to the core's, on a branch that the functional clocks never take; hold repair then handles the spread that is left.
+source flow/setup.tcl
+read_corners {ss ff}
+read_db $out/5_cts_func.odb
+set_wire_estimates
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+# as in flow/cts.tcl: the generated pln_clk mixes the corners in a two-corner session
+set_false_path -hold -to [get_ports {pln_valid pln_data* pln_line_end pln_frame_start}]
+set_false_path -hold -from [get_ports pln_ready]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+# latest rising tclk arrival at a pin over both corners, which is the slow one's
+proc tclk_arrival {pin} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[$path arrival] > 1e6 || ($latest ne "" && [$path arrival] <= $latest)} {
+        continue
+      }
+      set latest [$path arrival]
+    }
+    $paths finish
+  }
+  if {$latest eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui $latest]
+}
+
+# register clock pins below a test mux output, through buffers, inverters and clock gates
+proc domain_registers {driver_inst} {
+  set registers {}
+  set pending [list [[[ord::get_db_block] findInst $driver_inst] findITerm Y]]
+  while {[llength $pending]} {
+    set pending [lassign $pending output]
+    set net [$output getNet]
+    # the tree's dummy loads drive nothing
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend pending [$inst findITerm Y]
+      } elseif {[regexp {^ICG} $master]} {
+        lappend pending [$inst findITerm GCLK]
+      } elseif {[regexp {^(SDF|DFF|ASYNC)} $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend registers "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $registers
+}
+
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, so in SHIFT the gated registers have no
+# arrival here and only the ungated ones count
+proc mean_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [tclk_arrival [get_pins $pin]]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts_shift: no tclk arrival at any of [llength $pins] registers"
+  }
+  return [expr {$sum / $count}]
+}
+
+set core_registers [domain_registers u_clock_mux.u_root]
+set core_mean [mean_arrival $core_registers]
+puts [format "cts_shift: core tree %d registers, mean tclk arrival %.1f ps" [llength $core_registers] $core_mean]
+
+# each other tree's tclk input gets delay cells, one at a time, until its mean is within half a cell of the core's
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set index 0
+foreach mux {u_fclk_test_mux.u_mux u_rclk_test_mux.u_mux u_clock_mux.u_a_test_mux.u_mux u_clock_mux.u_b_test_mux.u_mux} {
+  set registers [domain_registers $mux]
+  if {![llength $registers]} {
+    error "cts_shift: no registers below $mux"
+  }
+  set input [[$block findInst $mux] findITerm B1]
+  set mean [mean_arrival $registers]
+  set before $mean
+  set step ""
+  while {$core_mean - $mean > ($step eq "" ? 20.0 : $step / 2.0)} {
+    set net [$input getNet]
+    set cell [odb::dbInst_create $block $delay_master tclk_delay_$index]
+    set branch [odb::dbNet_create $block tclk_delay_net_$index]
+    $branch setSigType CLOCK
+    set box [[$input getInst] getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    $input disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $branch
+    $input connect $branch
+    incr index
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_arrival $registers]
+    set step [expr {$mean - $previous}]
+    if {$step <= 0} {
+      error "cts_shift: a delay cell on $mux did not delay it"
+    }
+  }
+  puts [format "cts_shift: %s, %d registers, mean %.1f ps, now %.1f ps against the core's %.1f ps" $mux \
+    [llength $registers] $before $mean $core_mean]
+}
+puts "cts_shift: $index delay cells on the tclk inputs"
+
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+repair_timing -hold -hold_margin 10 -max_utilization 75 -verbose
+detailed_placement
+check_placement -verbose
+write_db $out/5_cts.odb
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
