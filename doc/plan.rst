@@ -222,6 +222,104 @@ and M9 straps as the block's supply pins. M6 and M8 both run east to west, so sp
 carry the supply between them. The pass-through stages and the plane output flops are placed beside their pins in
 bit order and held during global placement.
 
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Rails on M1 and M2 follow the rows, M5 and M6 straps run at a 5.4 um
+pitch and M7 straps at 16.2 um. The top of the grid is M8 (east to west) and M9 (north to south), with straps 1.6 um
+wide at a pitch of 16.2 um for each net. On both layers the VSS strap centres lie at 5.08 + 16.2 k um and the VDD strap
+centres at 8.28 + 16.2 k um from the die origin, so each VSS strap runs 3.2 um west of, or south of, its VDD strap. M9
+has 12 straps of each net and M8 has 14. M9 is the kit's top layer, so the bumps land on it directly.
+
+Bump pitch. The requirements and the architecture give no package plan, only that the engine's supply lands on the
+M8 and M9 straps. The plan assumes a flip-chip area array of copper-pillar bumps at a 50 um pitch, a common fine
+pitch, with VDD and VSS alternating in a checkerboard and a 25 um landing pad under each bump. The pitch is bounded
+by the grid. M8 and M9 have 0.401 ohm a square, so the straps of one net spread current like a sheet of
+0.401 x 16.2 / 1.6 = 4.06 ohm a square in their own direction. In parallel with M5 to M7 the grid is about 2.6 ohm a
+square each way. A bump that feeds a disc of radius R through feed points of effective radius r drops
+I x 2.6 x (ln(R/r) - 0.5) / 2 pi, which grows with the square of the pitch. At the estimated 51 mW (below) the block
+draws 73 mA from each rail at 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump pitch
+     - Bumps of each rail over the block
+     - Current a bump
+     - Drop at the top of the grid
+   * - 50 um
+     - 10
+     - 7.3 mA
+     - 0.45 to 1.35%
+   * - 100 um
+     - 2
+     - 37 mA
+     - 4.0 to 8.5%
+   * - 150 um
+     - 1
+     - 73 mA
+     - 9.5 to 18%
+
+The range runs from a pad that reaches four strap crossings (r = 8 um) to one that reaches one (r = 1 um). A usual
+C4 pitch of 150 um or even 100 um cannot hold the 3% limit on this grid, so the package must place each rail's bumps
+over the block at 50 um or closer. The drop below the top of the grid, in the via stacks, lower straps and rails,
+comes on top of these figures.
+
+Feed points. The array is centred on the block, with columns at x = 20.34 + 50 i um (i = 0 to 3) and rows at
+y = 14.21 + 50 j um (j = 0 to 4). A bump is VDD where i + j is even and VSS where it is odd, which gives 10 bumps of
+each rail. A pad shorts the M9 straps of its net under it, and the current enters the grid through the V8 arrays
+where those straps cross the same net's M8 straps. The feed points of a bump are therefore the crossings of its net's
+straps that lie inside its 25 um pad, one to four of them. These are the points that the sign-off drop analysis
+takes as its sources, all on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bumps (x, y in um)
+     - Feed points
+   * - VDD
+     - (20.34, 14.21), (120.34, 14.21), (70.34, 64.21), (170.34, 64.21), (20.34, 114.21), (120.34, 114.21),
+       (70.34, 164.21), (170.34, 164.21), (20.34, 214.21), (120.34, 214.21)
+     - 26
+   * - VSS
+     - (70.34, 14.21), (170.34, 14.21), (20.34, 64.21), (120.34, 64.21), (70.34, 114.21), (170.34, 114.21),
+       (20.34, 164.21), (120.34, 164.21), (70.34, 214.21), (170.34, 214.21)
+     - 16
+
+If the engine places the array with another offset, the feed points are recomputed from the same rule and the drop is
+measured again.
+
+Workload and power. Power is taken from the testbench's ``workload`` run on the final netlist in FUNC_HI, with
+``cdclk_a`` at 1.000 ns, ``fclk`` at 1.250 ns and ``rclk`` at 5.000 ns, over the whole run of 19.74 us (three frames). The specification's macro figures (3.0 mW a 256x128, 2.0 mW a 256x64 and
+2.5 mW a 128x64 macro, 32 mW in all) are added to what the macros' Liberty states. On the placed database of run
+place_4 at the typical corner, with wire estimates for parasitics and every pin annotated from that run, the power is
+as follows. It is an estimate: the clock tree is not built, the wires are not routed, and the SRAM views are typical
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - sequential
+     - 3.70
+   * - combinational
+     - 4.77
+   * - clock (without the tree)
+     - 0.54
+   * - macros, Liberty
+     - 10.3
+   * - macros, specification's figures
+     - 32.0
+   * - total
+     - 51.3
+
+That is 1.18 W/mm2 over the 190.7 um by 228.4 um die. At the slow corner the same run gives 16.0 mW before the macro
+figures, so the current is about 4% higher there and the drop, as a share of 0.63 V, about 16% higher. The sign-off
+power and drop checks need extracted parasitics, so they were not run on the placed database. They are measured on
+the first routed database.
+
 Flow
 ----
 
