@@ -1,0 +1,56 @@
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(ASAP7_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+VIEWS_OUT := build/views
+
+# the GDS must hold the tech LEF's vias, which every routed net passes from the M1 pins
+GDS_VIAS := VIA12 VIA23
+define gds_via_count
+import sys, collections, klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+count = collections.Counter(inst.cell.name for inst in layout.top_cell().each_inst())
+print("GDS vias: " + ", ".join("%s %d" % (via, count["VIA_" + via]) for via in sys.argv[2:]))
+missing = [via for via in sys.argv[2:] if count["VIA_" + via] == 0]
+if missing:
+    sys.exit("%s has no %s: the DEF holds no routes, or klayout.lyt missed the tech LEF from the DEF's folder" % (sys.argv[1], " ".join(missing)))
+endef
+export gds_via_count
+
+.PHONY: eco final views
+
+# timing ECO on the routed database, then fill and stream out
+eco: route
+	$(STAGE) eco $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/parasitics.tcl flow/floorplan_settings.tcl \
+	  flow/eco.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
+	  $(OPENROAD_RUN) flow/eco.tcl
+
+final: eco
+	$(STAGE) final $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_eco.odb flow/setup.tcl flow/final.tcl -- \
+	  $(OPENROAD_RUN) flow/final.tcl
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_OUT)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_OUT)
+	$(STAGE) gds $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt $(CELL_GDS) -- \
+	  env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=mynah_fbc -rd in_def=$(FLOW_OUT)/6_final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(FLOW_OUT)/6_final.gds \
+	  -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+	python3 -c "$$gds_via_count" $(FLOW_OUT)/6_final.gds $(GDS_VIAS)
+	$(STAGE) image_6_final $(FLOW_OUT)/6_final.png $(FLOW_OUT)/6_final.odb flow/image.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen STAGE=6_final $(OPENROAD_RUN) flow/image.tcl
+
+# timing models of both functional modes, each corner in a session of its own
+views: final
+	$(STAGE) views_layout $(VIEWS_OUT)/mynah_fbc.lef $(FLOW_OUT)/6_final.odb flow/setup.tcl flow/views_layout.tcl -- \
+	  env VIEWS_OUT=$(VIEWS_OUT) $(OPENROAD_RUN) flow/views_layout.tcl
+	for mode in func_hi func_lo; do for corner in ss tt ff; do \
+	  $(STAGE) views_$${mode}_$$corner $(VIEWS_OUT)/mynah_fbc_$${mode}_$$corner.lib $(FLOW_OUT)/6_final.odb \
+	    $(VIEWS_OUT)/mynah_fbc_$$corner.spef flow/setup.tcl flow/views.tcl $(MODE_SDC) -- \
+	    env VIEWS_OUT=$(VIEWS_OUT) MODE=$$mode CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl || exit 1; \
+	done; done
+	$(STAGE) views_shift $(VIEWS_OUT)/mynah_fbc_shift.sdc $(FLOW_OUT)/6_final.odb $(VIEWS_OUT)/mynah_fbc_ss.spef \
+	  flow/setup.tcl flow/views.tcl $(MODE_SDC) -- \
+	  env VIEWS_OUT=$(VIEWS_OUT) MODE=shift CORNER=ss $(OPENROAD_RUN) flow/views.tcl
+	cp $(FLOW_OUT)/6_final_logic.v $(VIEWS_OUT)/mynah_fbc.v
+	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/mynah_fbc.gds
