@@ -64,7 +64,7 @@ module mynah_fbc_tb;
   logic [31:0]  reg_rdata;
   logic [279:0] pt_in;
   logic [279:0] pt_out;
-  logic         scan_mode;
+  logic         scan_mode = 0;
   logic [15:0]  scan_out;
 
   // clocks as the test muxes pass them, tclk in scan mode
@@ -74,10 +74,6 @@ module mynah_fbc_tb;
   assign all_rst_n = core_rst_n && fab_rst_n && reg_rst_n;
   assign pass_clock = scan_mode ? tclk : fclk;
   assign register_clock = scan_mode ? tclk : rclk;
-
-  initial begin
-    scan_mode = 0;
-  end
 
   mynah_fbc dut (
     .cdclk_a          (cdclk_a),

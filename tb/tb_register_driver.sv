@@ -113,10 +113,17 @@ module tb_register_driver (
   // block through synchronizers a few rclk edges after its assertion
   int since_reset = 0;
 
+  // The checks start with the first reset: before it the port's state is unknown, and a start with every variable at
+  // one shows reg_ack high.
+  bit reset_seen = 0;
+  always @(negedge reg_rst_n) begin
+    reset_seen = 1;
+  end
+
   // sampled 5 ps after the fall, once this driver's own changes have settled
   always @(negedge rclk) begin
     #0.005;
-    if (reg_rst_n) begin
+    if (reg_rst_n && reset_seen) begin
       if (reg_ack && !previous_ack && !previous_req) begin
         fail("reg_ack rose without reg_req");
       end
