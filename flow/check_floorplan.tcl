@@ -105,6 +105,24 @@ foreach inst $regfiles {
 }
 section "return buffer column, pins east"
 
+# every macro's pins on the M4 tracks: a pin between tracks cannot be reached by the router
+set macro_grid [expr {round(2.16 * $dbu)}]
+set m4_pitch [expr {round(0.048 * $dbu)}]
+set m4_offset [expr {round(0.012 * $dbu)}]
+foreach inst [concat $regfiles $histories $tables] {
+  foreach term [$inst getITerms] {
+    if {[regexp {clk$} [[$term getMTerm] getName]]} {
+      set pin [$term getBBox]
+      break
+    }
+  }
+  set centre [expr {([$pin yMin] + [$pin yMax]) / 2 - $m4_offset}]
+  if {$centre % $m4_pitch != 0} {
+    fail "[$inst getName] at y = [microns [[$inst getBBox] yMin]] um puts its pins between the M4 tracks"
+  }
+}
+section "macro pins on the M4 tracks"
+
 set east_edge [expr {[$core xMax] - round($plane_strip * $dbu)}]
 set columns {}
 set rows {}
@@ -138,7 +156,7 @@ section "line history 2 x 2, pins west, plane strip east of it"
 set previous_side ""
 foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tables] {
   set box [$inst getBBox]
-  if {abs([$box yMax] - [$core yMax]) >= $row_pitch} {
+  if {abs([$box yMax] - [$core yMax]) >= $macro_grid} {
     fail "segment state [$inst getName] is not on the north edge"
   }
   set side [pin_side $inst]

@@ -26,6 +26,7 @@ report_worst_slack -min -digits 1
 
 # what each instance is and where, to find the nets that the repair touches
 set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -34,6 +35,42 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
 global_route -start_incremental
+
+# An SRAM whose inputs miss setup while its read paths have room gets its clock later by delay cells at its clock
+# pin: at global route the segment-state SRAMs took their write data 95 ps after the forwarding registers were
+# clocked and missed by up to 64 ps, with about 380 ps to spare on the read side.
+proc worst_slack_of {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set skewed 0
+foreach macro [get_cells -filter "ref_name =~ fake*" *] {
+  set name [get_full_name $macro]
+  set inputs [get_pins -of_objects $macro -filter "direction == input && name != clk"]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set clock_pin [get_pins $name/clk]
+  for {set step 0} {$step < 3} {incr step} {
+    set input_slack [worst_slack_of $inputs]
+    set output_slack [worst_slack_of $outputs]
+    if {$input_slack eq "" || $input_slack >= 5 || $output_slack eq "" || $output_slack < 40 - $input_slack} {
+      break
+    }
+    set needed [expr {5 - $input_slack}]
+    set cell [expr {$needed > 60 ? "HB4xp67_ASAP7_75t_R" : $needed > 30 ? "HB2xp67_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+    set box [[[sta::sta_to_db_inst $macro] findITerm clk] getBBox]
+    insert_buffer -buffer_cell $cell -load_pins $clock_pin -buffer_name clock_skew_$skewed -net_name clock_skew_net_$skewed \
+      -location [list [expr {[$box xMin] / double($microns)}] [expr {[$box yMin] / double($microns)}]]
+    puts [format "eco: %s inputs %.1f ps, outputs %.1f ps, %s on its clock" $name $input_slack $output_slack $cell]
+    incr skewed
+  }
+}
+puts "eco: $skewed delay cells on SRAM clock pins"
 repair_timing -setup -setup_margin 5 -max_utilization 75 -verbose
 repair_timing -hold -setup_margin 5 -hold_margin 5 -max_utilization 75 -verbose
 

@@ -66,18 +66,42 @@ foreach {name inst} [list regfile $regfile history $history table $table] {
   set height($name) [expr {[$master getHeight] / double($dbu)}]
 }
 
-# macros sit on the site and row grid, so that rows stay whole beside them
+# Macros sit on the site and row grid, so that rows stay whole beside them, and on a row whose height also puts their
+# pins on the M4 tracks. The pins are 24 nm squares at the macro's edge, and the router cannot reach one whose centre
+# lies between tracks (DRT-0419, then DRT-0255 in run route_1). Both grids meet every 2.16 um.
+set m4_pitch 0.048
+set m4_offset 0.012
+proc on_pin_tracks {inst y} {
+  global m4_pitch m4_offset dbu
+  foreach term [[$inst getMaster] getMTerms] {
+    if {[regexp {clk$} [$term getName]]} {
+      set pin [$term getBBox]
+      break
+    }
+  }
+  set centre [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0 / $dbu - $m4_offset}]
+  set steps [expr {$centre / $m4_pitch}]
+  return [expr {abs($steps - round($steps)) < 1e-3}]
+}
+
 proc place {inst x y orientation} {
   global left bottom site_width row_height
   set x [expr {$left + $site_width * ceil(($x - $left) / $site_width - 1e-6)}]
   set y [expr {$bottom + $row_height * ceil(($y - $bottom) / $row_height - 1e-6)}]
+  while {![on_pin_tracks $inst $y]} {
+    set y [expr {$y + $row_height}]
+  }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }
 
-proc below_grid {y} {
+proc below_grid {y {inst ""}} {
   global bottom row_height
-  return [expr {$bottom + $row_height * floor(($y - $bottom) / $row_height + 1e-6)}]
+  set y [expr {$bottom + $row_height * floor(($y - $bottom) / $row_height + 1e-6)}]
+  while {$inst ne "" && ![on_pin_tracks $inst $y]} {
+    set y [expr {$y - $row_height}]
+  }
+  return $y
 }
 
 proc left_of_grid {x} {
@@ -95,7 +119,7 @@ proc box_of {inst} {
 # return buffer: a column behind the fclk strip, pins east toward the core
 set regfiles [instances_of fakeregfile_128x64]
 set column_height [expr {[llength $regfiles] * $height(regfile)}]
-set table_bottom [below_grid [expr {$top - $height(table)}]]
+set table_bottom [below_grid [expr {$top - $height(table)}] $table]
 set column_top [expr {$bottom + ($table_bottom - $bottom - $macro_spacing + $column_height) / 2.0}]
 set x [expr {$left + $fclk_strip}]
 set y [expr {$column_top - $column_height}]
