@@ -57,6 +57,32 @@ On commit db7602e the twelve runs pass, with 3967.5 pixels per 1000 core cycles 
 98.6% of branches. ``signoff run --only mutants`` caught 26 of 30 mutants over all modules and 15 of 20 in control
 logic on the bench of commit db7602e.
 
+The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
+checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the
+first reset. With that, ``signoff run --only gatesim`` passed all 24 runs (the twelve runs on the synthesized and on
+the placed netlist, each from three random starts and from all ones) on the placement database of run route_1. On
+that bench, ``signoff run --only lock,design,bench,coverage,mutants`` gave 99.2% of lines, 98.7% of branches, 26 of
+30 mutants and 15 of 20 in control logic.
+
+Scan shift simulation
+---------------------
+
+``make scan-shift`` (``tests/scan_shift/run.sh``) writes the netlist of a database, the final one by default, and
+traces each of the 16 chains from ``scan_in`` to ``scan_out`` through buffers, inverters and gates, which gives its
+length and whether it inverts. It fails on a chain that breaks, loops or ends on another chain's port, or if the
+chains do not hold every scan flop. The testbench then holds SHIFT (``scan_mode`` and ``scan_en`` high, resets
+released, PLL clocks low) and shifts zeros, ones and a pseudo-random stream through every chain on ``tclk``. A chain
+fails if its level after the flush or the arrival of the ones does not match the trace, if its output never toggles,
+or on any wrong or unknown bit. Verilator is the default; ``--icarus`` runs the same test in four states. The scan
+flops, the reset flop and the clock gate have small models of the project's own (``tests/scan_shift/cells.v``),
+because the kit's use table primitives that Verilator does not read.
+
+On the placement database of run route_1 the 16 chains hold 19,832 flops (1,584 to 1,608 in the eleven core and
+fabric chains, 1,012 and 1,005 in two, 249 in the register chain and 5 each in the two clock-select chains), and all
+16 pass in Verilator and in Icarus. ``make scan-shift-fault`` crosses the scan inputs of chains 0 and 1 in a copy and
+must see both fail. The simulation has no delays, so shift timing is left to the SHIFT mode's static timing, and
+capture through the functional logic is not simulated.
+
 Surviving mutants and known weaknesses
 --------------------------------------
 

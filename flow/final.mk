@@ -23,9 +23,13 @@ export gds_via_count
 
 # timing ECO on the routed database, then fill and stream out
 eco: route
-	$(STAGE) eco $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/parasitics.tcl flow/floorplan_settings.tcl \
+	$(STAGE) eco_skew $(FLOW_OUT)/5_eco_skew.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/parasitics.tcl \
+	  flow/floorplan_settings.tcl flow/eco_skew.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
+	  $(OPENROAD_RUN) flow/eco_skew.tcl
+	$(STAGE) eco $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_skew.odb flow/setup.tcl flow/floorplan_settings.tcl \
 	  flow/eco.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  $(OPENROAD_RUN) flow/eco.tcl
+	$(call stage_timing,5_eco,ss ff)
 
 final: eco
 	$(STAGE) final $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_eco.odb flow/setup.tcl flow/final.tcl -- \

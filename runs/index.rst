@@ -88,3 +88,23 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - not routed
      - not routed
      - 109,874 / 60.9%
+   * - :doc:`cts_3 <cts_3>`
+     - 4f98133 on the place_4 database
+     - clock tree
+     - -6.3 / -8.8
+     - -15.1 / -18.5
+     - +361.7
+     - FF: core -36.5, fclk +8.0, pln_clk +12.3; SHIFT +10.0
+     - not routed
+     - not routed
+     - 111,423 / 61.7%
+   * - :doc:`route_1 <route_1>`
+     - 4f98133 on the place_4 database
+     - global route; detailed route stopped
+     - -63.7 / -14.1
+     - -3,668 / -33
+     - +361.2
+     - FF: core -45.5, fclk +0.3, pln_clk +4.8; SHIFT -9.1
+     - 0
+     - stopped with DRT-0255 at SRAM pins between M4 tracks
+     - 111,423 / 61.7%
