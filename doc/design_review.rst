@@ -70,7 +70,8 @@ First review
      - medium
      - Their branches pass a test mux; ``scan_mode`` forces both side enables off.
      - SHIFT timing with no unclocked register (``signoff run --early``, constrained, run place_3); scan shift
-       simulation (not yet written)
+       simulation ``make scan-shift`` (16 of 16 chains, including the two clock-select chains of 5 flops each, on the
+       placement database of run route_1)
    * - R10
      - A port accepts a transfer in the cycles before its domain learns of a reset, and the transfer is lost.
      - medium
