@@ -198,6 +198,15 @@ gives a core of about 36,500 um2, 175 um wide and 210 um high at 1.2:1 with the 
 script derives the outline from the synthesized area. The synthesis of run place_4 (the trial netlist) gives a core of
 188.5 um by 226.3 um, 51.5% utilized at the floorplan.
 
+RTL freeze. The RTL is frozen at commit ede5829 (``rtl/`` and the file list in ``design.json``). At 52% utilization
+its synthesis gives a core of 188.514 um by 226.260 um inside a die of 190.674 um by 228.420 um (43,554 um2), with
+1.08 um between core and die on every side. That outline is the block's, and the sign-off configuration holds the
+die area to it as a goal. After the freeze an RTL change needs a reason from a report, a review finding or a failing
+test, and is recorded in the run that follows it.
+
+Hierarchy. The block is implemented and signed off as one flat level with no hardened partition, so timing across a
+hierarchy of partitions does not arise, and no flat timing run of several levels is made.
+
 Size and LANES. At LANES = 4 the trial netlist (run place_4) has 87,014 cells, of which 80,599 are logic cells in the sense of the
 sign-off size check (buffers and ties aside) and 19,842 are registers. That is about 1.6 times the planned 50,000 and
 within the specification's ceiling of 100,000. The registers are most of the difference: the fabric interface, the
@@ -326,3 +335,23 @@ Flow
 OpenROAD-flow-scripts synthesizes the RTL at the slow corner. The project's own Tcl stages then run floorplan, power
 grid, scan swap, placement with chain stitching, clock tree, routing, finishing and ECO, each reading the previous
 stage's database. Flops use LVT; logic takes RVT, LVT and SLVT, with SLVT under 35% of cells.
+
+Clock tree stage. ``flow/cts.tcl`` builds the trees from the OR3 root and the test muxes with the SRAM clock pins and
+the ``pln_clk`` buffer detached, hangs each of those pins on the tree net whose measured arrival matches the midpoint
+of the ungated registers, and repairs setup and then hold at SS and FF, with the HB delay cells allowed for hold. The
+plane port is left out of that repair, because ``pln_clk`` is a generated clock whose latency mixes the corners in a
+two-corner session. ``flow/cts_shift.tcl`` then balances the trees for SHIFT. Each test mux other than the core's gets
+delay cells on its ``tclk`` input until its tree's mean register arrival in SHIFT is within half a cell of the core
+tree's, on a branch that the functional clocks never take, and hold in SHIFT is repaired with the SHIFT constraints
+alone. ``flow/cts_plane.tcl`` repairs hold at the plane outputs alone, at FF and then at SS, one corner a session.
+
+Routing and ECO. Global routing uses M2 to M7 with a 0.25 adjustment and clocks on M4 and above; detailed routing
+follows its guides. The ECO stage runs on the routed database in two sessions. ``flow/eco_skew.tcl`` times the block
+with extracted parasitics and delays the clock of each SRAM whose inputs miss setup while its read paths have room
+(useful skew). ``flow/eco.tcl`` repairs setup and then hold twice on global-route parasitics, legalizes only new and
+resized cells, and routes the nets of changed cells again. ``flow/final.tcl`` adds fillers, and the GDS is merged
+from the DEF and the cell GDS by KLayout, with the SRAMs left as empty cells because the kit has no layout for them.
+
+Hand-off views. ``make views`` writes the abstract LEF, the SPEF from extraction, Liberty timing models for FUNC_HI
+and FUNC_LO at SS, TT and FF with each corner in a session of its own and the ports' driving cells held back, the
+SDC of each mode, the netlist without fillers and taps, and the GDS.
