@@ -19,20 +19,11 @@ if missing:
 endef
 export gds_via_count
 
-.PHONY: eco final views
+.PHONY: eco final views doc-image
 
-# timing ECO on the routed database, then fill and stream out
-eco: route
-	$(STAGE) eco_skew $(FLOW_OUT)/5_eco_skew.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/parasitics.tcl \
-	  flow/floorplan_settings.tcl flow/eco_skew.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
-	  $(OPENROAD_RUN) flow/eco_skew.tcl
-	$(STAGE) eco $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_skew.odb flow/setup.tcl flow/floorplan_settings.tcl \
-	  flow/eco.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
-	  $(OPENROAD_RUN) flow/eco.tcl
-	$(call stage_timing,5_eco,ss ff)
-
-final: eco
-	$(STAGE) final $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_eco.odb flow/setup.tcl flow/final.tcl -- \
+# fill and stream out the routed database
+final: route
+	$(STAGE) final $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/final.tcl -- \
 	  $(OPENROAD_RUN) flow/final.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_OUT)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_OUT)
@@ -58,3 +49,19 @@ views: final
 	  env VIEWS_OUT=$(VIEWS_OUT) MODE=shift CORNER=ss $(OPENROAD_RUN) flow/views.tcl
 	cp $(FLOW_OUT)/6_final_logic.v $(VIEWS_OUT)/mynah_fbc.v
 	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/mynah_fbc.gds
+
+# Timing ECO on the routed database, outside the chain to the GDS: its detailed route after a full global route
+# met the old wires with new guides and stood at 1.2 million violations a third of the way through its first pass
+# (run eco_1), so the final database is the detailed route's until that is mended.
+eco: route
+	$(STAGE) eco_skew $(FLOW_OUT)/5_eco_skew.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/parasitics.tcl \
+	  flow/floorplan_settings.tcl flow/eco_skew.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
+	  $(OPENROAD_RUN) flow/eco_skew.tcl
+	$(STAGE) eco $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_skew.odb flow/setup.tcl flow/floorplan_settings.tcl \
+	  flow/eco.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
+	  $(OPENROAD_RUN) flow/eco.tcl
+	$(call stage_timing,5_eco,ss ff)
+
+# the routed layout picture committed for the README
+doc-image: final
+	env QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/doc_image.tcl
