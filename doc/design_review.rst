@@ -64,7 +64,7 @@ First review
      - OR3 root with the test clock ANDed with ``scan_mode``; 65 ps mux, 305 ps tree, 30 ps RTL gates; LVT or SLVT
        trunk buffers; clock wires estimated on M5.
      - ``flow/clock_report.tcl`` in both functional modes; runs cts_1 and cts_2 measured 481 ps and 102 ps, then
-       475 ps and 96 ps, so the budget is still missed
+       475 ps and 96 ps, and the routed database of run route_2 449.5 ps and 112.9 ps, so the budget is still missed
    * - R9
      - In SHIFT the mux's own select flops have no clock.
      - medium

@@ -301,33 +301,33 @@ measured again.
 
 Workload and power. Power is taken from the testbench's ``workload`` run on the final netlist in FUNC_HI, with
 ``cdclk_a`` at 1.000 ns, ``fclk`` at 1.250 ns and ``rclk`` at 5.000 ns, over the whole run of 19.74 us (three frames). The specification's macro figures (3.0 mW a 256x128, 2.0 mW a 256x64 and
-2.5 mW a 128x64 macro, 32 mW in all) are added to what the macros' Liberty states. On the placed database of run
-place_4 at the typical corner, with wire estimates for parasitics and every pin annotated from that run, the power is
-as follows. It is an estimate: the clock tree is not built, the wires are not routed, and the SRAM views are typical
-only.
+2.5 mW a 128x64 macro, 32 mW in all) are added to what the macros' Liberty states. The sign-off run signoff_1, on the
+routed database of run route_2 at SS with extracted parasitics and every pin annotated, gives the following. It is an
+estimate, because the SRAMs' power is only what their typical Liberty and the specification's figures state.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Power (mW)
-   * - sequential
-     - 3.70
-   * - combinational
-     - 4.77
-   * - clock (without the tree)
-     - 0.54
-   * - macros, Liberty
+   * - SRAM macros
+     - 77.3
+   * - clock network
      - 10.3
-   * - macros, specification's figures
-     - 32.0
-   * - total
-     - 51.3
+   * - sequential
+     - 6.3
+   * - combinational
+     - 4.6
+   * - total (internal 56.2, switching 6.3, leakage 4.0)
+     - 98.5
 
-That is 1.18 W/mm2 over the 190.7 um by 228.4 um die. At the slow corner the same run gives 16.0 mW before the macro
-figures, so the current is about 4% higher there and the drop, as a share of 0.63 V, about 16% higher. The sign-off
-power and drop checks need extracted parasitics, so they were not run on the placed database. They are measured on
-the first routed database.
+That is 2.26 W/mm2 over the die, about twice the figure that the bump pitch above was derived for. The measured
+static drop is 5.03% on VDD and 5.77% on VSS against the 3% limit, both at the return-buffer SRAMs of the west column
+(run signoff_1). The derivation above covers only the top of the grid. The drop at that column comes on top of it,
+through the macros' M4 rails and the M5 straps that cross them. The worst points, (17.3, 75.3) um on VDD and
+(17.3, 109.4) um on VSS, lie about 40 um and 45 um from the nearest bump of their rail, and each return-buffer SRAM
+draws its 2.5 mW there. The grid over that column needs more straps, or the array a bump of each rail over it,
+before the limit can be met.
 
 Flow
 ----

@@ -108,3 +108,33 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 0
      - stopped with DRT-0255 at SRAM pins between M4 tracks
      - 111,423 / 61.7%
+   * - :doc:`route_2 <route_2>`
+     - affccbe
+     - detailed route
+     - -45.2 / +36.0 (extracted)
+     - -1,797 / 0
+     - +403.0
+     - FF: core -25.1, fclk +2.6, pln_clk +10.1; SHIFT +3.8
+     - 0
+     - 0 violations after 6 passes (28,665 after the first)
+     - 110,199 / 61.4%
+   * - :doc:`eco_1 <eco_1>`
+     - a0e3711 on the route_2 database
+     - ECO, stopped in its detailed route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,229,766 violations a third of the way through the first pass
+     - 
+   * - :doc:`signoff_1 <signoff_1>`
+     - the route_2 database
+     - whole sign-off run
+     - -45.2 (FUNC_HI SS, sign-off's extraction)
+     - -1,797
+     - +17.9
+     - FF -25.1, TT -8.7; SHIFT -43.8 (SS), -42.1 (FF)
+     - 
+     - routing and DRC pass
+     - 110,199 / 61.4%
