@@ -62,7 +62,8 @@ checker waits for the first reset, so that a netlist started with every variable
 first reset. With that, ``signoff run --only gatesim`` passed all 24 runs (the twelve runs on the synthesized and on
 the placed netlist, each from three random starts and from all ones) on the placement database of run route_1. On
 that bench, ``signoff run --only lock,design,bench,coverage,mutants`` gave 99.2% of lines, 98.7% of branches, 26 of
-30 mutants and 15 of 20 in control logic.
+30 mutants and 15 of 20 in control logic. The whole sign-off run signoff_1 repeated all of these on the final netlist
+of run route_2 with the same results, gatesim again 24 of 24.
 
 Scan shift simulation
 ---------------------
@@ -77,7 +78,8 @@ or on any wrong or unknown bit. Verilator is the default; ``--icarus`` runs the 
 flops, the reset flop and the clock gate have small models of the project's own (``tests/scan_shift/cells.v``),
 because the kit's use table primitives that Verilator does not read.
 
-On the placement database of run route_1 the 16 chains hold 19,832 flops (1,584 to 1,608 in the eleven core and
+On the placement database of run route_1, and again on the final database of run route_2, the 16 chains hold
+19,832 flops (1,584 to 1,608 in the eleven core and
 fabric chains, 1,012 and 1,005 in two, 249 in the register chain and 5 each in the two clock-select chains), and all
 16 pass in Verilator and in Icarus. ``make scan-shift-fault`` crosses the scan inputs of chains 0 and 1 in a copy and
 must see both fail. The simulation has no delays, so shift timing is left to the SHIFT mode's static timing, and
