@@ -71,6 +71,6 @@ What failed or went unchecked
 
 The timing misses are the ones that the ECO of run eco_1 was to take, which did not route. The drop at the west SRAM
 column is above the estimate of the plan's Power section, which took the grid's top layers alone; the column's
-connection through its M4 rails was not modelled there. The cause of the ``rtl`` miss is not confirmed: synthesis
-reads the RTL with ``--no-implicit-memories`` and the check's own reading may infer memories for the fetch
-sequencer's arrays, so that their flops have no partner, but this was not traced.
+connection through its M4 rails was not modelled there. The cause of the ``rtl`` miss is not found. A first guess, that the check's reading of the RTL infers memories
+that synthesis (``--no-implicit-memories``) does not, was ruled out: neither reading infers a memory, and synthesis
+extracts no state machine. The final netlist equals the synthesized one (equiv), and the bench passes on both.
