@@ -138,3 +138,13 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 
      - routing and DRC pass
      - 110,199 / 61.4%
+   * - :doc:`signoff_2 <signoff_1>`
+     - the route_2 database, with signoff/pending
+     - whole sign-off run
+     - as signoff_1
+     - 
+     - 
+     - as signoff_1
+     - 
+     - SIGNOFF OPEN
+     - 

@@ -66,6 +66,17 @@ Every miss is a row of ``signoff/pending``. The own scripts on the same database
 112.9 ps (fails), ``fclk`` 336.6 ps and 62.0 ps, Gray buses worst 344.3 ps and 80.1 ps spread, SLVT 6.69%, and the
 scan shift simulation 16 of 16 chains.
 
+Repeat with the pending list (signoff_2)
+----------------------------------------
+
+The same command without ``--record``, on the same database, with ``signoff/pending`` in place (32 minutes on 12
+cores), ended::
+
+    SIGNOFF OPEN mynah_fbc (not signed off): 24 passed; open: rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled signoff_1's, and the record check found the 21 figures within 2% of ``runs/signoff.csv``. The
+console output is in ``runs/signoff_2_log.txt``.
+
 What failed or went unchecked
 -----------------------------
 

@@ -20,7 +20,7 @@ flow and the derived sizes, is [doc/plan.rst](doc/plan.rst); the review findings
 
 The design is not signed off. The whole `signoff run` on the routed database (run signoff_1) passed 23 checks and
 failed five: slack, clocks, electrical, ir and rtl. Every miss is now a row of [signoff/pending](signoff/pending),
-and the same run repeated with that list (run signoff_2) ends SIGNOFF2_VERDICT. The RTL is frozen at commit ede5829 (plan, Sizes and
+and the same run repeated with that list (run signoff_2) ends SIGNOFF OPEN. The RTL is frozen at commit ede5829 (plan, Sizes and
 margins); the outline is 190.674 um by 228.420 um.
 
 Closed: the RTL of every unit at full size with LANES = 4; the bench (12 runs) on the RTL and, from three random starts
