@@ -49,3 +49,7 @@ Neighbours and pins
   bit i of both at the same x, two ``fclk`` cycles later. Each side has 560 ps outside the block.
 * Register, scan, clock and reset pins are on the south edge, plane pins on the east edge.
 * Supply pins are M8 and M9 straps at a 16.2 um pitch, where the engine's grid lands. Signals use M1 to M7 only.
+* The block's drop is measured with each rail fed at a bump array of 50 um pitch over the block, VDD and VSS in a
+  checkerboard with 25 um pads (plan, Power). A coarser array, or one placed with another offset, needs the drop
+  measured again. At that array the drop is 5.0% on VDD and 5.8% on VSS at the west SRAM column (run signoff_1),
+  over the 3% limit, so the block does not yet leave its share of the chip's drop budget.

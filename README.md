@@ -25,8 +25,9 @@ margins); the outline is 190.674 um by 228.420 um.
 
 Closed: the RTL of every unit at full size with LANES = 4; the bench (12 runs) on the RTL and, from three random starts
 and from all ones, on the synthesized and the final netlists; coverage and mutants; equivalence of the final netlist
-with the synthesized one; crossings, structure, placement, macros, grid, LVS and DRC of the GDS, power; a detailed
-route with no violation; the ``fclk`` tree; the Gray pointer buses; the SLVT share; the scan shift simulation through
+with the synthesized one; crossings, structure, placement, macros, grid, LVS and DRC of the GDS (DRC on the 92 of 460
+windows that the check draws; LVS by tracing metal to the cells' pins, since the kit has no LVS deck), power; a detailed
+route with no violation; the `fclk` tree; the Gray pointer buses; the SLVT share; the scan shift simulation through
 all 16 chains of the final netlist; the hand-off views.
 
 Open: setup at SS in FUNC_HI (-45.2 ps at the segment-state SRAMs' write data) and hold at FF and in SHIFT (-25 to
@@ -48,7 +49,7 @@ their typical-only views and are estimates.
 | SLVT share | at most 35% of cells | 6.69% of standard cells | `make final-slvt` |
 | Static IR drop | 3% per rail | VDD 5.03%, VSS 5.77%, at the return-buffer SRAMs, fed at a 50 um bump array (plan, Power); missed | signoff_1, ir |
 | Power, workload at 1.0 GHz | | 98.47 mW at SS over the 19.74 us workload run, of which 77.3 mW in the SRAMs (their Liberty and the specification's figures) and 10.3 mW in the clock network; an estimate | signoff_1, power |
-| Routing | no violation | 0 violations, 784,301 um of wire, 1,037,612 vias; DRC and LVS pass | route_2, signoff_1 |
+| Routing | no violation | 0 violations, 784,301 um of wire, 1,037,612 vias; routing, DRC (92 of 460 windows) and LVS checks pass | route_2, signoff_1 |
 | Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload |
 | Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload |
 | Size | about 50,000 cells at LANES 2 to 4 | 87,014 cells synthesized, 80,599 logic cells, 19,842 registers; 110,199 cells after the tree and repairs | synthesis of place_4, route_2 |
@@ -66,7 +67,7 @@ rumur (Debian package) is needed only for `make model`.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check (and its rejection of a faulty copy) and `signoff run --early` on the placed database |
-| `make signoff` | every result from a clean checkout: the flow to the GDS, the hand-off views, the whole `signoff run`, the reset check and the own checks on the final database; about four hours on 8 threads |
+| `make signoff` | every result from a clean checkout: the flow to the GDS, the hand-off views, the whole `signoff run`, the reset check and the own checks on the final database; about four hours on 8 threads. Its parts were run one by one for runs route_2 to signoff_2, not yet as one command |
 | `make test` | model tests and the twelve bench runs (`tb/run.sh`) |
 | `make reset-x` | four-state simulation in Icarus: no control output unknown after reset |
 | `make scan-shift`, `scan-shift-fault` | shift through every chain of the final netlist (`SCAN_DB` names another database); the fault target must see two crossed chains fail |
