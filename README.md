@@ -79,6 +79,6 @@ rumur (Debian package) is needed only for `make model`.
 | `make eco` | the timing ECO on the routed database; outside the chain to the GDS until its routing is mended (run eco_1) |
 | `make slvt-share`, `gray-spread`, `check-floorplan`, `early` | the SLVT share and Gray buses on the tree's database, the floorplan check, `signoff run --early` on the placed database |
 
-`build/` holds every generated file and is not committed. `make ci` took 34 minutes on a clean clone (run place_4),
+`build/` holds every generated file and is not committed. `make ci` took 33 minutes on a clean clone of commit 5bfdc84 with an empty HOME,
 most of it in the flow through placement. `make route` took 130 minutes from the floorplan (run route_2), 89 of them
 in detailed routing at up to 35 GB.
