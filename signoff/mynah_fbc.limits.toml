@@ -115,3 +115,8 @@ min = 980
 figure = "compress_px_per_lane_kcycle"
 value = "bench_compress_px_per_kcycle / bench_lanes"
 min = 980
+
+# outline at RTL freeze: 190.674 um by 228.420 um, 52% utilization at the floorplan, long sides west and east
+[[goal]]
+figure = "die_area_um2"
+max = 43554
