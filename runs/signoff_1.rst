@@ -75,7 +75,8 @@ cores), ended::
     SIGNOFF OPEN mynah_fbc (not signed off): 24 passed; open: rtl, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every figure equalled signoff_1's, and the record check found the 21 figures within 2% of ``runs/signoff.csv``. The
-console output is in ``runs/signoff_2_log.txt``.
+console output is in ``runs/signoff_2_log.txt``. The three worst paths of each failing timing group of this run are
+in ``runs/signoff_2_paths.txt``.
 
 What failed or went unchecked
 -----------------------------
