@@ -207,13 +207,79 @@ test, and is recorded in the run that follows it.
 Hierarchy. The block is implemented and signed off as one flat level with no hardened partition, so timing across a
 hierarchy of partitions does not arise, and no flat timing run of several levels is made.
 
-Size and LANES. At LANES = 4 the trial netlist (run place_4) has 87,014 cells, of which 80,599 are logic cells in the sense of the
-sign-off size check (buffers and ties aside) and 19,842 are registers. That is about 1.6 times the planned 50,000 and
-within the specification's ceiling of 100,000. The registers are most of the difference: the fabric interface, the
-compressor, the decompressor and the fetch sequencer each hold 3,800 to 5,400 flops in 256-bit holding registers,
-FIFO words, the header stores and the residual window, none of which LANES narrows. LANES = 2 would narrow only the
-residual and pixel datapaths, and the fetch sequencer and line history implement LANES = 4 alone, so LANES stays at
-4. The count stays far from 50,000 at that setting; nothing was cut or padded to move it.
+Size and LANES. At LANES = 4 the trial netlist (run place_4) has 87,014 cells, of which 80,599 are logic cells in the
+sense of the sign-off size check (buffers and ties aside) and 19,842 are registers. That is about 1.6 times the
+planned 50,000 and within the specification's ceiling of 100,000. The registers are most of the difference: the
+fabric interface, the compressor, the decompressor and the fetch sequencer each hold 3,800 to 5,400 flops in 256-bit
+holding registers, FIFO words, the header stores and the residual window, none of which LANES narrows.
+
+Run lanes_1 (2026-12-21, commit f0f8951) synthesized the compressor, the decompressor, the fetch sequencer and the
+line history each alone at LANES = 4 and at LANES = 2, with the block's synthesis settings, which reproduce the
+block's netlist at LANES = 4 exactly. Logic cells are counted by the sign-off size rule, and area is the
+standard-cell area from the slow-corner Liberty, macros aside. The fetch sequencer's figures include the line history
+and the plane output, which it instantiates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Logic cells, LANES = 4
+     - Logic cells, LANES = 2
+     - Registers, LANES = 4
+     - Registers, LANES = 2
+     - Area (um2), LANES = 4
+     - Area (um2), LANES = 2
+   * - compressor
+     - 13,633
+     - 13,214
+     - 3,818
+     - 3,818
+     - 2,162.5
+     - 2,126.4
+   * - decompressor
+     - 17,506
+     - 17,629
+     - 3,892
+     - 3,892
+     - 2,542.1
+     - 2,555.9
+   * - fetch sequencer
+     - 24,275
+     - not implemented
+     - 5,929
+     - not implemented
+     - 3,517.7
+     - not implemented
+   * - line history
+     - 7,402
+     - not implemented
+     - 1,292
+     - not implemented
+     - 1,152.4
+     - not implemented
+   * - block
+     - 80,599
+     - 80,303 (estimate)
+     - 19,842
+     - 19,842 (estimate)
+     - 11,926.8
+     - 11,904.5 (estimate)
+
+LANES = 2 narrows only the residual and pixel datapaths of the compressor and decompressor. Neither loses a register,
+because both still hold a whole group of four pixels in 128 bits and only the beat into or out of the group narrows.
+The compressor saves 419 logic cells, and the decompressor gains 123 for its beat select.
+
+LANES = 2 and 3 are not implemented in the fetch sequencer and the line history. Both are written for four pixels a
+cycle, with a 128-bit pixel stage, residual add and line-history word, and the line history has no LANES parameter at
+all. At LANES = 2 they still elaborate, since slang reports the residual add's selects beyond the decompressor's
+64-bit output as warnings only, but the netlist loses the upper two pixels of every group, so its figures are not
+used. LANES = 3 would also split a group into 4 / 3 = 1 beat in the compressor and decompressor, and is implemented
+in no unit.
+
+The block's estimate at LANES = 2 is the LANES = 4 netlist plus the compressor's and decompressor's differences, with
+the fetch sequencer and the line history counted at their LANES = 4 size: 86,813 cells, 80,303 logic cells and 19,842
+registers. That is 0.4% fewer logic cells for half the throughput, so LANES stays 4 for this database. The count
+stays far from 50,000 at either setting, and nothing was cut or padded to move it.
 
 Floorplan
 ---------
