@@ -179,6 +179,9 @@ module fbc_fetch
     CONTROL_REWIND
   } control_t;
 
+  // Kept in its binary code. Synthesis would otherwise recode it one-hot under the same register name, and the
+  // comparison of the final netlist with the RTL could not pair its bits.
+  (* fsm_encoding = "none" *)
   control_t control;
   logic     need_sweep;
   logic     snoop_ack;
@@ -524,7 +527,7 @@ module fbc_fetch
   logic [3:0]  segment_number [SEGMENT_DEPTH];
   logic [6:0]  segment_groups [SEGMENT_DEPTH];
   logic [5:0]  segment_last_group [SEGMENT_DEPTH];
-  logic [4:0]  segment_last_beat [SEGMENT_DEPTH];
+  logic [2:0]  segment_last_request [SEGMENT_DEPTH];
   logic [SEGMENT_DEPTH-1:0] segment_compressed;
   logic [SEGMENT_DEPTH-1:0] segment_compress;
   logic [SEGMENT_DEPTH-1:0] segment_line_last;
@@ -546,7 +549,7 @@ module fbc_fetch
       segment_number[segment_write[2:0]] <= head_segment;
       segment_groups[segment_write[2:0]] <= head_groups;
       segment_last_group[segment_write[2:0]] <= 6'(head_groups - 1'b1);
-      segment_last_beat[segment_write[2:0]] <= head_compressed ? 5'd15 : 5'({(head_groups + 7'd7) >> 3, 2'b00} - 1'b1);
+      segment_last_request[segment_write[2:0]] <= head_compressed ? 3'd3 : 3'(((head_groups + 7'd7) >> 3) - 1'b1);
       segment_compressed[segment_write[2:0]] <= head_compressed;
       segment_compress[segment_write[2:0]] <= head_state == SEG_INVALID || head_state == SEG_PENDING;
       {segment_top[segment_write[2:0]], segment_frame_first[segment_write[2:0]],
@@ -578,7 +581,9 @@ module fbc_fetch
   assign beat_segment = segment_number[beat_index];
   assign beat_groups = segment_groups[beat_index];
   assign beat_tail = !beat_compressed && {beat_count, 1'b0} >= {1'b0, beat_groups};
-  assign beat_last = beat_count == segment_last_beat[beat_index];
+  // A segment ends on beat 3 of a request, so only the request number is held. Two register bits that only
+  // ever load ones would be dropped by synthesis and leave the RTL's own copies without a partner.
+  assign beat_last = beat_count == {segment_last_request[beat_index], 2'b11};
   assign beat_top = segment_top[beat_index];
   assign beat_end = beat_transfer && beat_last;
   assign draining = control == CONTROL_REWIND && requests_outstanding != 0;
@@ -812,14 +817,15 @@ module fbc_fetch
   assign dec_in_first = slot_first[slot_read];
   assign dec_in_groups = slot_groups[slot_read];
 
-  // cycles since the last beat of each column left the return buffer
-  logic [4:0] column_age [LINE_SEGS];
+  // Cycles since the last beat of each column left the return buffer. The ages are packed and written from one
+  // process, so that no reading of the RTL takes them for a memory.
+  logic [LINE_SEGS-1:0][4:0] column_age;
 
-  for (genvar s = 0; s < LINE_SEGS; s++) begin : g_column
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < LINE_SEGS; s++) begin
       if (!rst_n) begin
         column_age[s] <= 5'(RECHECK_DELAY);
-      end else if (beat_transfer && beat_last && beat_segment == s) begin
+      end else if (beat_transfer && beat_last && beat_segment == 4'(s)) begin
         column_age[s] <= '0;
       end else if (column_age[s] != 5'(RECHECK_DELAY)) begin
         column_age[s] <= column_age[s] + 1'b1;
