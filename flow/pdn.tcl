@@ -1,38 +1,7 @@
 source flow/setup.tcl
 read_db $out/2_floorplan.odb
 
-# the platform leaves M8 and M9 without resistance, which stops the drop analysis (PSM-0021)
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# supplies
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# rails on M1 and M2, straps on M5 and M6, block pins on M8 and M9; M6 and M8 both run east-west, so sparse M7
-# straps carry the supply between them
-define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 16.2 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-
-# the deck wants the V6 and V8 cuts further apart than pdngen puts them
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# macros: their M4 rails reach the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid macros -layers {M4 M5}
+source flow/pdn_grid.tcl
 
 pdngen
 
