@@ -1,60 +1,43 @@
 source flow/setup.tcl
 read_corners {ss ff}
-read_db $out/4_place.odb
+read_db $out/5_tree.odb
 read_sdc flow/mynah_fbc.sdc
 set_wire_estimates
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
-# SRAM clock pins and the plane clock buffer leave the tree while it is built. The builder would put the SRAMs on a
-# macro tree of their own, clocked well before the flops that talk to them, and would drive pln_clk from the root,
-# ahead of the plane output flops.
+# the clock pins that flow/clock_tree.tcl took off the trees, with the nets they came from
 set detached {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set pins {}
-    foreach term [$inst getITerms] {
-      if {[regexp {clk$} [[$term getMTerm] getName]]} {
-        lappend pins $term
-      }
-    }
-  } elseif {[$inst getName] eq "u_pln_clk_buffer.u_buf"} {
-    set pins [list [$inst findITerm A]]
-  } else {
-    continue
-  }
-  foreach term $pins {
-    lappend detached [list $term [[$term getNet] getName]]
-    $term disconnect
-  }
+set list_file [open [file join $out clock_tree_detached.txt]]
+foreach line [split [string trim [read $list_file]] \n] {
+  lassign [regexp -all -inline {\S+} $line] inst_name pin_name net_name
+  set term [[$block findInst $inst_name] findITerm $pin_name]
+  lappend detached [list $term $net_name]
 }
-puts "cts: [llength $detached] clock pins detached"
-detailed_placement
+close $list_file
 
-# trees from the OR3 root and the two test muxes; the mux gates and the PLL pins stay unbuffered upstream
+# The core tree is built (flow/clock_tree.tcl). Its trunk comes off the OR3 while the builder makes the fclk and rclk
+# trees, or the builder would buffer it again.
+set root [$block findInst u_clock_mux.u_root]
+set root_location [$root getLocation]
+set trunk_input [[$block findInst clkbuf_trunk_0] findITerm A]
+$trunk_input disconnect
+
 set_routing_layers -signal M2-M7 -clock M4-M7
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable \
+  -dont_use_dummy_load \
   -repair_clock_nets
 report_cts
+if {[$root getLocation] ne $root_location} {
+  error "cts: the builder moved the OR3 root"
+}
 
-# The builder moves the OR3 to the middle of its loads, and the gated PLL clocks then cross half the block from the
-# weak gates. The OR3 goes back beside the gates, with a buffer there to drive the trunk.
-set gate_box [[$block findInst u_clock_mux.u_a_gate] getBBox]
-set root [$block findInst u_clock_mux.u_root]
-$root setLocation [$gate_box xMax] [$gate_box yMin]
-set root_box [$root getBBox]
-set trunk_location [list [expr {[$root_box xMax] / double($microns)}] [expr {[$gate_box yMax] / double($microns)}]]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net core_clk -location $trunk_location -buffer_name clkbuf_trunk \
-  -net_name core_clk_trunk
-
-# The builder also buffers each PLL pin, and pads the branch to the select flops' test mux up to the core tree's
-# latency. The select flops reach the core only through synchronizers, so every buffer ahead of the gate and the test
-# mux goes.
+# The builder also buffers each PLL pin, and pads the branch to the select flops' test mux. The select flops reach the
+# core only through synchronizers, so every buffer ahead of the gate and the test mux goes.
 proc pll_buffers {} {
   set found {}
   foreach port {cdclk_a cdclk_b} {
@@ -76,8 +59,9 @@ while {[llength $upstream]} {
   }
   set upstream $left
 }
+$trunk_input connect [$block findNet core_clk]
 
-# timing from here on follows the built tree
+# timing from here on follows the built trees
 set ::clock_tree_built 1
 read_sdc flow/mynah_fbc.sdc
 set_propagated_clock [all_clocks]
@@ -223,10 +207,9 @@ proc hang_sinks {root_name clock detached_pins plane_lead} {
   return $plan
 }
 
-# pln_clk leads the registers by about one tree level, the plane buffer's own delay to the port
-set plane_lead 25
+# fclk and rclk SRAM clock pins hang on their stock trees by arrival
 set plan {}
-foreach {root_name clock} {core_clk cdclk_a fab_clk fclk reg_clk rclk} {
+foreach {root_name clock} {fab_clk fclk reg_clk rclk} {
   set pins {}
   foreach entry $detached {
     lassign $entry term name
@@ -234,9 +217,10 @@ foreach {root_name clock} {core_clk cdclk_a fab_clk fclk reg_clk rclk} {
       lappend pins $term
     }
   }
-  lappend plan {*}[hang_sinks $root_name $clock $pins $plane_lead]
+  if {[llength $pins]} {
+    lappend plan {*}[hang_sinks $root_name $clock $pins 0]
+  }
 }
-
 # the new branches are made in the database once every tree is measured
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set index 0
@@ -289,6 +273,228 @@ foreach entry $hung {
   puts [format "cts: %s/%s at %.1f ps for %.1f ps" [[$term getInst] getName] [[$term getMTerm] getName] \
     [clock_arrival [term_pin $term] $clock] $required]
 }
+
+
+# Core SRAM clock pins and the plane clock buffer: each hangs on a branch of its own from the nearest tap of the core
+# tree, with buffers ahead of the branch until the pin reaches its planned arrival. The plan is the registers'
+# mid-range arrival, and for pln_clk the mean of the plane output registers less 25 ps, the plane buffer's own delay
+# to the port. An SRAM is then moved by half
+# the difference between the setup slack of its outputs and of its inputs, measured with its clock at the
+# mid-range, where either side has less than 150 ps, so that a macro whose write side is short takes its clock later
+# and one whose read side is short takes it earlier, always within the registers' span: an SRAM clocked after the
+# latest register would set the tree's insertion and skew.
+proc core_registers {} {
+  set registers {}
+  set pending [list [[ord::get_db_block] findNet core_clk]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$term getMTerm] getName] eq "CLK"} {
+        lappend registers $term
+        continue
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $registers
+}
+
+# where a pin is: an SRAM's clock pin lies on its west edge, far from the macro's centre
+proc pin_location {term} {
+  if {[[[$term getInst] getMaster] isBlock]} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [term_location $term]
+}
+
+proc nearest_tap {term} {
+  global block microns
+  lassign [pin_location $term] x y
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_tap_* [$inst getName]]} {
+      continue
+    }
+    lassign [term_location [$inst findITerm Y]] tx ty
+    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+sta::worst_slack_cmd max
+set arrivals [lsort -real [lmap term [core_registers] {clock_arrival [term_pin $term] cdclk_a}]]
+set earliest [lindex $arrivals 0]
+set latest [lindex $arrivals end]
+set middle [expr {($earliest + $latest) / 2.0}]
+puts [format "cts: core registers %d, %.1f to %.1f ps, mid-range %.1f ps" [llength $arrivals] [lindex $arrivals 0] \
+  [lindex $arrivals end] $middle]
+
+# the registers that launch the plane outputs
+set plane_arrivals {}
+foreach inst [all_fanin -to [get_ports {pln_valid pln_data* pln_line_end pln_frame_start}] -startpoints_only -only_cells] {
+  set clock_pin [get_pins -quiet "[get_full_name $inst]/CLK"]
+  if {[llength $clock_pin]} {
+    lappend plane_arrivals [clock_arrival $clock_pin cdclk_a]
+  }
+}
+if {![llength $plane_arrivals]} {
+  error "cts: no register launches the plane outputs"
+}
+set plane_mean [expr {[tcl::mathop::+ {*}$plane_arrivals] / [llength $plane_arrivals]}]
+puts [format "cts: plane output registers %d, mean %.1f ps" [llength $plane_arrivals] $plane_mean]
+
+# a branch is a BUFx12f at the tap for the long wire and a BUFx6f beside the pin for its slew
+set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set pin_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set branches {}
+set index 0
+foreach entry $detached {
+  lassign $entry term name
+  if {$name ne "core_clk"} {
+    continue
+  }
+  set tap [nearest_tap $term]
+  set buffer [odb::dbInst_create $block $branch_master clkbuf_branch_$index]
+  set net [odb::dbNet_create $block clknet_branch_$index]
+  $net setSigType CLOCK
+  $buffer setLocation {*}[$tap getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$tap findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  set pin_buffer [odb::dbInst_create $block $pin_master clkbuf_pin_$index]
+  set pin_net [odb::dbNet_create $block clknet_pin_$index]
+  $pin_net setSigType CLOCK
+  lassign [pin_location $term] px py
+  if {[[[$term getInst] getMaster] isBlock]} {
+    set px [expr {$px - 2 * $microns}]
+  }
+  $pin_buffer setLocation $px $py
+  $pin_buffer setPlacementStatus PLACED
+  [$pin_buffer findITerm A] connect $net
+  [$pin_buffer findITerm Y] connect $pin_net
+  $term connect $pin_net
+  set required [expr {[[$term getInst] getName] eq "u_pln_clk_buffer.u_buf" ? $plane_mean - 25 : $middle}]
+  lappend branches [list $term $buffer $required]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+proc term_name {term} {
+  return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+}
+
+# buffers ahead of each branch until every pin is within 6 ps of its plan; a buffer's delay is learnt as it goes
+set pad_index 0
+proc pad_branches {branches} {
+  global block pad_master pad_index
+  set step 15.0
+  for {set round 1} {$round <= 10} {incr round} {
+    sta::worst_slack_cmd max
+    set added 0
+    set before {}
+    foreach entry $branches {
+      lassign $entry term buffer required
+      set arrival [clock_arrival [term_pin $term] cdclk_a]
+      lappend before $arrival
+      set count [expr {int(($required - $arrival) / $step)}]
+      if {$required - $arrival > 6 && $count == 0} {
+        set count 1
+      }
+      for {set n 0} {$n < $count} {incr n} {
+        set input [$buffer findITerm A]
+        set pad [odb::dbInst_create $block $pad_master clkbuf_plan_$pad_index]
+        set net [odb::dbNet_create $block clknet_plan_$pad_index]
+        $net setSigType CLOCK
+        $pad setLocation {*}[$buffer getLocation]
+        $pad setPlacementStatus PLACED
+        [$pad findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $net
+        [$pad findITerm Y] connect $net
+        incr pad_index
+      }
+      incr added $count
+    }
+    puts "cts: planned branches, round $round, $added buffers"
+    if {!$added} {
+      break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set gained 0.0
+    foreach entry $branches arrival $before {
+      set gained [expr {$gained + [clock_arrival [term_pin [lindex $entry 0]] cdclk_a] - $arrival}]
+    }
+    set step [expr {max(5.0, $gained / $added)}]
+  }
+}
+pad_branches $branches
+
+# the move of each SRAM from its slack
+sta::worst_slack_cmd max
+set planned {}
+foreach entry $branches {
+  lassign $entry term buffer required
+  set inst [$term getInst]
+  if {![[$inst getMaster] isBlock]} {
+    lappend planned $entry
+    continue
+  }
+  set input_slack ""
+  set output_slack ""
+  foreach pin_term [$inst getITerms] {
+    if {[$pin_term getNet] eq "NULL" || $pin_term eq $term || [[$pin_term getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set slack [get_property [term_pin $pin_term] slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    if {[$pin_term isInputSignal]} {
+      set input_slack [expr {$input_slack eq "" ? $slack : min($input_slack, $slack)}]
+    } else {
+      set output_slack [expr {$output_slack eq "" ? $slack : min($output_slack, $slack)}]
+    }
+  }
+  set arrival [clock_arrival [term_pin $term] cdclk_a]
+  set move 0.0
+  if {$input_slack ne "" && $output_slack ne "" && min($input_slack, $output_slack) < 150} {
+    set move [expr {min(100.0, ($output_slack - $input_slack) / 2.0)}]
+  }
+  set target [expr {max($arrival, min($latest, $required + $move))}]
+  puts [format "cts: %s input slack %s, output slack %s ps, clock %.1f ps, planned %.1f ps" [term_name $term] \
+    $input_slack $output_slack $arrival $target]
+  lappend planned [list $term $buffer $target]
+}
+pad_branches $planned
+sta::worst_slack_cmd max
+foreach entry $planned {
+  lassign $entry term buffer required
+  puts [format "cts: %s at %.1f ps for %.1f ps" [term_name $term] [clock_arrival [term_pin $term] cdclk_a] $required]
+}
 report_clock_latency -clocks {cdclk_a fclk rclk} -digits 1
 
 # setup and hold at both corners
@@ -296,11 +502,18 @@ report_clock_latency -clocks {cdclk_a fclk rclk} -digits 1
 # that mixes them, and the repair chased -168 ps on pln_data that the one-corner reports show as -1.5 ps (run cts_2).
 # They are judged by the one-corner stage reports instead. This exception lives in the flow session only.
 set_false_path -hold -to [get_ports {pln_valid pln_data* pln_line_end pln_frame_start}]
+
+# the gates' clones share their original's enable net, which now reaches every region the gate's registers lie in
+repair_design
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -max_utilization 75 -verbose
 # Hold buffers may be the platform's delay cells, which its *xp* pattern bars; one of them replaces two or three
 # buffers on a shift path.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -setup_margin 10 -hold_margin 10 -max_utilization 75 -verbose
+# Most hold endpoints are shift paths, a QN straight into the next SI, that meet hold at FF by a few ps: with a 10 ps
+# margin the repair put a buffer on 12,000 of them. The margin is 4 ps, and the ECO on the routed database repairs
+# what extraction shows.
+repair_timing -hold -setup_margin 10 -hold_margin 4 -max_utilization 75 -verbose
 detailed_placement
 check_placement -verbose
 optimize_mirroring

@@ -10,12 +10,20 @@ read_db $out/5_cts_func.odb
 set_wire_estimates
 set_dont_use $dont_use
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
 # as in flow/cts.tcl: the generated pln_clk mixes the corners in a two-corner session
 set_false_path -hold -to [get_ports {pln_valid pln_data* pln_line_end pln_frame_start}]
 set_false_path -hold -from [get_ports pln_ready]
-estimate_parasitics -placement
+
+# OpenSTA passes no edge through a clock gate whose test enable is held at 1, which leaves every gated register
+# without a tclk arrival in this session, while sign-off times them (the scan inputs missed hold by 43 ps there, run
+# signoff_1). The enable is therefore held at the scan flops' own SE pins rather than at the port, and the test ports'
+# delays are set again from the mean arrival over every register, as the mode's constraints set them, once the trees
+# are balanced below.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells * -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
@@ -68,8 +76,6 @@ proc domain_registers {driver_inst} {
   return $registers
 }
 
-# OpenSTA passes no edge through a clock gate whose test enable is held at 1, so in SHIFT the gated registers have no
-# arrival here and only the ungated ones count
 proc mean_arrival {pins} {
   sta::worst_slack_cmd max
   set sum 0.0
@@ -129,6 +135,24 @@ foreach mux {u_fclk_test_mux.u_mux u_rclk_test_mux.u_mux u_clock_mux.u_a_test_mu
     [llength $registers] $before $mean $core_mean]
 }
 puts "cts_shift: $index delay cells on the tclk inputs"
+
+# test ports against the balanced trees
+set test_inputs [concat \
+  [get_ports -filter "direction == input" {fab_rd_* fab_wr_* fab_snp_*}] \
+  [get_ports {reg_req reg_write reg_addr* reg_wdata*}] \
+  [get_ports pt_in*] \
+  [get_ports scan_in*]]
+set test_outputs [concat \
+  [get_ports -filter "direction == output" {fab_rd_* fab_wr_* fab_snp_*}] \
+  [get_ports {reg_ack reg_rdata*}] \
+  [get_ports pt_out*] \
+  [get_ports scan_out*]]
+set test_clock [at_mean_arrival tclk]
+puts "cts_shift: test ports against $test_clock"
+set_input_delay -max 4000 {*}$test_clock $test_inputs
+set_input_delay -min 0 {*}$test_clock $test_inputs
+set_output_delay -max 4000 {*}$test_clock $test_outputs
+set_output_delay -min 0 {*}$test_clock $test_outputs
 
 report_worst_slack -min -digits 1
 report_tns -min -digits 1

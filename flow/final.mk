@@ -22,8 +22,8 @@ export gds_via_count
 .PHONY: eco final views doc-image
 
 # fill and stream out the routed database
-final: route
-	$(STAGE) final $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/final.tcl -- \
+final: eco
+	$(STAGE) final $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_eco.odb flow/setup.tcl flow/final.tcl -- \
 	  $(OPENROAD_RUN) flow/final.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_OUT)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_OUT)
@@ -50,16 +50,16 @@ views: final
 	cp $(FLOW_OUT)/6_final_logic.v $(VIEWS_OUT)/mynah_fbc.v
 	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/mynah_fbc.gds
 
-# Timing ECO on the routed database, outside the chain to the GDS: its detailed route after a full global route
-# met the old wires with new guides and stood at 1.2 million violations a third of the way through its first pass
-# (run eco_1), so the final database is the detailed route's until that is mended.
+# Timing ECO on the routed database, a session for the functional modes and one for SHIFT, each repairing on
+# extracted parasitics and rerouting only the nets it touched; the second session routes them in detail
 eco: route
-	$(STAGE) eco_skew $(FLOW_OUT)/5_eco_skew.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/parasitics.tcl \
-	  flow/floorplan_settings.tcl flow/eco_skew.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
-	  $(OPENROAD_RUN) flow/eco_skew.tcl
-	$(STAGE) eco $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_skew.odb flow/setup.tcl flow/floorplan_settings.tcl \
+	$(STAGE) eco_functional $(FLOW_OUT)/5_eco_func.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/floorplan_settings.tcl \
 	  flow/eco.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
-	  $(OPENROAD_RUN) flow/eco.tcl
+	  env MODE=functional INPUT=5_route OUTPUT=5_eco_func $(OPENROAD_RUN) flow/eco.tcl
+	$(STAGE) eco_shift $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_func.odb flow/setup.tcl flow/floorplan_settings.tcl \
+	  flow/eco.tcl constraints/shift.sdc -- \
+	  env MODE=shift INPUT=5_eco_func OUTPUT=5_eco ROUTE=1 $(OPENROAD_RUN) flow/eco.tcl
+	cat $(FLOW_OUT)/reports/eco_functional.txt $(FLOW_OUT)/reports/eco_shift.txt
 	$(call stage_timing,5_eco,ss ff)
 
 # the routed layout picture committed for the README

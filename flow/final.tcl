@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 
 # fillers in every threshold voltage, so that each gap takes its neighbors' implant; no decaps after routing,
 # because their metal can break spacing to the wires

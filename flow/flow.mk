@@ -33,7 +33,7 @@ floorplan: synth
 	  $(OPENROAD_RUN) flow/floorplan.tcl
 
 pdn: floorplan
-	$(STAGE) pdn $(FLOW_OUT)/3_pdn.odb $(FLOW_OUT)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl -- \
+	$(STAGE) pdn $(FLOW_OUT)/3_pdn.odb $(FLOW_OUT)/2_floorplan.odb flow/setup.tcl flow/pdn.tcl flow/pdn_grid.tcl -- \
 	  $(OPENROAD_RUN) flow/pdn.tcl
 
 scan: pdn
@@ -44,7 +44,7 @@ place: scan
 	$(STAGE) global_place $(FLOW_OUT)/4_1_global.odb $(FLOW_OUT)/3_scan.odb flow/setup.tcl flow/floorplan_settings.tcl \
 	  flow/global_place.tcl flow/scan_chains.tcl flow/scan_common.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  $(OPENROAD_RUN) flow/global_place.tcl
-	$(STAGE) place $(FLOW_OUT)/4_place.odb $(FLOW_OUT)/4_1_global.odb flow/setup.tcl flow/floorplan_settings.tcl flow/place.tcl \
+	$(STAGE) place $(FLOW_OUT)/4_place.odb $(FLOW_OUT)/4_1_global.odb flow/setup.tcl flow/floorplan_settings.tcl flow/place.tcl flow/scan_enable.tcl \
 	  flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  $(OPENROAD_RUN) flow/place.tcl
 	$(call stage_timing,4_place,ss)
@@ -52,8 +52,10 @@ place: scan
 	  env QT_QPA_PLATFORM=offscreen STAGE=4_place $(OPENROAD_RUN) flow/image.tcl
 
 cts: place
-	$(STAGE) cts $(FLOW_OUT)/5_cts_func.odb $(FLOW_OUT)/4_place.odb flow/setup.tcl flow/cts.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
-	  $(OPENROAD_RUN) flow/cts.tcl
+	$(STAGE) clock_tree $(FLOW_OUT)/5_tree.odb $(FLOW_OUT)/4_place.odb flow/setup.tcl flow/clock_tree.tcl flow/mynah_fbc.sdc \
+	  constraints/functional.sdc -- $(OPENROAD_RUN) flow/clock_tree.tcl
+	$(STAGE) cts $(FLOW_OUT)/5_cts_func.odb $(FLOW_OUT)/5_tree.odb $(FLOW_OUT)/clock_tree_detached.txt flow/setup.tcl flow/cts.tcl \
+	  flow/mynah_fbc.sdc constraints/functional.sdc -- $(OPENROAD_RUN) flow/cts.tcl
 	$(STAGE) cts_shift $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/5_cts_func.odb flow/setup.tcl flow/cts_shift.tcl constraints/shift.sdc -- \
 	  $(OPENROAD_RUN) flow/cts_shift.tcl
 	$(STAGE) cts_plane_ff $(FLOW_OUT)/5_cts_plane_ff.odb $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/cts_plane.tcl flow/mynah_fbc.sdc \

@@ -10,6 +10,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 set scan_mode_loads [get_pins -of_objects [get_nets scan_mode] -filter "direction == input"]
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_mode -load_pins $scan_mode_loads -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+source flow/scan_enable.tcl
 
 # electrical repair, then setup at the slow corner
 repair_design

@@ -87,6 +87,7 @@ proc order_band {band} {
 
 set scan_mode [[$block findBTerm scan_mode] getNet]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set core_bottom [[$block getCoreArea] yMin]
 
 proc gate {name a b out} {
@@ -155,7 +156,13 @@ foreach domain [lsort [dict keys $units]] {
         $term disconnect
       }
     }
-    place_near_port [gate "scan_out_gate_$index" $previous $scan_mode $tail_net] "scan_out\[$index\]"
+    # buffer_ports passes over an output that the flow's case analysis holds low, so the port gets its buffer here
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    place_near_port [gate "scan_out_gate_$index" $previous $scan_mode $gated_net] "scan_out\[$index\]"
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$index"]
+    [$port_buffer findITerm A] connect $gated_net
+    [$port_buffer findITerm Y] connect $tail_net
+    place_near_port $port_buffer "scan_out\[$index\]"
 
     lappend lengths "$domain:[llength $chain]"
     incr index
