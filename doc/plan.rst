@@ -202,7 +202,9 @@ RTL freeze. The RTL is frozen at commit ede5829 (``rtl/`` and the file list in `
 its synthesis gives a core of 188.514 um by 226.260 um inside a die of 190.674 um by 228.420 um (43,554 um2), with
 1.08 um between core and die on every side. That outline is the block's, and the sign-off configuration holds the
 die area to it as a goal. After the freeze an RTL change needs a reason from a report, a review finding or a failing
-test, and is recorded in the run that follows it.
+test, and is recorded in the run that follows it. One such change was made: commit cc6bfca keeps the fetch sequencer's frame control in
+binary, drops two constant bits of a per-segment register and writes one array from one process, because the rtl
+check of run signoff_1 could not pair 2,874 of its registers with the netlist (run rtl_1). Its first layout is run place_5.
 
 Hierarchy. The block is implemented and signed off as one flat level with no hardened partition, so timing across a
 hierarchy of partitions does not arise, and no flat timing run of several levels is made.
@@ -302,16 +304,24 @@ Power
 
 The block has one supply pair, VDD and VSS. Rails on M1 and M2 follow the rows, M5 and M6 straps run at a 5.4 um
 pitch and M7 straps at 16.2 um. The top of the grid is M8 (east to west) and M9 (north to south), with straps 1.6 um
-wide at a pitch of 16.2 um for each net. On both layers the VSS strap centres lie at 5.08 + 16.2 k um and the VDD strap
-centres at 8.28 + 16.2 k um from the die origin, so each VSS strap runs 3.2 um west of, or south of, its VDD strap. M9
-has 12 straps of each net and M8 has 14. M9 is the kit's top layer, so the bumps land on it directly.
+wide at a pitch of 8.1 um for each net. On both layers the VSS strap centres lie at 5.08 + 8.1 k um and the VDD strap
+centres at 8.28 + 8.1 k um from the die origin, so each VSS strap runs 3.2 um west of, or south of, its VDD strap. M9
+has 23 straps of each net and M8 has 28. M8 and M9 carry no signals, so the dense top costs no routing. M9 is the
+kit's top layer, so the bumps land on it directly.
+
+The return-buffer and segment-state SRAMs have a grid of their own: M5 straps at a 1.08 um pitch across their M4
+rails and M7 straps at a 4.32 um pitch over each macro, with vias at every crossing from M4 to M8. M6 over these
+macros is left to the buses that cross them. The line-history SRAMs keep only the vias from their M4 rails to the
+core's M5 straps, because the pass-through crosses them on M5 and M7.
 
 Bump pitch. The requirements and the architecture give no package plan, only that the engine's supply lands on the
 M8 and M9 straps. The plan assumes a flip-chip area array of copper-pillar bumps at a 50 um pitch, a common fine
 pitch, with VDD and VSS alternating in a checkerboard and a 25 um landing pad under each bump. The pitch is bounded
-by the grid. M8 and M9 have 0.401 ohm a square, so the straps of one net spread current like a sheet of
-0.401 x 16.2 / 1.6 = 4.06 ohm a square in their own direction. In parallel with M5 to M7 the grid is about 2.6 ohm a
-square each way. A bump that feeds a disc of radius R through feed points of effective radius r drops
+by the grid. M8 and M9 have 0.401 ohm a square, so on the first grid, with 16.2 um top straps, the straps of one net
+spread current like a sheet of 0.401 x 16.2 / 1.6 = 4.06 ohm a square in their own direction, and in parallel with M5
+to M7 the grid was about 2.6 ohm a square each way. The table below was derived at that figure. At the present 8.1 um
+pitch the sheet is 2.03 ohm a square and the grid about 1.6, so the drops below scale by about 0.6 and the conclusion
+stands. A bump that feeds a disc of radius R through feed points of effective radius r drops
 I x 2.6 x (ln(R/r) - 0.5) / 2 pi, which grows with the square of the pitch. At the estimated 51 mW (below) the block
 draws 73 mA from each rail at 0.70 V.
 
@@ -344,7 +354,7 @@ Feed points. The array is centred on the block, with columns at x = 20.34 + 50 i
 y = 14.21 + 50 j um (j = 0 to 4). A bump is VDD where i + j is even and VSS where it is odd, which gives 10 bumps of
 each rail. A pad shorts the M9 straps of its net under it, and the current enters the grid through the V8 arrays
 where those straps cross the same net's M8 straps. The feed points of a bump are therefore the crossings of its net's
-straps that lie inside its 25 um pad, one to four of them. These are the points that the sign-off drop analysis
+straps that lie inside its 25 um pad, up to sixteen of them on the present grid. These are the points that the sign-off drop analysis
 takes as its sources, all on M9.
 
 .. list-table::
@@ -356,11 +366,11 @@ takes as its sources, all on M9.
    * - VDD
      - (20.34, 14.21), (120.34, 14.21), (70.34, 64.21), (170.34, 64.21), (20.34, 114.21), (120.34, 114.21),
        (70.34, 164.21), (170.34, 164.21), (20.34, 214.21), (120.34, 214.21)
-     - 26
+     - 99
    * - VSS
      - (70.34, 14.21), (170.34, 14.21), (20.34, 64.21), (120.34, 64.21), (70.34, 114.21), (170.34, 114.21),
        (20.34, 164.21), (120.34, 164.21), (70.34, 214.21), (170.34, 214.21)
-     - 16
+     - 96
 
 If the engine places the array with another offset, the feed points are recomputed from the same rule and the drop is
 measured again.
@@ -387,13 +397,15 @@ estimate, because the SRAMs' power is only what their typical Liberty and the sp
    * - total (internal 56.2, switching 6.3, leakage 4.0)
      - 98.5
 
-That is 2.26 W/mm2 over the die, about twice the figure that the bump pitch above was derived for. The measured
-static drop is 5.03% on VDD and 5.77% on VSS against the 3% limit, both at the return-buffer SRAMs of the west column
-(run signoff_1). The derivation above covers only the top of the grid. The drop at that column comes on top of it,
-through the macros' M4 rails and the M5 straps that cross them. The worst points, (17.3, 75.3) um on VDD and
-(17.3, 109.4) um on VSS, lie about 40 um and 45 um from the nearest bump of their rail, and each return-buffer SRAM
-draws its 2.5 mW there. The grid over that column needs more straps, or the array a bump of each rail over it,
-before the limit can be met.
+That is 2.26 W/mm2 over the die, about twice the figure that the bump pitch above was derived for. On the first
+grid (16.2 um top straps, macros reached only through their M4 rails and one M5 strap each) the static drop was
+5.03% on VDD and 5.77% on VSS, both at the return-buffer SRAMs of the west column (run signoff_1). M9 and M8 already
+stood at 17.5 mV and 23.1 mV over that column, and the rest came from the macros' connection, fed from M7 through
+4 um of M6. With the macro grid and the 8.1 um top straps above, a bump's pad reaches three or four straps of its net
+in each direction, and the same array gives 99 feed points of VDD and 96 of VSS. On the routed database of run
+route_2 regridded this way, with the same workload power, the drop is 2.55% (16.1 mV) on VDD and 2.23% (14.1 mV) on
+VSS (run ir_1). Both are estimates, because the SRAM power rests on their typical-only views and the specification's
+figures.
 
 Flow
 ----
