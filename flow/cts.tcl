@@ -347,14 +347,33 @@ set middle [expr {($earliest + $latest) / 2.0}]
 puts [format "cts: core registers %d, %.1f to %.1f ps, mid-range %.1f ps" [llength $arrivals] [lindex $arrivals 0] \
   [lindex $arrivals end] $middle]
 
-# the registers that launch the plane outputs
-set plane_arrivals {}
-foreach inst [all_fanin -to [get_ports {pln_valid pln_data* pln_line_end pln_frame_start}] -startpoints_only -only_cells] {
-  set clock_pin [get_pins -quiet "[get_full_name $inst]/CLK"]
-  if {[llength $clock_pin]} {
-    lappend plane_arrivals [clock_arrival $clock_pin cdclk_a]
+# the registers that launch the plane outputs, found back from the ports through a few cells of logic
+proc launching_registers {net depth} {
+  set found {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[launching_registers [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+set plane_registers {}
+foreach port [$block getBTerms] {
+  if {[regexp {^pln_(valid|data|line_end|frame_start)} [$port getName]]} {
+    lappend plane_registers {*}[launching_registers [$port getNet] 4]
   }
 }
+set plane_arrivals [lmap inst [lsort -unique $plane_registers] {clock_arrival [term_pin [$inst findITerm CLK]] cdclk_a}]
 if {![llength $plane_arrivals]} {
   error "cts: no register launches the plane outputs"
 }

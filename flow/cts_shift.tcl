@@ -98,7 +98,9 @@ set core_mean [mean_arrival $core_registers]
 puts [format "cts_shift: core tree %d registers, mean tclk arrival %.1f ps" [llength $core_registers] $core_mean]
 
 # each other tree's tclk input gets delay cells, one at a time, until its mean is within half a cell of the core's
-set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+# Cells from the largest delay down: a cell stays only if it brings the tree's mean closer to the core's. With HB4
+# alone, one cell (about 135 ps at SS) took the fclk tree from 48 ps early to 88 ps late.
+set delay_masters {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set index 0
 foreach mux {u_fclk_test_mux.u_mux u_rclk_test_mux.u_mux u_clock_mux.u_a_test_mux.u_mux u_clock_mux.u_b_test_mux.u_mux} {
   set registers [domain_registers $mux]
@@ -108,27 +110,37 @@ foreach mux {u_fclk_test_mux.u_mux u_rclk_test_mux.u_mux u_clock_mux.u_a_test_mu
   set input [[$block findInst $mux] findITerm B1]
   set mean [mean_arrival $registers]
   set before $mean
-  set step ""
-  while {$core_mean - $mean > ($step eq "" ? 20.0 : $step / 2.0)} {
-    set net [$input getNet]
-    set cell [odb::dbInst_create $block $delay_master tclk_delay_$index]
-    set branch [odb::dbNet_create $block tclk_delay_net_$index]
-    $branch setSigType CLOCK
-    set box [[$input getInst] getBBox]
-    $cell setLocation [$box xMin] [$box yMin]
-    $cell setPlacementStatus PLACED
-    $input disconnect
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $branch
-    $input connect $branch
-    incr index
-    detailed_placement
-    estimate_parasitics -placement
-    set previous $mean
-    set mean [mean_arrival $registers]
-    set step [expr {$mean - $previous}]
-    if {$step <= 0} {
-      error "cts_shift: a delay cell on $mux did not delay it"
+  foreach master_name $delay_masters {
+    set master [[ord::get_db] findMaster $master_name]
+    while {$core_mean - $mean > 5.0} {
+      set net [$input getNet]
+      set cell [odb::dbInst_create $block $master tclk_delay_$index]
+      set branch [odb::dbNet_create $block tclk_delay_net_$index]
+      $branch setSigType CLOCK
+      set box [[$input getInst] getBBox]
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      $input disconnect
+      [$cell findITerm A] connect $net
+      [$cell findITerm Y] connect $branch
+      $input connect $branch
+      detailed_placement
+      estimate_parasitics -placement
+      set trial [mean_arrival $registers]
+      if {$trial <= $mean} {
+        error "cts_shift: a delay cell on $mux did not delay it"
+      }
+      if {abs($core_mean - $trial) >= abs($core_mean - $mean)} {
+        # too long: the cell goes, and a smaller one is tried
+        $input disconnect
+        $input connect $net
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $branch
+        estimate_parasitics -placement
+        break
+      }
+      set mean $trial
+      incr index
     }
   }
   puts [format "cts_shift: %s, %d registers, mean %.1f ps, now %.1f ps against the core's %.1f ps" $mux \
@@ -157,7 +169,8 @@ set_output_delay -min 0 {*}$test_clock $test_outputs
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 10 -max_utilization 75 -verbose
+# the same margin as the functional repair (flow/cts.tcl); the ECO repairs what extraction shows
+repair_timing -hold -hold_margin 4 -max_utilization 75 -verbose
 detailed_placement
 check_placement -verbose
 write_db $out/5_cts.odb

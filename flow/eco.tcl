@@ -75,7 +75,9 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
 global_route -start_incremental
 
-repair_timing -setup -setup_margin 5 -max_utilization 75 -verbose
+# The resizer's buffer removal walks the extracted networks into a crash (SIGSEGV in its buffered-net stitching), and
+# an ECO keeps the buffers anyway.
+repair_timing -setup -setup_margin 5 -max_utilization 75 -skip_buffer_removal -verbose
 # the hold repair visits each endpoint once, so further rounds take what one buffer did not mend
 for {set round 0} {$round < 3} {incr round} {
   repair_timing -hold -setup_margin 5 -hold_margin 5 -max_utilization 75 -verbose
