@@ -466,11 +466,13 @@ module mynah_fbc_tb;
           for (int segment = 0; segment < segments_of(plane.width); segment++) begin
             logic [4095:0] slot;
             for (int w = 0; w < 128; w++) begin
-              slot[32 * w +: 32] = slot_words[128 * (16 * line + segment) + w];
+              slot[32 * w +: 32] = slot_words[128 * (line * segments_of(plane.width) + segment) + w];
             end
             model_slot[segment_key(index, line, segment)] = slot;
-            model_bits[segment_key(index, line, segment)] = int'(segment_words[16 * line + segment][31:16]);
-            model_state[segment_key(index, line, segment)] = int'(segment_words[16 * line + segment][1:0]);
+            model_bits[segment_key(index, line, segment)] =
+              int'(segment_words[line * segments_of(plane.width) + segment][31:16]);
+            model_state[segment_key(index, line, segment)] =
+              int'(segment_words[line * segments_of(plane.width) + segment][1:0]);
           end
         end
 
@@ -601,6 +603,18 @@ module mynah_fbc_tb;
       @(posedge fclk);
       if ($realtime > limit) begin
         fail($sformatf("no read of 0x%010h within 200 us", {u_fabric.return_hold_address, 7'b0}));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_watch();
+    realtime limit;
+    limit = $realtime + 200000.0;
+    while (!u_fabric.watch_hit) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("no request for 0x%010h within 200 us", {u_fabric.watch_address, 7'b0}));
         finish_run();
       end
     end
@@ -880,8 +894,89 @@ module mynah_fbc_tb;
     check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
   endtask
 
+  // Line L's recheck comes 16 core cycles or more after the last beat of line L - 1 leaves the return buffer. The
+  // last block of that slot is held back, with lines up to L - 1 delivered, while filler snoops that read and write
+  // one macro pair back the FIFO up. The write of L is offered delay fclk cycles after the block is back, so its
+  // snoop queues behind fillers close to the recheck. A snoop taken up to 13 core cycles less 5 fclk after the
+  // block is in the lookups' view at the recheck, which must then fetch L again raw; a later one expects nothing.
+  task automatic recheck_meets_queue(int k, int line, int delay, inout int counted);
+    plane_t plane;
+    logic [39:0] address;
+    int fillers[$];
+    int next;
+    int id;
+    int cycles;
+    longint refused;
+    realtime core_period;
+    realtime latest;
+    realtime limit;
+    plane = planes[k];
+    core_period = clock_b ? 2.0 * u_clocks.b_half : 2.0 * u_clocks.a_half;
+    for (int f = 1; f < plane.height; f += 10) begin
+      if (f < line - 2 || f > line + 1) begin
+        fillers.push_back(f);
+      end
+    end
+
+    address = plane.cbuf + 40'(8192 * (line - 1) + 384);
+    u_fabric.return_hold_address = address[39:7];
+    u_fabric.return_hold_blocks = 1;
+    u_fabric.return_hold_hit = 0;
+    u_fabric.return_hold_done = 0;
+    u_fabric.return_hold_armed = 1;
+    address = plane.cbuf + 40'(8192 * (line + 1) + 384);
+    u_fabric.watch_address = address[39:7];
+    u_fabric.watch_hit = 0;
+    wait_watch();
+    limit = $realtime + 20000.0;
+    while (u_sink.lines_done < line) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("line %0d not delivered while the last block of its slot was held", line - 1));
+        finish_run();
+      end
+    end
+
+    // fillers until the FIFO has refused some, then the block goes, and the write of L follows
+    next = 0;
+    cycles = 0;
+    refused = u_snoop.refused;
+    id = -1;
+    while (id < 0 || write_done[id] >= forever_time) begin
+      if (u_fabric.return_hold_armed && u_snoop.refused - refused >= 16) begin
+        u_fabric.return_hold_armed = 0;
+      end
+      if (u_fabric.return_hold_done > 0.0) begin
+        cycles++;
+      end
+      if (id < 0 && cycles > delay) begin
+        write_pixels(line_address(plane, line), 16, WRITE_DELTA);
+        id = write_count - 1;
+      end else if (snoop_queue.size() < 2) begin
+        address = line_address(plane, fillers[next % fillers.size()]);
+        queue_snoop(address[39:6], -1);
+        next++;
+      end
+      @(posedge fclk);
+    end
+
+    // the recheck owes L a raw fetch if the snoop was in the lookups' view by then
+    latest = u_fabric.return_hold_done + 13.0 * core_period - 10.0 * u_clocks.fabric_half;
+    $display("recheck of line %0d: block back at %0.3f ns, snoop taken at %0.3f ns, latest %0.3f ns", line,
+             u_fabric.return_hold_done, write_done[id], latest);
+    if (write_done[id] <= latest) begin
+      raw_expected[16 * line] = 1;
+      raw_expected[16 * (line + 1)] = 1;
+      counted++;
+    end
+    wait_snoops_taken();
+  endtask
+
   task automatic run_snoop_fifo();
     int k;
+    int counted;
+    int recheck_lines[2] = '{36, 76};
+    int recheck_delays[2] = '{0, 2};
     k = case_config("tests/cases/tall");
     u_sink.ready_percent = 90;
     u_fabric.request_ready_percent = 90;
@@ -912,9 +1007,20 @@ module mynah_fbc_tb;
         raw_expected[16 * (line + 1)] = 1;
       end
     end
-    wait_frames(2);
+    wait_frames(1);
+
+    // in the frame after, a snoop queued behind others when its line is rechecked, at two distances
+    wait_line(2);
+    counted = 0;
+    foreach (recheck_lines[i]) begin
+      recheck_meets_queue(k, recheck_lines[i], recheck_delays[i], counted);
+    end
+    wait_frames(1);
+    if (counted == 0) begin
+      fail("no snoop was taken early enough to be owed to the recheck of its line");
+    end
     if (raw_expected.size() != 0) begin
-      fail($sformatf("%0d snooped lines were not fetched again", raw_expected.size()));
+      fail($sformatf("%0d snooped lines were not fetched again raw", raw_expected.size()));
     end
     raw_expected_config = -1;
     u_sink.expect_frame(k, 2 * k + 1);
@@ -982,6 +1088,16 @@ module mynah_fbc_tb;
     wait_frames(1);
     stop();
     check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
+
+    // a plane of 646 lines, whose lines from 640 on are the first at table macro address 64; one frame, checked
+    // against memory
+    first = u_sink.frames_done;
+    start(k + 1, 0);
+    wait_line(1);
+    stop();
+    if (u_sink.frames_done != first + 1) begin
+      fail($sformatf("%0d frames of the 646-line plane, 1 expected", u_sink.frames_done - first));
+    end
   endtask
 
   task automatic run_uncompressible();

@@ -47,6 +47,11 @@ module tb_fabric (
   logic [39:7] return_hold_address = '0;
   int return_hold_blocks = 1;
   bit return_hold_hit = 0;
+  realtime return_hold_done = 0;
+
+  // set once a request for this block is taken
+  logic [39:7] watch_address = '0;
+  bit watch_hit = 0;
 
   // the acknowledgment of the burst that starts at this address, and so every later one, waits while armed
   bit ack_hold_armed = 0;
@@ -374,12 +379,19 @@ module tb_fabric (
         if (raw_expected_config >= 0) begin
           segment_fetched({request_address, 7'b0});
         end
+        if (request_address == watch_address) begin
+          watch_hit = 1;
+        end
       end
 
       if (return_transfer) begin
         beat_sent[offer_tag][offer_beat] = 1;
         if (beat_sent[offer_tag][0] && beat_sent[offer_tag][1] && beat_sent[offer_tag][2] && beat_sent[offer_tag][3]) begin
           tag_busy[offer_tag] = 0;
+          if (tag_address[offer_tag] >= return_hold_address
+              && tag_address[offer_tag] < return_hold_address + 33'(return_hold_blocks)) begin
+            return_hold_done = $realtime;
+          end
         end
         offering = 0;
         beats_returned++;

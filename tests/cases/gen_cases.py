@@ -7,8 +7,9 @@ Files of a case (all $readmemh, 32-bit words, zero wherever no word is listed):
                 1 when frame<k>.hex exists, RAW updates issued over the model frames of a scripted run;
                 words 64+4r..64+4r+2 give image region r: word address[31:0], word address[39:32], word count
   image<r>.hex  memory region r from its word address
-  slots<k>.hex  expected slot of every fitting segment of configuration k on its first frame, at (16 L + s) x 128
-  segments<k>.hex  per segment (16 L + s): [31:16] residual bits, [1:0] state after the first frame
+  slots<k>.hex  expected slot of every fitting segment of configuration k on its first frame, at (L x S + s) x 128,
+                where S is the number of segments of a line
+  segments<k>.hex  per segment (L x S + s): [31:16] residual bits, [1:0] state after the first frame
   frame<k>.hex  expected plane pixels of configuration k before any write, where the stride is padded
   final<k>.hex  expected plane pixels of configuration k after the run's writes
 """
@@ -30,6 +31,9 @@ WRITE_DELTA = 0x01030205
 # snoop_stream run: 64 B writes that cycle over these lines of a 48-line plane, the block advancing once per round
 STREAM_LINES = [(7 * j + 3) % 48 for j in range(37)]
 STREAM_WRITES = 37 * 16 * 14
+
+# lines of the deep plane in the tall case
+DEEP_LINES = 646
 
 
 def dark(x, line, seed):
@@ -55,6 +59,13 @@ def noise(x, line, seed):
     return random.Random(x * 31 + line * 65537 + seed * 977).getrandbits(32)
 
 
+def edge(x, line, seed):
+    """Three bits a channel over groups 0 to 62 of a segment, 3024 bits, and eight in group 63, so only the last
+    group takes the segment past the limit. The line above must be flat with the same seed (or absent)."""
+    residual = 0x80808080 if x % 256 >= 252 else 0x02020202
+    return m.add_channels(flat(x, line, seed) if line > 0 else 0, residual)
+
+
 KINDS = {
     "dark": dark,
     "gradient": gradient,
@@ -62,6 +73,7 @@ KINDS = {
     "fit": lambda x, line, seed: near_limit(x, line, seed, 4),
     "over": lambda x, line, seed: near_limit(x, line, seed, 12),
     "noise": noise,
+    "edge": edge,
 }
 
 
@@ -159,7 +171,7 @@ class Case:
                     count = plane.segment_pixels(segment)
                     above = history[first:first + count] if line > 0 else [0] * count
                     encoded = m.encode_segment(pixels[first:first + count], above)
-                    index = 16 * line + segment
+                    index = line * plane.segments() + segment
                     segments[index] = encoded.residual_bits << 16 | (m.COMPRESSED if encoded.fits else m.RAW)
                     if encoded.fits:
                         for word in range(128):
@@ -261,11 +273,19 @@ def tall():
     lines = make_lines(256, 8, lambda line, segment: "dark", 3)
     case.place(plane, lines)
     case.region(plane.base, 8 * plane.stride)
+
+    # lines 640 to 645 of the deep plane, whose table words are the first at macro address 64
+    deep = m.Plane(plane.base, plane.stride, plane.width, DEEP_LINES, plane.cbuf)
+    for line, pixels in enumerate(make_lines(256, 6, lambda line, segment: "dark", 4)):
+        case.memory.write_pixels(deep.base + (640 + line) * deep.stride, pixels)
+    case.region(deep.base + 640 * deep.stride, 6 * deep.stride)
     case.freeze()
 
-    # snoop_fifo: line 40 with a burst of snoops, then one 64 B block each of lines 0, 10, ..., 90
+    # snoop_fifo: line 40 with a burst of snoops, then one 64 B block each of lines 0, 10, ..., 90, then of lines
+    # 36 and 76 behind filler snoops that change nothing
     case.write_lines(plane, [40])
     case.write_lines(plane, range(0, 96, 10), pixels_per_line=16)
+    case.write_lines(plane, [36, 76], pixels_per_line=16)
     case.final(0)
 
     # snoop_stream: the first 48 lines, with the stream's writes alone
@@ -277,18 +297,23 @@ def tall():
         address = plane.base + line * plane.stride + 64 * (write // len(STREAM_LINES) % 16)
         scratch.write_pixels(address, [m.add_channels(p, WRITE_DELTA) for p in scratch.read_pixels(address, 16)])
     case.final(1, scratch)
+
+    # snoop_stream, after the stream: one frame of the deep plane, checked against memory
+    case.plane(deep)
     return case
 
 
 def uncompressible():
     case = Case("uncompressible")
-    order = ["noise", "dark", "fit", "over", "gradient", "dark"]
+    order = ["noise", "dark", "fit", "over", "edge", "dark"]
     plane = m.Plane(base=0x55_0000_0000, stride=5632, width=1400, height=5, cbuf=0x55_1000_0000)
     case.plane(plane)
 
     def layout(line, segment):
         if segment == 5 and line % 2:
             return "noise"
+        if segment == 4 and line % 2:
+            return "flat"
         return order[segment]
 
     case.place(plane, make_lines(1400, 5, layout, 4), padding_seed=40)
