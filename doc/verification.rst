@@ -27,13 +27,17 @@ pass-through bus bit for bit. Most runs add random plane back-pressure and fabri
        case on a 256-pixel plane (S1), and a one-line plane whose slot acknowledgment is held past the next frame start
        (model finding M2)
    * - ``snoop_fifo``
-     - the snoop FIFO full with lookups of the snooped lines (R2), and one snoop per ``fclk`` into one table macro in
-       FUNC_LO (S3)
+     - the snoop FIFO full with lookups of the snooped lines (R2), one snoop per ``fclk`` into one table macro in
+       FUNC_LO (S3), and a snoop queued behind filler snoops when its line is rechecked (R2): the last block of the
+       line above is held, and a snoop taken no later than 13 core cycles less 5 ``fclk`` after that block returns
+       must make the line fetched again raw
    * - ``snoop_stream``
      - one snoop per ``fclk`` over 37 lines during refetch in FUNC_LO (R3, findings P1 and P2); the plane must be fed at
-       3000 pixels per 1000 core cycles or more
+       3000 pixels per 1000 core cycles or more; then one frame of a 646-line plane, whose lines from 640 on are the
+       first at table macro address 64
    * - ``uncompressible``
-     - noise segments mixed with fitting ones, a partial last segment, and a RAW update that meets a mark (finding M1)
+     - noise segments mixed with fitting ones, segments that only their last group takes past the 3072-bit limit, a
+       partial last segment, and a RAW update that meets a mark (finding M1)
    * - ``page_flip``
      - a base change during refetch, then stride and height changes with writes that only the new values map (R4, S4)
    * - ``reset_core``, ``reset_fab``, ``reset_reg``
@@ -56,6 +60,18 @@ On commit db7602e the twelve runs pass, with 3967.5 pixels per 1000 core cycles 
 (991.9 and 991.1 per lane against 980). ``signoff run --only coverage`` on commit cb97ce4 gave 99.2% of lines and
 98.6% of branches. ``signoff run --only mutants`` caught 26 of 30 mutants over all modules and 15 of 20 in control
 logic on the bench of commit db7602e.
+
+Run mutants_2 (2026-12-21, working tree of 8434bd9) is ``signoff run --only bench,coverage,mutants`` on the bench
+with three new cases: the 646-line plane of ``snoop_stream``, the segments of ``uncompressible`` that only their last
+group takes past the limit, and the queued snoop at a recheck in ``snoop_fifo``. The twelve runs pass, coverage is
+99.2% of lines and 98.7% of branches, and 27 of 30 mutants over all modules and 17 of 20 in control logic are
+caught. The 646-line plane catches the segment-table address bit that only lines 640 and above reach, and the new
+segments catch the compressor's fit flag loaded in the wrong cycle at a segment's close; both survived the run on
+commit db7602e. The control mutant of the recheck delay counter is drawn differently on the fetch sequencer of commit
+cc6bfca and is caught. The runs took 66.6 s of simulation on a heavily loaded machine. Timed run by run against the
+bench before on that machine, the 646-line plane (about 41,000 core cycles) doubles the time of ``snoop_stream`` and
+the recheck case adds under 1 s to ``snoop_fifo``. The bench before took 36.9 s at a lighter load (``tb/run.sh`` on commit
+f0f8951), so the whole bench is estimated at about 40 s there.
 
 The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
 checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the
@@ -84,8 +100,140 @@ in Verilator. On the placement database of run route_1 they passed in Verilator 
 must see both fail. The simulation has no delays, so shift timing is left to the SHIFT mode's static timing, and
 capture through the functional logic is not simulated.
 
+Clock switch with SDF delays
+----------------------------
+
+``make clock-switch-sdf`` (``tests/clock_switch_sdf/run.sh``) repeats the bench's clock switch on the final routed
+netlist with the delays that the timer computes at SS and at FF, so that a short pulse at the mux output can show.
+An OpenROAD session for each corner reads the routed database (the script's argument, the final database by
+default), that corner's Liberty alone, the extracted parasitics of the hand-off views and the FUNC_HI constraints,
+and writes SDF. FUNC_HI holds the b side's gate output at 0, which would leave that gate and the root's B input
+without delays, so the session lifts that case analysis. Fillers and tap cells are removed, and every instance takes
+a plain name, which the SDF and the netlist then share.
+
+The simulator is Icarus 13, in four states. Verilator ignores specify blocks and ``$sdf_annotate``, so it would take
+none of the SDF. Icarus's ``$sdf_annotate`` finds every name by a scan of the flat netlist's 102,541 instances. It
+read about 125 lines a second of the wire delays, so the 1.26 million lines left after the timing checks would take
+hours. The script therefore carries the SDF into the netlist. The kit's cell models get a rise and a fall delay
+parameter for each arc and a wire delay at each input pin, and every instance takes its values from the SDF. The
+SS run takes the larger value of each SDF triple and the FF run the smaller. The table gives what the simulation
+takes from the SDF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDF content
+     - In the simulation
+   * - cell arcs (IOPATH), rise and fall
+     - every arc of the 102,539 cell instances that have one, and the SRAMs' clock-to-output delay of 218 ps, which
+       comes from their typical-only view
+   * - conditional arcs (636,406 COND entries)
+     - the cell's unconditional arc between the same pins is used instead. The XOR and XNOR cells have conditional
+       arcs alone and take the largest (SS) or the smallest (FF) of them
+   * - wire delays (INTERCONNECT)
+     - 251,074 of 254,127, each applied at its load pin. The 2,257 into SRAM bus pins and the 796 into output ports
+       are left out
+   * - timing checks (20,022 blocks of setup, hold, recovery, removal and width)
+     - left out. No violation is reported, and no flop goes unknown on one
+   * - pulse rejection limits
+     - left out. A pulse shorter than a cell's delay is filtered at that cell
+
+The simulation has no metastability either: a flop takes whatever value its D pin holds when the clock edge reaches
+its clock pin.
+
+Stimulus. The run uses the ``narrow`` case (256 x 20 pixels, 18 segments that fit and 2 that do not). The first
+frame compresses, 18 switches (9 each way) run during the refetch of frames 2 and 3, and frame 4 follows whole.
+``cdclk_a`` runs at 1.0 ns, ``cdclk_b`` at 1.6 ns and ``fclk`` at 1.25 ns. ``rclk`` runs at 8 ns instead of 5 ns,
+because 8 ns is a common multiple of both PLL periods, so every ``rclk`` edge meets each PLL clock at the same phase.
+Before each switch the bench moves each PLL clock's phase by stretching one low phase. The select then reaches the
+first synchronizer flop of each side at a chosen time from that flop's clock edge, measured at the pins with the SDF
+delays. The first pair of switches measures the select's delay from ``rclk``. The eight pairs after it place the
+select at the a-side flop at -30, -10, -3, 0, 3, 10 and 30 ps from the rising edge and at the falling edge (500 ps),
+and at the b-side flop at 3, 30, 800 (the falling edge), -30, -10, 0, -3 and 10 ps, in that pairing, each way.
+Negative offsets are before the edge.
+
+Checks. Every plane beat is compared bit for bit with the case image, which is the model's expected frame for a
+plane without writes, together with its frame start and line end, so a lost or repeated pixel fails. ``pln_valid``
+and the beat must hold until taken, STATUS must settle on the new side after each switch, and COMPRESSED_COUNT and
+RAW_COUNT must equal the model's counts. A checker module on the OR3 root's output pin measures every high and low
+pulse and fails one shorter than 450 ps, 45% of the faster period. The bench's own scoreboard is not reused, because
+Icarus does not compile its unpacked structures and associative arrays. The fabric returns reads in order, 20 to
+60 ``fclk`` cycles after the request, and the plane is ready in 90% of its cycles.
+
+``make clock-switch-sdf-fault`` runs SS twice and must see both runs fail. In the first, each of the mux's clock
+gates is replaced in the database by a plain AND gate, and the pulse check must fail. In the second, pixel 100 of
+line 10 is dropped from the expected third frame, and the plane check must fail.
+
+Results
+~~~~~~~
+
+Run clock_switch_sdf_1 on the route_2 database, made by ``make clock-switch-sdf``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Switches
+     - Frames
+     - Shortest high pulse
+     - Shortest low pulse
+     - Select offsets reached
+     - Simulation
+     - Verdict
+   * - SS
+     - 18
+     - 4, 5,124 beats
+     - 522 ps
+     - 478 ps
+     - as aimed, except the measuring pair (103 and -36 ps at a, 136 and -3 ps at b)
+     - 273 s
+     - pass
+   * - FF
+     - 18
+     - 4, 5,120 beats
+     - 509 ps
+     - 491 ps
+     - within 2 ps of the aim
+     - 282 s
+     - pass
+
+The whole target took 438 s, with the two corners in parallel. The shortest pulses at the root are ``cdclk_a``'s own
+phases, so no switch produced a shorter one. At SS the low phase loses about 20 ps to the OR3, whose fall delay
+exceeds its rise delay, and stands 28 ps above the 450 ps limit. STATUS settled after every switch, and both
+counters matched.
+
+The fault runs were made on the same database at SS. ``make clock-switch-sdf-fault`` took 819 s and passed, which
+means that both of its runs failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Result
+   * - clock gates replaced by AND gates (``--fault gates``)
+     - fails: 28 high pulses of 179 to 360 ps at the root, the first when the a side turns on after reset and the
+       others at the switches. The runts also corrupted 16 pixels in lines 10 to 13 of frame 2
+   * - pixel 100 of line 10 dropped from the expected third frame (``--fault drop``)
+     - fails at that pixel and at every pixel after it in the frame, because the expected stream runs one pixel
+       ahead
+   * - second flop of each on-flag synchronizer bypassed (``--fault bypass``)
+     - passes, with the same shortest pulses as the clean netlist
+
+The bypass cannot produce a short pulse at SS. The b side's flag reaches the a side's enable flop about 340 ps after
+the ``cdclk_b`` edge that changed it, through a 180 ps hold buffer, an inverter and the enable logic. A low gap under
+450 ps at the root would need that flop to clock within about 270 ps of the same edge. At FF the path is roughly
+half as long, and such a phase may exist, but the bypass was not run there. The synchronizers' real job, against
+metastability, cannot be shown in this simulation.
+
+Not checked: setup, hold and pulse-width violations during the run (left to the static timing), metastability of the
+synchronizers, the TT corner, and delays written under the FUNC_LO or SHIFT constraints. The functional result rests on the SRAMs' typical-only timing view, so its SRAM delays are
+estimates. The pulse widths at the root do not involve the SRAMs.
+
 Surviving mutants and known weaknesses
 --------------------------------------
+
+Run mutants_2 leaves three of the 30 mutants drawn over all modules and three of the 20 drawn in control logic. The
+table gives the reason that no run catches each survivor, followed by the known weaknesses of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -93,18 +241,34 @@ Surviving mutants and known weaknesses
    * - Survivor or weakness
      - Why it stands
    * - a lookup that no longer compares with snoops behind the FIFO head (``fbc_segment_table``)
-     - a snoop waits behind the head for about 14 to 17 core cycles, and no port-level stimulus found so far places
-       a lookup inside that window deterministically; the table's own unit bench and the pipeline model cover it
+     - The bench can hold a lookup to a snoop only when the ports show that the lookup came after the snoop entered
+       the lookups' view. The earliest such lookup is the recheck, which the specification places 16 core cycles
+       after the last beat of the line above leaves the return buffer. In ``snoop_fifo`` the RTL makes that recheck
+       about 31 core cycles after the held block returns, while a snoop taken within the bound leaves the FIFO for
+       the table about 22 ns after it is taken (FUNC_LO, with about four filler snoops ahead of it in the core's
+       view; both measured once with probes in a copy of the RTL). The table is marked by the time of the recheck,
+       so the comparison with queued lines never gives the answer. The first lookup of a frame and the lookup after a rewind have looser bounds. The table pipeline
+       model checks the comparison.
    * - the merge of queued snoops for one line (``fbc_snoop_fifo``)
-     - merged entries leave the FIFO at one a cycle, the rate at which marks issue, and the port's reservation rule
-       caps acceptance near 0.72 per ``fclk`` either way, so no port-level rate separates the two
-   * - a reciprocal bit that only strides below 1024 B reach
-     - those strides break the rule stride >= 4 x width >= 1024 B
-   * - a segment-table address bit that only lines 640 and above reach
-     - a plane of 646 lines would add about 4 s to the bench
-   * - control mutants in the compressor's segment close, the decompressor's input ready, the plane queue's line
-       end and the recheck delay counter
-     - not yet studied
+     - A burst of 400 snoops to one odd line in FUNC_LO is taken at 0.66 a ``fclk`` with the merge and at 0.39
+       without it, because the mark of an odd line reads and writes two macros and issues at most every other core
+       cycle (measured once with an added run that the bench does not keep). The specification states no rate at
+       which snoops are taken, so no run can fail on the difference.
+   * - a reciprocal bit that only strides of 128 B and 256 B set (``fbc_snoop_reciprocal``)
+     - The reciprocal is ceil(2^28 / stride) with the stride in 128 B units, so bit 27 is set for strides of one and
+       two units only. The smallest supported stride is 1024 B (4 x 256 pixels), whose reciprocal is 2^25.
+   * - the segment number of a RAW result, loaded in every cycle but the one that drops the segment
+       (``fbc_compressor``)
+     - The register differs from its held value only if a segment is dropped in the cycle after a COMPRESSED result
+       is sent. A segment over the limit first writes its twelve residual beats below the limit, and they go out
+       between the two results.
+   * - the decompressor's input ready, which makes discarded residual beats wait for room in the residual window
+       (``fbc_decompressor``)
+     - Only the cycle in which a discarded beat is taken changes. The ``workload`` run gives the same 3964.4 pixels
+       per 1000 cycles with it, and the specification states no other rate.
+   * - the plane queue's line end while the queue is empty (``fbc_plane_out``)
+     - ``pln_line_end`` may then be high while ``pln_valid`` is low. The specification defines the signal only with a
+       beat.
    * - an early recheck that fails but is taken as passed
      - the fetch sequencer's unit bench catches it; at the top level no run turns it into different pixels yet
    * - throughput at widths whose last segment is one group (1284, 1292 pixels)
