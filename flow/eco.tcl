@@ -75,6 +75,13 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
 global_route -start_incremental
 
+# Electrical repair first: routing took 57 pins past the 320 ps slew limit on run signoff_1, most of them on the scan
+# enable, whose tree the placement stage left to repair_design (flow/scan_enable.tcl found a net of one load below
+# the port buffer and built a single leaf).
+if {$mode eq "functional"} {
+  repair_design
+}
+
 # The resizer's buffer removal walks the extracted networks into a crash (SIGSEGV in its buffered-net stitching), and
 # an ECO keeps the buffers anyway.
 repair_timing -setup -setup_margin 5 -max_utilization 75 -skip_buffer_removal -verbose
