@@ -130,3 +130,59 @@ Second review
      - high
      - A short write queue in front of the banks; reads of a queued word are served from the queue.
      - bench ``odd_widths`` (word counts mod 4 of 0, 1, 2 and 3)
+
+Clock structure review
+----------------------
+
+The planned core tree, the SRAM clock plan and the SHIFT changes of run cts_4 were reviewed against the requirements
+and the plan before detailed routing, with the figures of the tree stage's trial runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A cloned gate shares its original's enable net, which then reaches every region of the gate's registers: 58
+       enable pins over the 320 ps slew limit and nine enables short of setup (worst -185.7 ps) before any repair.
+     - high
+     - ``repair_design`` before the setup repair in ``flow/cts.tcl``; the ECO's functional session repairs slew
+       again on extracted parasitics.
+     - run cts_4 (no setup miss at an enable after repair); sign-off electrical and slack on the final database
+   * - C2
+     - With a move of up to +100 ps, the segment-state SRAM clocks land after every register (435 to 448 ps in a
+       trial), which the tree report counts as insertion and skew.
+     - high
+     - An SRAM's planned arrival stays inside the registers' span.
+     - run cts_4 (SRAM clocks at 352 to 366 ps, registers to 356 ps); ``make final-clocks``
+   * - C3
+     - A later SRAM clock costs hold at the SRAM's inputs, about half the move at FF.
+     - medium
+     - Hold repair at FF after the move, and the ECO on extracted parasitics.
+     - sign-off hold at FF on the final database
+   * - C4
+     - ``pln_clk`` aimed at the registers' mid-range less 25 ps lands 10 to 20 ps late against the plane output
+       registers.
+     - low
+     - The aim is the mean of the plane output registers less 25 ps.
+     - run cts_4 (131 registers, mean 325.9 ps, ``pln_clk`` buffer at 310.8 ps); plane port timing in both
+       functional modes
+   * - C5
+     - The SHIFT test port delays were set before the delay cells moved the trees' mean arrival.
+     - medium
+     - They are set after the balance.
+     - sign-off SHIFT hold at the scan inputs on the final database
+   * - C6
+     - Register clock pins reach 55.5 ps and tap nets 58.7 ps at TT with eight gates a tap, against the 60 ps limit.
+     - medium
+     - Six gates a tap; the builder's dummy loads are left out.
+     - sign-off clocks (clock-pin slew) on the final database
+   * - C7
+     - The plan's clock budget, tree and ECO paragraphs describe the old flow.
+     - medium
+     - Rewritten (plan, Clocking and Flow).
+     - this review

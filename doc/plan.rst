@@ -118,9 +118,19 @@ overlap. In ``scan_mode`` both enables are forced off. The select flops of each 
 and so are ``fclk`` and ``rclk``, so ``tclk`` reaches every register in SHIFT. The test clock adds no stage to the
 functional core path.
 
-The core insertion budget is 400 ps from either PLL pin. About 65 ps go to the gate and the OR3, at most 305 ps to
-the tree and 30 ps to the RTL clock gates. The ``fclk`` tree has 350 ps. Both trees allow 80 ps of skew. The SDC
-sets a minimum pulse width of 45% of the period, high and low, at the OR3 output in both functional modes.
+The core insertion budget is 400 ps from either PLL pin, and the core tree is planned from the floorplan to meet it.
+The OR3 stays beside the PLL pins on the south edge, where both gated PLL clocks are short, since the longest branch
+runs from those pins to the far corners wherever the root stands. A trunk of two BUFx16f climbs to the core's centre,
+and an H-tree splits it east and west, then north and south, onto the tap buffers of 4 x 4 regions. Every RTL clock
+gate is cloned so that each clone's registers lie in one region, in groups of 16 to 128, and stands at its region's
+centre with six gates to a tap. The ungated registers of a region hang on a buffer that stands in for a gate, so
+every register sees the trunk, a tap, one gate-like stage and a leaf tree of its own group. Run cts_4 measured the
+gate inputs at 249 to 287 ps and the registers at 306 to 356 ps at SS with placement parasitics, so about 250 ps
+go to the mux, trunk and taps and 60 to 70 ps to a gate and its leaf. The SRAM clock pins and ``pln_clk`` hang on
+branches of their own from the nearest tap, padded to a planned arrival inside the registers' span (Clock tree stage
+below). The ``fclk`` tree is the builder's, with 350 ps. Both trees allow 80 ps of skew, which the project's tree
+report measures over every register and SRAM clock pin. The SDC sets a minimum pulse width of 45% of the period,
+high and low, at the OR3 output in both functional modes.
 
 ``pln_clk`` is the core root forwarded through a buffer to the east edge, because the plane has no other copy of the
 mux output. The plane budgets count from it: 400 ps outside in FUNC_HI leaves 600 ps inside, and 640 ps in FUNC_LO
@@ -414,21 +424,43 @@ OpenROAD-flow-scripts synthesizes the RTL at the slow corner. The project's own 
 grid, scan swap, placement with chain stitching, clock tree, routing, finishing and ECO, each reading the previous
 stage's database. Flops use LVT; logic takes RVT, LVT and SLVT, with SLVT under 35% of cells.
 
-Clock tree stage. ``flow/cts.tcl`` builds the trees from the OR3 root and the test muxes with the SRAM clock pins and
-the ``pln_clk`` buffer detached, hangs each of those pins on the tree net whose measured arrival matches the midpoint
-of the ungated registers, and repairs setup and then hold at SS and FF, with the HB delay cells allowed for hold. The
-plane port is left out of that repair, because ``pln_clk`` is a generated clock whose latency mixes the corners in a
-two-corner session. ``flow/cts_shift.tcl`` then balances the trees for SHIFT. Each test mux other than the core's gets
-delay cells on its ``tclk`` input until its tree's mean register arrival in SHIFT is within half a cell of the core
-tree's, on a branch that the functional clocks never take, and hold in SHIFT is repaired with the SHIFT constraints
-alone. ``flow/cts_plane.tcl`` repairs hold at the plane outputs alone, at FF and then at SS, one corner a session.
+Scan. ``flow/scan.tcl`` swaps every flop for a scan flop after the power grid, and ``flow/scan_chains.tcl`` stitches
+16 chains after global placement. Each chain stays inside one clock domain (core, ``fclk``, ``rclk`` and the two
+select groups), so no chain passes from one tree to another and no lockup latch is needed, and a synchronizer's
+first stage is always followed in the chain by its second. ``scan_in`` and ``scan_out`` are gated by ``scan_mode``,
+and each ``scan_out`` has a BUFx4 at the port, which ``buffer_ports`` does not place on an output that the flow's
+case analysis holds low. ``flow/scan_enable.tcl`` is meant to spread the scan enable over leaves of 24 pins on
+regional hubs, but in run place_5 it found a net of one load below the port buffer and built a single leaf, so the
+enable is buffered by ``repair_design`` and its slew is repaired again in the ECO.
+
+Clock tree stage. ``flow/clock_tree.tcl`` builds the core tree as planned above. It detaches the SRAM clock pins
+and the ``pln_clk`` buffer, clones and places the gates, places the taps, the H-tree and the trunk, and has the
+builder make only the leaves below each gate and stand-in (``clock_tree_synthesis -clk_nets``). A balancing pass then
+pads a branch whose earliest register is more than 60 ps before the tree's latest, and the stage writes a table of
+every gate and stand-in with its registers and latency. ``flow/cts.tcl`` builds the stock ``fclk`` and ``rclk``
+trees with the core trunk unhooked, removes the buffers that the builder puts on the PLL pins, and hangs the
+``fclk`` side of the return-buffer SRAMs on the ``fclk`` tree by arrival. Each core SRAM clock pin and the
+``pln_clk`` buffer then get a BUFx12f at the nearest tap and a BUFx6f beside the pin, with BUFx2 pads ahead until the
+pin reaches its plan: the registers' mid-range, or for ``pln_clk`` the mean of the plane output registers less
+25 ps. An SRAM is then moved by half the difference between the setup slack of its outputs and of its inputs, where
+either is under 150 ps, and never outside the registers' span. The clones share their original's enable net, so
+``repair_design`` runs before the setup repair at SS and FF, and hold is repaired with a 4 ps margin and the HB
+delay cells allowed. The plane port is left out of that repair, because ``pln_clk`` is a generated clock whose
+latency mixes the corners in a two-corner session. ``flow/cts_shift.tcl`` then balances the trees for SHIFT: each
+test mux other than the core's gets delay cells on its ``tclk`` input while they bring its tree's mean register
+arrival closer to the core tree's, on a branch that the functional clocks never take, and hold in SHIFT is repaired
+with the SHIFT constraints. There the scan enable is held at the scan flops' own SE pins rather than at the port,
+because OpenSTA passes no edge through a clock gate whose test enable is held at 1. ``flow/cts_plane.tcl`` repairs
+hold at the plane outputs alone, at FF and then at SS, one corner a session.
 
 Routing and ECO. Global routing uses M2 to M7 with a 0.25 adjustment and clocks on M4 and above; detailed routing
-follows its guides. The ECO stage runs on the routed database in two sessions. ``flow/eco_skew.tcl`` times the block
-with extracted parasitics and delays the clock of each SRAM whose inputs miss setup while its read paths have room
-(useful skew). ``flow/eco.tcl`` repairs setup and then hold twice on global-route parasitics, legalizes only new and
-resized cells, and routes the nets of changed cells again. ``flow/final.tcl`` adds fillers, and the GDS is merged
-from the DEF and the cell GDS by KLayout, with the SRAMs left as empty cells because the kit has no layout for them.
+follows its guides. The ECO on the routed database is a stage in the chain to the GDS, in two sessions, one with the
+functional constraints and one with SHIFT's. Each extracts the routed wires, has the resizer estimate only the nets
+it makes or changes, repairs slew (functional session), setup and hold, legalizes only new and resized cells, and
+destroys the wires of every net whose pins changed. The global router takes the routed database's guides as they
+stand and reroutes only those nets, and the second session routes them in detail. ``flow/final.tcl`` adds fillers,
+and the GDS is merged from the DEF and the cell GDS by KLayout, with the SRAMs left as empty cells because the kit
+has no layout for them.
 
 Hand-off views. ``make views`` writes the abstract LEF, the SPEF from extraction, Liberty timing models for FUNC_HI
 and FUNC_LO at SS, TT and FF with each corner in a session of its own and the ports' driving cells held back, the
