@@ -109,3 +109,242 @@ functional modes. Each chain stays inside one clock domain: chains 0 to 10 in th
 each). The flops of ASAP7's scan cells give only QN, so every flop inverts the shifted data; the chain lengths of the
 final netlist are in the verification notes (Scan shift simulation). The tester holds the three resets released and
 the PLL pins low while it shifts.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views from the final database into ``build/views``. Each timing model is
+written in an OpenROAD session of its own, one corner a session, because with several corners loaded the fast
+model takes the slow clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``mynah_fbc.gds``
+     - layout, with the 13 SRAM macros as empty cells because the kit has no layout for them
+     - KLayout, from the final DEF and the kit's cell GDS
+   * - ``mynah_fbc.lef``
+     - outline of 190.674 um by 228.420 um, 1,455 signal pins, VDD and VSS as their M8 and M9 straps, and an
+       obstruction over the whole outline on M1 to M9
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``mynah_fbc_func_hi_{ss,tt,ff}.lib``, ``mynah_fbc_func_lo_{ss,tt,ff}.lib``
+     - timing model of each functional mode and corner
+     - ``write_timing_model`` with the mode's constraints, the port drives and loads held back
+   * - ``mynah_fbc.v``
+     - netlist without fillers and tap cells
+     - final stage
+   * - ``mynah_fbc_{ss,tt,ff}.spef``
+     - parasitics of the routed design. The kit's extraction rules hold one process corner, so the three files
+       are the same extraction.
+     - ``extract_parasitics``
+   * - ``mynah_fbc_func_hi.sdc``, ``mynah_fbc_func_lo.sdc``, ``mynah_fbc_shift.sdc``
+     - each mode's constraints as the slow corner resolves them, the port budgets counted from the mean clock
+       arrival at the port registers (``-reference_pin``)
+     - ``write_sdc``
+
+Abstract
+~~~~~~~~
+
+The pins lie on the edges and layers of the floorplan (plan, Floorplan). The 637 fabric pins are on the west edge
+and the 133 plane pins on the east edge, on M4 and M6. The 280 ``pt_in`` pins are on the north edge, and the
+register, scan, clock and reset pins and ``pt_out`` on the south edge, on M5 and M7. Bit i of ``pt_in`` and of
+``pt_out`` has the same x. VDD and VSS each have all 28 M8 straps and all 23 M9 straps of the grid (plan, Power),
+and the M8 and M9 metal of the GDS is exactly these pin shapes, so the chip's grid can land on any strap. The
+obstruction also covers the pin shapes.
+
+Timing models
+~~~~~~~~~~~~~
+
+The inputs carry setup and hold arcs to the clock pin that captures them, as scalars taken at an ideal edge, and
+the outputs carry clock-to-output tables against the load. The block's clock insertion lies inside these arcs.
+``pln_clk`` has a positive-unate arc from the selected core clock pin (``cdclk_a`` in FUNC_HI, ``cdclk_b`` in
+FUNC_LO), so the chip defines the plane clock on that pin and the plane's budget counts from it. The model writer
+relates that pin to itself, an arc that a timer drops, so ``flow/views.tcl`` rewrites it from the writer's
+rising-edge and falling-edge tables.
+
+The following ports have no arc in either functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Reason
+   * - ``tclk``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - held constant by ``scan_mode`` in the functional modes
+   * - ``fab_snp_addr[6]``
+     - no load, because a 64 B block never changes the line of a plane aligned to 128 B
+
+The models have three limits that the chip must cover with its own margins.
+
+* ``write_timing_model`` leaves out ``set_timing_derate``, so the arcs are nominal and carry neither the 5% OCV nor
+  the 10% on the typical-only SRAM views. Models written with derates of 0.95 and 1.05, of 1.05 and 0.95, and of
+  1.0 are identical. The results below give what this costs at each corner.
+* The input arcs are scalars taken at an ideal edge on the data and clock pins, so the model cannot follow a slow
+  edge from the chip's driver into the block's first stage.
+* Each output has one clock-to-output table, the latest. The earliest clock-to-output lies below it by the
+  figures below (FUNC_HI at SS with OCV, from the block's own timing in run views_check_1), which the hold of the
+  receiving registers must allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Latest (ps)
+     - Earliest (ps)
+     - Widest difference on one pin (ps)
+   * - ``fab_rd_req_*``
+     - 664.0
+     - 339.2
+     - 185.0
+   * - ``fab_rd_rsp_ready``, ``fab_wr_ack_ready``
+     - 717.6
+     - 442.6
+     - 270.8
+   * - ``fab_wr_req_*``
+     - 650.4
+     - 337.2
+     - 228.5
+   * - ``fab_snp_ready``
+     - 702.7
+     - 451.1
+     - 246.5
+   * - ``pln_valid``
+     - 775.7
+     - 494.1
+     - 281.6
+   * - ``pln_data``, ``pln_line_end``, ``pln_frame_start``
+     - 647.7
+     - 479.6
+     - 93.2
+   * - ``pt_out``
+     - 545.6
+     - 367.9
+     - 72.1
+   * - ``reg_ack``
+     - 629.1
+     - 308.8
+     - 314.7
+   * - ``reg_rdata``
+     - 448.4
+     - 308.1
+     - 65.2
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make views-check`` (``tests/views_check/run.sh``) reads the views as the chip's integrator would. The abstract
+and the GDS are read against the netlist's ports and the floorplan's pin and grid rules. For each functional mode
+and corner, a fresh OpenROAD session places the block from its LEF and Liberty alone in an empty top of 240 um by
+280 um, connects every pin to a top port and VDD and VSS to the top's supply nets, and times it with the block's
+clocks, a BUFx4_ASAP7_75t_R driver on every input and 5 fF on every output, as the block's constraints have them.
+A second session times the block's own netlist with its SPEF and the mode's SDC from ``make views``. Both sessions
+measure the same quantities. At a data input this is the delay from the driver to the capturing pin, less the
+capturing clock's latency, plus the setup or hold time, the worst for each port, clock and transition. At an
+output it is the latest arrival from the launching clock edge. The check fails on a missing or empty view, a port
+without an arc in either view, an arc in one view only, an unparsed record, a session that stops or warns,
+parasitics missing on a loaded net, and any arc that differs by more than 5 ps or 2% of its value, whichever is
+larger. The tolerance allows for the driver's slew into the block's first stage, which a model taken at an ideal
+edge cannot follow, about one buffer delay at SS, and for the interpolation of the output tables.
+``run.sh --ideal`` times both sides as the model is written, without port drives and derates.
+
+``make views-check-fault`` runs the check on a copy in which the rising clock-to-output table of ``pln_data[0]`` in
+FUNC_HI at SS is scaled by 1.25 and one VDD strap is left out of the LEF, and requires both to be reported.
+
+Results
+~~~~~~~
+
+Run views_check_1 on the route_2 database, with the models written by the present ``flow/views.tcl``. The abstract
+and the GDS pass. The timing models fail in every mode and corner, because they are nominal and taken at ideal
+edges, while the block's own timing has its OCV derates and port drives. Every arc of the model is smaller than the
+block's, by the figures below (model less block), so its setup and hold requirements are optimistic, and so is its
+clock-to-output for setup at the receiving registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Arcs compared
+     - Out of tolerance
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output (ps)
+   * - FUNC_HI
+     - SS
+     - 4,092
+     - 4,092
+     - -7.2 to -44.5
+     - -14.2 to -33.3
+     - -21.0 to -42.9
+   * - FUNC_HI
+     - TT
+     - 4,092
+     - 4,092
+     - -5.4 to -31.6
+     - -9.9 to -24.1
+     - -13.2 to -32.7
+   * - FUNC_HI
+     - FF
+     - 4,092
+     - 4,090
+     - -4.4 to -24.3
+     - -7.5 to -19.2
+     - -9.9 to -27.5
+   * - FUNC_LO
+     - SS
+     - 4,092
+     - 4,092
+     - -7.2 to -44.5
+     - -14.2 to -33.7
+     - -21.0 to -43.3
+   * - FUNC_LO
+     - TT
+     - 4,092
+     - 4,092
+     - -5.4 to -31.6
+     - -9.9 to -24.6
+     - -13.2 to -33.2
+   * - FUNC_LO
+     - FF
+     - 4,092
+     - 4,090
+     - -4.4 to -24.3
+     - -7.5 to -19.6
+     - -9.9 to -27.9
+
+The worst setup arc is ``reg_addr[13]`` against ``rclk`` and the worst hold arc ``pln_ready`` against the core
+clock, and the ``pln_clk`` arc is 27 ps short on the rising edge at SS (417.5 ps against 444.7 ps in FUNC_HI). In
+every mode and corner, 40 ports are untimed as listed above.
+
+Timed as the model is written (``--ideal``, FUNC_HI at SS), all 4,092 arcs agree within 0.4 ps and the check passes. The differences above are therefore
+the derates and the port drives, and the check stays failing until the models carry them.
+
+The views first written for route_2 failed in two more ways. The integrator's timer dropped the ``pln_clk`` arc
+with two warnings, so the chip saw the plane clock with no insertion delay. Every clock-to-output table also stood
+10 to 15 ps high, because the writer added the constraints' 5 fF of port load to each point of the table, so the
+tables described 5 fF more than their index. ``flow/views.tcl`` now rewrites the ``pln_clk`` arc and holds the
+port loads back until the model is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FUNC_HI at SS, model less block
+     - Views as first written
+     - Views of run views_check_1
+   * - ``pln_clk`` arc at the top
+     - dropped, two STA-1212 warnings
+     - from ``cdclk_a``, 417.5 ps rising and 468.6 ps falling
+   * - clock to output, timed as the model is written
+     - +10.5 to +14.6 ps
+     - -0.4 to -0.2 ps
+   * - clock to output, with OCV and port drives
+     - -6.9 to -31.5 ps
+     - -21.0 to -42.9 ps
+   * - arcs out of tolerance, timed as the model is written
+     - 1,552 of 4,090, and 2 missing
+     - 0 of 4,092
+
+Figures that involve the SRAM macros rest on their typical-only views and are estimates.
