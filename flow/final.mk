@@ -22,9 +22,11 @@ export gds_via_count
 .PHONY: eco final views doc-image
 
 # fill and stream out the routed database
-final: eco
-	$(STAGE) final $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_eco.odb flow/setup.tcl flow/final.tcl -- \
-	  $(OPENROAD_RUN) flow/final.tcl
+# the final database takes the ECO's; FINAL_FROM=5_route takes the detailed route's and leaves the ECO out
+FINAL_FROM ?= 5_eco
+final: $(if $(filter 5_route,$(FINAL_FROM)),route,eco)
+	$(STAGE) final $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/$(FINAL_FROM).odb flow/setup.tcl flow/final.tcl -- \
+	  env FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) flow/final.tcl
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(FLOW_OUT)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_OUT)
 	$(STAGE) gds $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.def $(FLOW_OUT)/klayout.lyt $(CELL_GDS) -- \

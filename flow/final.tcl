@@ -1,5 +1,9 @@
 source flow/setup.tcl
-read_db $out/5_eco.odb
+set from 5_eco
+if {[info exists ::env(FINAL_FROM)]} {
+  set from $::env(FINAL_FROM)
+}
+read_db $out/$from.odb
 
 # fillers in every threshold voltage, so that each gap takes its neighbors' implant; no decaps after routing,
 # because their metal can break spacing to the wires
