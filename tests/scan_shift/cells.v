@@ -66,3 +66,18 @@ module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 
   assign GCLK = CLK & enable;
 endmodule
+
+// the clock tree's gates take the larger size
+module ICGx4_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enable;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+endmodule
