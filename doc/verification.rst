@@ -96,7 +96,9 @@ because the kit's use table primitives that Verilator does not read.
 
 On the final database of run route_2 the 16 chains hold 19,832 flops (1,584 to 1,608 in the eleven core and fabric
 chains, 1,011 and 1,006 in two, 249 in the register chain and 5 each in the two clock-select chains), and all 16 pass
-in Verilator. On the placement database of run route_1 they passed in Verilator and in Icarus. ``make scan-shift-fault`` crosses the scan inputs of chains 0 and 1 in a copy and
+in Verilator. On the final database of run route_3 they hold 19,828 flops (1,590 to 1,605 in the eleven core chains,
+1,010 and 1,007 in the two fabric chains) and all 16 pass, once ``cells.v`` had a model of the tree's larger clock
+gate (ICGx4). On the placement database of run route_1 they passed in Verilator and in Icarus. ``make scan-shift-fault`` crosses the scan inputs of chains 0 and 1 in a copy and
 must see both fail. The simulation has no delays, so shift timing is left to the SHIFT mode's static timing, and
 capture through the functional logic is not simulated.
 
