@@ -198,6 +198,16 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 
      - routing and DRC pass; SIGNOFF FAIL, stale pending rows
      - 96,232 / 59.9%
+   * - :doc:`signoff_4 <signoff_3>`
+     - the route_3 database, with signoff/pending from signoff_3
+     - whole sign-off run, ``--record``
+     - as signoff_3
+     - 
+     - 
+     - as signoff_3
+     - 
+     - SIGNOFF OPEN (slack, electrical)
+     - 
 
 The three worst paths of every failing setup and hold group of runs signoff_2 and signoff_3, by mode and corner, are
 in ``runs/signoff_2_paths.txt`` and ``runs/signoff_3_paths.txt``, with the clock arrivals at launch and capture and the cells of each data path. The files

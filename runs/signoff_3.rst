@@ -78,3 +78,14 @@ Causes of the misses
   same-clock paths in SHIFT between trees that the SHIFT balance left 32 to 36 ps apart (run cts_4).
 * Slew: long nets at the outputs of hold buffers and logic after routing; the ECO's ``repair_design`` mends these.
 * Port buffers: ``flow/cts.tcl`` removes every buffer on the PLL pins, which takes the port buffer with the tree's.
+
+signoff_4
+---------
+
+The same whole run with the pending list written from signoff_3 and ``--record`` (``signoff run
+signoff/mynah_fbc.toml -j 10 --record``, 37 minutes, console output ``runs/signoff_4_log.txt``) ended::
+
+    SIGNOFF OPEN mynah_fbc (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every miss is a row of ``signoff/pending``, with the figures of signoff_3, which signoff_4 repeated. The run wrote its
+19 main figures to ``runs/signoff.csv``.

@@ -7,78 +7,102 @@ and CPU writes invalidate the segments they touch. The block is written in Syste
 with OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages, for FUNC_HI (cdclk_a, 1.0 GHz),
 FUNC_LO (cdclk_b, 625 MHz) and SHIFT (tclk) on one database.
 
-![Routed layout, run route_2](doc/images/routed.png)
+![Units and SRAM macros of the routed layout, run route_3](doc/images/units.png)
+
+The picture colours the standard cells by unit and labels the SRAMs by function. The database is flat, so a cell
+without a unit in its name takes the unit of the net it drives or of most of its neighbours, and the borders between
+units are approximate.
 
 The specification is [doc/interface.rst](doc/interface.rst); the plan, with clocking, memories, floorplan, power,
 flow and the derived sizes, is [doc/plan.rst](doc/plan.rst); the review findings are in
 [doc/design_review.rst](doc/design_review.rst), the protocol model checking in
 [doc/model_checking.rst](doc/model_checking.rst), the bench and its results in
-[doc/verification.rst](doc/verification.rst), and what the chip must provide in
-[doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/index.rst).
+[doc/verification.rst](doc/verification.rst), and what the chip must provide and may assume, with the hand-off
+views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/](runs/index.rst).
 
 ## Status
 
-The design is not signed off. The whole `signoff run` on the routed database (run signoff_1) passed 23 checks and
-failed five: slack, clocks, electrical, ir and rtl. Every miss is now a row of [signoff/pending](signoff/pending),
-and the same run repeated with that list (run signoff_2) ends SIGNOFF OPEN. The RTL is frozen at commit ede5829 (plan, Sizes and
-margins); the outline is 190.674 um by 228.420 um.
+The design is not signed off. The last whole `signoff run` on the routed database (run signoff_3, on the
+database of run route_3, flow of commit 9aebded) passed 23 checks; rtl, ir and clocks passed every item of their own
+and failed only on rows of [signoff/pending](signoff/pending) that no longer matched a miss. What is left is timing
+and electrical: setup at SS in FUNC_HI (-21.2 ps, 44 endpoints), hold at FF (-8.1 ps) and in SHIFT (-5.6 to
+-12.1 ps), 17 to 34 pins over the 320 ps slew limit, and the two PLL pins without a port buffer. Each is a row of
+the pending list, and the same whole run repeated with that list and `--record` (run signoff_4) ends SIGNOFF OPEN,
+with 26 checks passed and only slack and electrical open. The ECO stage that repairs such misses on the routed database (rewritten, and
+tried on the previous database in run eco_2) did not run on this one, because its detailed route would not have
+ended in time for a whole sign-off run in the session; the final database is the detailed route's
+(`FINAL_FROM=5_route`).
 
-Closed: the RTL of every unit at full size with LANES = 4; the bench (12 runs) on the RTL and, from three random starts
-and from all ones, on the synthesized and the final netlists; coverage and mutants; equivalence of the final netlist
-with the synthesized one; crossings, structure, placement, macros, grid, LVS and DRC of the GDS (DRC on the 92 of 460
-windows that the check draws; LVS by tracing metal to the cells' pins, since the kit has no LVS deck), power; a detailed
-route with no violation; the `fclk` tree; the Gray pointer buses; the SLVT share; the scan shift simulation through
-all 16 chains of the final netlist; the hand-off views.
+Closed since the first full pass: the core tree (358.3 ps and 55.3 ps against 400 ps and 80 ps, a planned tree with
+regional clock-gate clones), the clock-pin slew, static IR drop (2.12% and 2.23% against 3%, with a macro grid and
+denser top straps on the same bump array), the check of the final netlist against the RTL (one RTL change after the
+freeze, run rtl_1), the scan_out port buffers, and the segment-state SRAMs' clock arrival (now planned in the tree
+stage). Also closed: the RTL of every unit at full size with LANES = 4; the bench on the RTL and on both netlists;
+coverage and mutants; equivalence; crossings, structure, placement, macros, grid, LVS and DRC of the GDS (DRC on the
+92 of 460 windows that the check draws; LVS by tracing metal to the cells' pins, since the kit has no LVS deck);
+routing; power; the `fclk` tree; the Gray pointer buses; the SLVT share; the scan shift through all 16 chains; the
+clock switch on the timed final netlist (run clock_switch_sdf_1, on the previous database).
 
-Open: setup at SS in FUNC_HI (-45.2 ps at the segment-state SRAMs' write data) and hold at FF and in SHIFT (-25 to
--44 ps), because the timing ECO on the routed database did not route (run eco_1); the core tree (449.5 ps and
-112.9 ps against 400 ps and 80 ps); static IR drop at the return-buffer SRAMs (5.0% and 5.8% against 3%); 57 pins over
-the slew limit and 16 scan outputs without a port buffer; the check of the final netlist against the RTL, which
-finds 2,874 registers of the fetch sequencer different or unpaired. Figures are from run signoff_1 on the database of run route_2
-(flow of commit affccbe) unless the table says otherwise; figures that involve the SRAMs rest on
-their typical-only views and are estimates.
+Open besides the pending rows: `make signoff` has run as one command only from the detailed route on (its earlier
+stages were built by `make global-route` of the same session, and kept by their input hashes), and that run stopped
+at its last step, the scan shift, whose bench had no model of the tree's new gate size; with the model added the
+scan shift passes (run separately); the hand-off Liberty
+models miss the block's own timing by up to 44.5 ps because the model writer leaves out the derates (run
+views_check_1, doc/integration.rst), so release 1.0 is not made; the mutant for review finding R2 still survives
+(doc/verification.rst); the scan-enable tree of the placement stage built a single leaf (run place_5). Figures are
+from run signoff_3 unless the table says otherwise; figures that involve the SRAMs rest on their typical-only views
+and are estimates.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack | FUNC_HI -45.2 ps (130 endpoints); FUNC_LO +17.9 ps; SHIFT +4,875 ps; TT and FF met | signoff_1, slack |
-| Hold, SS, TT and FF | no negative slack | FUNC_HI and FUNC_LO: SS +10.9 ps, TT -8.7 ps, FF -25.1 ps (110 endpoints); SHIFT -43.8 ps (SS), -41.9 ps (TT), -42.1 ps (FF) | signoff_1, slack |
-| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 449.5 ps and 112.9 ps (FUNC_HI), 449.9 ps and 112.9 ps (FUNC_LO); missed | `make final-clocks` on the final database |
-| fclk tree | insertion 350 ps, skew 80 ps | 336.6 ps and 62.0 ps | `make final-clocks` |
-| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 344.3 ps, worst spread 80.1 ps | `make final-gray` |
-| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; pulse width passes in every mode at every corner | signoff_1, slack |
-| SLVT share | at most 35% of cells | 6.69% of standard cells | `make final-slvt` |
-| Static IR drop | 3% per rail | VDD 5.03%, VSS 5.77%, at the return-buffer SRAMs, fed at a 50 um bump array (plan, Power); missed | signoff_1, ir |
-| Power, workload at 1.0 GHz | | 98.47 mW at SS over the 19.74 us workload run, of which 77.3 mW in the SRAMs (their Liberty and the specification's figures) and 10.3 mW in the clock network; an estimate | signoff_1, power |
-| Routing | no violation | 0 violations, 784,301 um of wire, 1,037,612 vias; routing, DRC (92 of 460 windows) and LVS checks pass | route_2, signoff_1 |
-| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload |
-| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload |
-| Size | about 50,000 cells at LANES 2 to 4 | 87,014 cells synthesized, 80,599 logic cells, 19,842 registers; 110,199 cells after the tree and repairs | synthesis of place_4, route_2 |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 15 of 20 | signoff_1, mutants |
-| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_1, coverage |
+| Setup, SS with OCV, three modes | no negative slack | FUNC_HI -21.2 ps (44 endpoints, TNS -0.35 ns); FUNC_LO +24.3 ps; SHIFT +4,838 ps; TT and FF met | signoff_3, slack |
+| Hold, SS, TT and FF | no negative slack | FUNC_HI and FUNC_LO: SS +12.8 ps, TT +1.6 ps, FF -8.1 ps (90 endpoints); SHIFT -6.6 ps (SS), -5.6 ps (TT), -12.1 ps (FF, 93 endpoints) | signoff_3, slack |
+| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 358.3 ps and 55.3 ps (FUNC_HI), 358.6 ps and 55.3 ps (FUNC_LO) | `make final-clocks` on the final database of route_3 |
+| fclk tree | insertion 350 ps, skew 80 ps | 306.8 ps and 67.0 ps | `make final-clocks` |
+| Clock-pin slew at TT | 60 ps | 44.9 ps | signoff_3, clocks |
+| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 241.6 ps, worst spread 87.0 ps (both modes) | `make final-gray` |
+| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner | signoff_3, slack |
+| SLVT share | at most 35% of cells | 7.40% of standard cells | `make final-slvt` |
+| Static IR drop | 3% per rail | VDD 2.12% (13.4 mV), VSS 2.23% (14.0 mV), fed at a 50 um bump array (plan, Power) | signoff_3, ir |
+| Power, workload at 1.0 GHz | | 98.11 mW at SS over the 19.74 us workload run, of which 77.3 mW in the SRAMs (their Liberty and the specification's figures) and 9.9 mW in the clock network; an estimate | signoff_3, power |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | 17 pins at SS and 34 at FF over 320 ps (worst 381 ps); `cdclk_a` and `cdclk_b` without a port buffer | signoff_3, electrical |
+| Routing | no violation | 0 violations, 776,674 um of wire, 1,014,963 vias; routing, DRC (92 of 460 windows) and LVS checks pass | route_3, signoff_3 |
+| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_3 |
+| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_3 |
+| Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 96,232 placed cells after the trees and repairs | signoff_3 |
+| Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_3, goals |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | signoff_3, mutants |
+| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_3, coverage |
 | No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x` |
-| Scan shift through every chain | | 16 of 16 chains, 19,832 flops | `make scan-shift` on the final database |
+| Scan shift through every chain | | 16 of 16 chains, 19,828 flops | `make scan-shift` on the final database of route_3 |
+
+LANES stays 4. The fetch sequencer and line history are written for four pixels a cycle only (LANES = 2 and 3 are
+not implemented there), and narrowing the compressor and decompressor to LANES = 2 would leave an estimated 80,303
+logic cells against 80,599, with the same registers and half the throughput (run lanes_1).
 
 ## Use
 
 Tools: Verilator, Icarus Verilog, Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (at `$FLOW_HOME`),
-KLayout, Python 3 with pytest, and the `signoff` command, which is the project's sign-off and must be installed.
-rumur (Debian package) is needed only for `make model`.
+KLayout with its Python module, Python 3 with pytest, and the `signoff` command, which is the project's sign-off and
+must be installed. rumur (Debian package) is needed only for `make model`.
 
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the floorplan check (and its rejection of a faulty copy) and `signoff run --early` on the placed database |
-| `make signoff` | every result from a clean checkout: the flow to the GDS, the hand-off views, the whole `signoff run`, the reset check and the own checks on the final database; about four hours on 8 threads. Its parts were run one by one for runs route_2 to signoff_2, not yet as one command |
+| `make signoff` | every result from the committed files: the flow to the GDS with its ECO, the hand-off views beside the whole `signoff run`, the reset check and the own checks on the final database |
 | `make test` | model tests and the twelve bench runs (`tb/run.sh`) |
 | `make reset-x` | four-state simulation in Icarus: no control output unknown after reset |
 | `make scan-shift`, `scan-shift-fault` | shift through every chain of the final netlist (`SCAN_DB` names another database); the fault target must see two crossed chains fail |
+| `make clock-switch-sdf`, `clock-switch-sdf-fault` | the clock switch during refetch on the final netlist with SDF delays at SS and FF; the fault target must see an AND-gated mux and a dropped pixel fail |
+| `make views-check`, `views-check-fault` | the hand-off views read back as an integrator would, against the block's own timing; the fault target must see a scaled table and a missing strap fail |
+| `make worst-paths RUN=name`, `worst-paths-fault` | the three worst paths of each failing group of a sign-off run into `runs/` |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | flow stages into `build/flow/`; a stage is redone only when its inputs' content changes |
-| `make cts`, `clocks`, `global-route`, `route` | clock trees with their repair and SHIFT balance, the tree report against the clocking targets, global and detailed routing |
-| `make final`, `views`, `doc-image` | fill, final database, netlists and GDS; the hand-off views in `build/views/` (LEF, Liberty for FUNC_HI and FUNC_LO at SS, TT and FF, SPEF, SDC, netlist, GDS); the README's picture |
+| `make cts`, `clocks`, `global-route`, `route`, `eco` | the planned core tree and the other trees with their repair and SHIFT balance, the tree report against the clocking targets, global and detailed routing, the timing ECO on the routed database |
+| `make final`, `views`, `doc-image`, `unit-image` | fill, final database, netlists and GDS; the hand-off views in `build/views/`; the routed picture and the unit picture |
 | `make final-checks` | stage timing at SS, TT and FF, the trees, the Gray buses, the SLVT share and the scan shift on the final database |
-| `make eco` | the timing ECO on the routed database; outside the chain to the GDS until its routing is mended (run eco_1) |
 | `make slvt-share`, `gray-spread`, `check-floorplan`, `early` | the SLVT share and Gray buses on the tree's database, the floorplan check, `signoff run --early` on the placed database |
 
 `build/` holds every generated file and is not committed. `make ci` took 33 minutes on a clean clone of commit 5bfdc84 with an empty HOME,
-most of it in the flow through placement. `make route` took 130 minutes from the floorplan (run route_2), 89 of them
-in detailed routing at up to 35 GB.
+most of it in the flow through placement. From the placement of run place_5, the tree stages and global route took
+about 45 minutes, the detailed route 2 h 17 min at up to 36 GB, and the whole sign-off run 34 minutes on 12 threads.
