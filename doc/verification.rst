@@ -199,6 +199,8 @@ Run clock_switch_sdf_1 on the route_2 database, made by ``make clock-switch-sdf`
      - 282 s
      - pass
 
+Run clock_switch_sdf_2 repeated the target on the final database of run route_3: both corners pass, with shortest pulses of 517 ps high and 483 ps low at SS and 508 and 492 ps at FF, and every beat of four frames matched.
+
 The whole target took 438 s, with the two corners in parallel. The shortest pulses at the root are ``cdclk_a``'s own
 phases, so no switch produced a shorter one. At SS the low phase loses about 20 ps to the OR3, whose fall delay
 exceeds its rise delay, and stands 28 ps above the 450 ps limit. STATUS settled after every switch, and both

@@ -41,7 +41,7 @@ stage). Also closed: the RTL of every unit at full size with LANES = 4; the benc
 coverage and mutants; equivalence; crossings, structure, placement, macros, grid, LVS and DRC of the GDS (DRC on the
 92 of 460 windows that the check draws; LVS by tracing metal to the cells' pins, since the kit has no LVS deck);
 routing; power; the `fclk` tree; the Gray pointer buses; the SLVT share; the scan shift through all 16 chains; the
-clock switch on the timed final netlist (run clock_switch_sdf_1, on the previous database).
+clock switch on the timed final netlist at SS and FF (run clock_switch_sdf_2, on route_3's database).
 
 Open besides the pending rows: `make signoff` has run as one command only from the detailed route on (its earlier
 stages were built by `make global-route` of the same session, and kept by their input hashes), and that run stopped
