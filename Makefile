@@ -71,13 +71,13 @@ signoff-ci:
 
 ci: model-test reset-x signoff-ci place check-floorplan check-floorplan-fault early
 
-# every result from a clean checkout: the flow to GDS with its ECO, the hand-off views beside the whole sign-off run, and the
-# project's own checks; each part runs, and the target fails if any failed
+# every result from a clean checkout: the flow to GDS with its ECO, the hand-off views, the whole sign-off run (which
+# compares the committed views with those just built) and the project's own checks; each part runs, and the target
+# fails if any failed
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory views > build/views.log 2>&1 & views=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	wait $$views || { status=1; tail -n 30 build/views.log; }; \
+	$(MAKE) --no-print-directory views > build/views.log 2>&1 || { status=1; tail -n 30 build/views.log; }; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status

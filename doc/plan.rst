@@ -429,16 +429,18 @@ Scan. ``flow/scan.tcl`` swaps every flop for a scan flop after the power grid, a
 select groups), so no chain passes from one tree to another and no lockup latch is needed, and a synchronizer's
 first stage is always followed in the chain by its second. ``scan_in`` and ``scan_out`` are gated by ``scan_mode``,
 and each ``scan_out`` has a BUFx4 at the port, which ``buffer_ports`` does not place on an output that the flow's
-case analysis holds low. ``flow/scan_enable.tcl`` is meant to spread the scan enable over leaves of 24 pins on
-regional hubs, but in run place_5 it found a net of one load below the port buffer and built a single leaf, so the
-enable is buffered by ``repair_design`` and its slew is repaired again in the ECO.
+case analysis holds low. ``flow/scan_enable.tcl`` spreads the scan enable over leaves of 24 pins on regional hubs
+of up to 12 leaves, which ``repair_design`` then joins to the port buffer. The timing-driven global placement has
+already hung the pins on slew buffers by then, so the script takes those out first (870 in run place_6) and plans
+over every pin (929 leaves on 95 hubs).
 
 Clock tree stage. ``flow/clock_tree.tcl`` builds the core tree as planned above. It detaches the SRAM clock pins
 and the ``pln_clk`` buffer, clones and places the gates, places the taps, the H-tree and the trunk, and has the
 builder make only the leaves below each gate and stand-in (``clock_tree_synthesis -clk_nets``). A balancing pass then
 pads a branch whose earliest register is more than 60 ps before the tree's latest, and the stage writes a table of
 every gate and stand-in with its registers and latency. ``flow/cts.tcl`` builds the stock ``fclk`` and ``rclk``
-trees with the core trunk unhooked, removes the buffers that the builder puts on the PLL pins, and hangs the
+trees with the core trunk unhooked, replaces the buffers that the builder puts on the PLL pins with one BUFx12f at
+each pin, and hangs the
 ``fclk`` side of the return-buffer SRAMs on the ``fclk`` tree by arrival. Each core SRAM clock pin and the
 ``pln_clk`` buffer then get a BUFx12f at the nearest tap and a BUFx6f beside the pin, with BUFx2 pads ahead until the
 pin reaches its plan: the registers' mid-range, or for ``pln_clk`` the mean of the plane output registers less
@@ -447,8 +449,9 @@ either is under 150 ps, and never outside the registers' span. The clones share 
 ``repair_design`` runs before the setup repair at SS and FF, and hold is repaired with a 4 ps margin and the HB
 delay cells allowed. The plane port is left out of that repair, because ``pln_clk`` is a generated clock whose
 latency mixes the corners in a two-corner session. ``flow/cts_shift.tcl`` then balances the trees for SHIFT: each
-test mux other than the core's gets delay cells on its ``tclk`` input while they bring its tree's mean register
-arrival closer to the core tree's, on a branch that the functional clocks never take, and hold in SHIFT is repaired
+test mux other than the core's gets delay cells on its ``tclk`` input, from the largest down, each kept only if its
+tree's mean register arrival stays within 5 ps past the core tree's, on a branch that the functional clocks never
+take, and hold in SHIFT is repaired
 with the SHIFT constraints. There the scan enable is held at the scan flops' own SE pins rather than at the port,
 because OpenSTA passes no edge through a clock gate whose test enable is held at 1. ``flow/cts_plane.tcl`` repairs
 hold at the plane outputs alone, at FF and then at SS, one corner a session.
@@ -456,8 +459,9 @@ hold at the plane outputs alone, at FF and then at SS, one corner a session.
 Routing and ECO. Global routing uses M2 to M7 with a 0.25 adjustment and clocks on M4 and above; detailed routing
 follows its guides. The ECO on the routed database is a stage in the chain to the GDS, in two sessions, one with the
 functional constraints and one with SHIFT's. Each extracts the routed wires, has the resizer estimate only the nets
-it makes or changes, repairs slew (functional session), setup and hold, legalizes only new and resized cells, and
-destroys the wires of every net whose pins changed. The global router takes the routed database's guides as they
+it makes or changes, repairs slew, setup by sizing and threshold swaps alone (the resizer's buffering and pin
+swaps misjudge nets that lose their extracted parasitics), then hold, then setup and slew again, legalizes only new
+and resized cells, and destroys the wires of every net whose pins changed. The global router takes the routed database's guides as they
 stand and reroutes only those nets, and the second session routes them in detail. ``flow/final.tcl`` adds fillers,
 and the GDS is merged from the DEF and the cell GDS by KLayout, with the SRAMs left as empty cells because the kit
 has no layout for them.

@@ -59,6 +59,19 @@ while {[llength $upstream]} {
   }
   set upstream $left
 }
+# Each PLL pin then gets one buffer of its own at the port, as every input has: the builder's buffers went with the
+# rest, which left the two pins on the mux's gates unbuffered (run signoff_3, port_buffers).
+foreach port {cdclk_a cdclk_b} {
+  set box [[$block findBTerm $port] getBBox]
+  set x [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+  insert_buffer -net $port -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x 2.0] \
+    -buffer_name ${port}_port_buf -net_name ${port}_buffered
+  set loads [llength [[$block findNet $port] getITerms]]
+  if {$loads != 1} {
+    error "cts: $port drives $loads cells after its port buffer went in"
+  }
+  puts "cts: port buffer ${port}_port_buf at $x um"
+}
 $trunk_input connect [$block findNet core_clk]
 
 # timing from here on follows the built trees

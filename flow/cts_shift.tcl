@@ -97,9 +97,11 @@ set core_registers [domain_registers u_clock_mux.u_root]
 set core_mean [mean_arrival $core_registers]
 puts [format "cts_shift: core tree %d registers, mean tclk arrival %.1f ps" [llength $core_registers] $core_mean]
 
-# each other tree's tclk input gets delay cells, one at a time, until its mean is within half a cell of the core's
-# Cells from the largest delay down: a cell stays only if it brings the tree's mean closer to the core's. With HB4
-# alone, one cell (about 135 ps at SS) took the fclk tree from 48 ps early to 88 ps late.
+# Each other tree's tclk input gets delay cells, one at a time, from the largest delay down, filling from below: a
+# cell stays only if the tree's mean stays within 5 ps past the core's, so what is left is less than the smallest
+# cell. With HB4 alone, one cell (about 135 ps at SS) took the fclk tree from 48 ps early to 88 ps late; with a cell
+# kept whenever it came closer, run cts_4 left the trees 22 to 36 ps late, and those crossings missed hold in SHIFT
+# by up to 6.6 ps at SS (run signoff_3).
 set delay_masters {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
 set index 0
 foreach mux {u_fclk_test_mux.u_mux u_rclk_test_mux.u_mux u_clock_mux.u_a_test_mux.u_mux u_clock_mux.u_b_test_mux.u_mux} {
@@ -130,7 +132,7 @@ foreach mux {u_fclk_test_mux.u_mux u_rclk_test_mux.u_mux u_clock_mux.u_a_test_mu
       if {$trial <= $mean} {
         error "cts_shift: a delay cell on $mux did not delay it"
       }
-      if {abs($core_mean - $trial) >= abs($core_mean - $mean)} {
+      if {$trial > $core_mean + 5.0} {
         # too long: the cell goes, and a smaller one is tried
         $input disconnect
         $input connect $net

@@ -75,20 +75,30 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
 global_route -start_incremental
 
-# Electrical repair first: routing took 57 pins past the 320 ps slew limit on run signoff_1, most of them on the scan
-# enable, whose tree the placement stage left to repair_design (flow/scan_enable.tcl found a net of one load below
-# the port buffer and built a single leaf).
-if {$mode eq "functional"} {
-  repair_design
-}
+# Electrical repair first: routing left long nets past the 320 ps slew limit (57 pins in run signoff_1, 17 at SS in
+# run signoff_3); the scan enable among them until flow/scan_enable.tcl took out the placer's slew buffers and
+# planned its tree over all the pins.
+repair_design
 
 # The resizer's buffer removal walks the extracted networks into a crash (SIGSEGV in its buffered-net stitching), and
-# an ECO keeps the buffers anyway.
-repair_timing -setup -setup_margin 5 -max_utilization 75 -skip_buffer_removal -verbose
+# an ECO keeps the buffers anyway. Setup is mended by sizing and threshold swaps alone: on route_3's database these
+# took the functional modes from -21.2 to +1.9 ps, and the later moves of the same repair (a buffer and five pin swaps,
+# whose changed nets lose their extracted parasitics for a placement estimate) then left -24.7 ps at its end.
+proc setup_repair {} {
+  repair_timing -setup -setup_margin 8 -max_utilization 75 -skip_buffer_removal -skip_buffering -skip_pin_swap \
+    -skip_gate_cloning -skip_last_gasp -verbose
+}
+setup_repair
+puts $::report [slack_line "after setup repair"]
 # the hold repair visits each endpoint once, so further rounds take what one buffer did not mend
 for {set round 0} {$round < 3} {incr round} {
   repair_timing -hold -setup_margin 5 -hold_margin 5 -max_utilization 75 -verbose
 }
+puts $::report [slack_line "after hold repair"]
+# hold buffers lengthen some setup paths; sizing takes back what they cost
+setup_repair
+# and the delay cells are weak drivers: signoff_3's worst slew (381 ps) was a hold buffer's output
+repair_design
 puts $report [slack_line "after repair"]
 
 # only new and resized cells move in legalization

@@ -1,6 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_OUT := build/flow
 OPENROAD_RUN := openroad -no_init -threads 8 -exit
+# the detailed routes run alone (about 36 GB of 48), on 14 threads
+ROUTE_RUN := openroad -no_init -threads 14 -exit
 RTL_FILES := design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 MODE_SDC := constraints/func_hi.sdc constraints/func_lo.sdc constraints/shift.sdc constraints/functional.sdc
 STAGE := flow/stage.sh
@@ -90,7 +92,7 @@ global-route: cts
 
 route: global-route
 	$(STAGE) route $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_1_grt.odb flow/setup.tcl flow/floorplan_settings.tcl flow/route.tcl -- \
-	  $(OPENROAD_RUN) flow/route.tcl
+	  $(ROUTE_RUN) flow/route.tcl
 
 check-floorplan: place
 	$(OPENROAD_RUN) flow/check_floorplan.tcl

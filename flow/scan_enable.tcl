@@ -16,6 +16,47 @@ if {$enable_net eq ""} {
   error "scan_enable: scan_en has no port buffer"
 }
 
+# The timing-driven global placement has already hung the pins on a chain of slew buffers, so the port buffer's net
+# holds a few buffers and run place_5 planned one leaf for them. Those buffers go first, and every pin below them
+# comes onto the port buffer's net, where the plan below finds them.
+proc enable_flatten {net} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set below [[$inst findITerm Y] getNet]
+      if {[llength [$below getBTerms]]} {
+        error "scan_enable: [$inst getName] drives a port"
+      }
+      foreach load [$below getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+set enable_removed [enable_flatten $enable_net]
+set enable_pins [llength [$enable_net getITerms]]
+puts "scan_enable: $enable_removed buffers taken out, $enable_pins pins on [$enable_net getName]"
+if {$enable_pins < 10000} {
+  error "scan_enable: only $enable_pins pins below the port buffer"
+}
+
 set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set hub_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set enable_core [$enable_block getCoreArea]
