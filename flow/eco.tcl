@@ -90,6 +90,11 @@ proc setup_repair {} {
 }
 setup_repair
 puts $::report [slack_line "after setup repair"]
+if {$mode eq "functional" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+  source flow/eco_skew.tcl
+  setup_repair
+  puts $::report [slack_line "after useful skew"]
+}
 # the hold repair visits each endpoint once, so further rounds take what one buffer did not mend
 for {set round 0} {$round < 3} {incr round} {
   repair_timing -hold -setup_margin 5 -hold_margin 5 -max_utilization 75 -verbose

@@ -56,10 +56,10 @@ views: final
 # extracted parasitics and rerouting only the nets it touched; the second session routes them in detail
 eco: route
 	$(STAGE) eco_functional $(FLOW_OUT)/5_eco_func.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/floorplan_settings.tcl \
-	  flow/eco.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
+	  flow/eco.tcl flow/eco_skew.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  env MODE=functional INPUT=5_route OUTPUT=5_eco_func $(OPENROAD_RUN) flow/eco.tcl
 	$(STAGE) eco_shift $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_func.odb flow/setup.tcl flow/floorplan_settings.tcl \
-	  flow/eco.tcl constraints/shift.sdc -- \
+	  flow/eco.tcl flow/eco_skew.tcl constraints/shift.sdc -- \
 	  env MODE=shift INPUT=5_eco_func OUTPUT=5_eco ROUTE=1 $(ROUTE_RUN) flow/eco.tcl
 	cat $(FLOW_OUT)/reports/eco_functional.txt $(FLOW_OUT)/reports/eco_shift.txt
 	$(call stage_timing,5_eco,ss ff)
