@@ -177,11 +177,15 @@ The following ports have no arc in either functional mode.
    * - ``fab_snp_addr[6]``
      - no load, because a 64 B block never changes the line of a plane aligned to 128 B
 
-The models have three limits that the chip must cover with its own margins.
+The models have three limits that the chip must know of.
 
-* ``write_timing_model`` leaves out ``set_timing_derate``, so the arcs are nominal and carry neither the 5% OCV nor
-  the 10% on the typical-only SRAM views. Models written with derates of 0.95 and 1.05, of 1.05 and 0.95, and of
-  1.0 are identical. The results below give what this costs at each corner.
+* ``write_timing_model`` leaves out ``set_timing_derate``, so ``flow/views.tcl`` adds the derates afterwards. In
+  the same session, each arc of the model is timed at the model's own conditions (ideal edges, no port drive or
+  load) without the derates and then with them. Each setup, hold and clock insertion value is moved by the
+  difference, and each clock-to-output table is scaled by the ratio, because the delay of the output stage grows
+  with the load and is derated with the rest of the path. The arcs therefore carry the 5% OCV and the 10% on the
+  typical-only SRAM views, and the chip must leave the instance out of its own derates
+  (``set_timing_derate -cell_delay 1.0`` on the cell), or they are counted twice.
 * The input arcs are scalars taken at an ideal edge on the data and clock pins, so the model cannot follow a slow
   edge from the chip's driver into the block's first stage.
 * Each output has one clock-to-output table, the latest. The earliest clock-to-output lies below it by the
@@ -240,6 +244,8 @@ and the GDS are read against the netlist's ports and the floorplan's pin and gri
 and corner, a fresh OpenROAD session places the block from its LEF and Liberty alone in an empty top of 240 um by
 280 um, connects every pin to a top port and VDD and VSS to the top's supply nets, and times it with the block's
 clocks, a BUFx4_ASAP7_75t_R driver on every input and 5 fF on every output, as the block's constraints have them.
+The top derates its own cells, which are only the port drivers, by the constraints' 0.95 and 1.05, as the block's
+own timing does, and holds the model's cell at 1.0, because its arcs carry the derates already.
 A second session times the block's own netlist with its SPEF and the mode's SDC from ``make views``. Both sessions
 measure the same quantities. At a data input this is the delay from the driver to the capturing pin, less the
 capturing clock's latency, plus the setup or hold time, the worst for each port, clock and transition. At an
@@ -248,7 +254,8 @@ without an arc in either view, an arc in one view only, an unparsed record, a se
 parasitics missing on a loaded net, and any arc that differs by more than 5 ps or 2% of its value, whichever is
 larger. The tolerance allows for the driver's slew into the block's first stage, which a model taken at an ideal
 edge cannot follow, about one buffer delay at SS, and for the interpolation of the output tables.
-``run.sh --ideal`` times both sides as the model is written, without port drives and derates.
+``run.sh --ideal`` times the block without port drives and derates. Since the models carry the derates, its
+differences are then the derates' share of each arc, and it no longer passes.
 
 ``make views-check-fault`` runs the check on a copy in which the rising clock-to-output table of ``pln_data[0]`` in
 FUNC_HI at SS is scaled by 1.25 and one VDD strap is left out of the LEF, and requires both to be reported.
@@ -256,11 +263,9 @@ FUNC_HI at SS is scaled by 1.25 and one VDD strap is left out of the LEF, and re
 Results
 ~~~~~~~
 
-Run views_check_1 on the route_2 database, with the models written by the present ``flow/views.tcl``. The abstract
-and the GDS pass. The timing models fail in every mode and corner, because they are nominal and taken at ideal
-edges, while the block's own timing has its OCV derates and port drives. Every arc of the model is smaller than the
-block's, by the figures below (model less block), so its setup and hold requirements are optimistic, and so is its
-clock-to-output for setup at the receiving registers.
+Run views_check_2 on the route_3 database, with the models written by the present ``flow/views.tcl``. The
+abstract and the GDS pass, and so do the timing models in every mode and corner. The figures are model less
+block.
 
 .. list-table::
    :header-rows: 1
@@ -275,76 +280,94 @@ clock-to-output for setup at the receiving registers.
    * - FUNC_HI
      - SS
      - 4,092
-     - 4,092
-     - -7.2 to -44.5
-     - -14.2 to -33.3
-     - -21.0 to -42.9
+     - 0
+     - -2.5 to +0.2
+     - -1.9 to -0.1
+     - -5.9 to -4.0
    * - FUNC_HI
      - TT
      - 4,092
-     - 4,092
-     - -5.4 to -31.6
-     - -9.9 to -24.1
-     - -13.2 to -32.7
+     - 0
+     - -2.6 to -0.2
+     - -0.7 to +1.6
+     - -3.5 to -1.3
    * - FUNC_HI
      - FF
      - 4,092
-     - 4,090
-     - -4.4 to -24.3
-     - -7.5 to -19.2
-     - -9.9 to -27.5
+     - 0
+     - -2.3 to -0.4
+     - 0.0 to +1.8
+     - -2.1 to -0.1
    * - FUNC_LO
      - SS
      - 4,092
-     - 4,092
-     - -7.2 to -44.5
-     - -14.2 to -33.7
-     - -21.0 to -43.3
+     - 0
+     - -2.3 to +0.2
+     - -1.9 to -0.1
+     - -6.0 to -4.2
    * - FUNC_LO
      - TT
      - 4,092
-     - 4,092
-     - -5.4 to -31.6
-     - -9.9 to -24.6
-     - -13.2 to -33.2
+     - 0
+     - -2.6 to -0.2
+     - -0.7 to +1.6
+     - -3.7 to -1.3
    * - FUNC_LO
      - FF
      - 4,092
-     - 4,090
-     - -4.4 to -24.3
-     - -7.5 to -19.6
-     - -9.9 to -27.9
+     - 0
+     - -2.3 to -0.4
+     - -0.2 to +1.8
+     - -2.4 to -0.1
 
-The worst setup arc is ``reg_addr[13]`` against ``rclk`` and the worst hold arc ``pln_ready`` against the core
-clock, and the ``pln_clk`` arc is 27 ps short on the rising edge at SS (417.5 ps against 444.7 ps in FUNC_HI). In
-every mode and corner, 40 ports are untimed as listed above.
+The remaining differences come from the edge rate at the block's pins. The model is taken at an ideal edge, while
+in the block's own timing the slew of the BUFx4 driver (about 32 ps on ``rclk`` at SS) slows the first cell behind
+each pin. This is largest on the clock-to-output arcs, where it enters through the clock pin alone. The closest arc
+is ``reg_rdata[28]`` at SS, 5.0 ps below the block against 5.6 ps allowed. The worst difference is the falling
+edge of the ``pln_clk`` arc, 5.9 ps below the block at SS in FUNC_HI and 6.0 ps in FUNC_LO, against 7.9 ps
+allowed. In every mode and corner, 40 ports are untimed as listed above.
 
-Timed as the model is written (``--ideal``, FUNC_HI at SS), all 4,092 arcs agree within 0.4 ps and the check passes. The differences above are therefore
-the derates and the port drives, and the check stays failing until the models carry them.
+Models written without the derates fail on the same database and with the same check, as the table below shows
+(worst difference, model less block). At SS the derates move the setup arcs by 4.8 to 42.8 ps and the hold arcs
+by 11.9 to 25.6 ps, and they scale every clock-to-output table by 1.05, because no output path passes through an
+SRAM macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Without derates: out of tolerance, worst (ps)
+     - With derates: out of tolerance, worst (ps)
+   * - FUNC_HI
+     - SS
+     - 4,092 of 4,092, -43.1
+     - 0, -5.9
+   * - FUNC_HI
+     - TT
+     - 4,090 of 4,092, -30.3
+     - 0, -3.5
+   * - FUNC_HI
+     - FF
+     - 4,090 of 4,092, -24.3
+     - 0, -2.3
+   * - FUNC_LO
+     - SS
+     - 4,092 of 4,092, -43.1
+     - 0, -6.0
+   * - FUNC_LO
+     - TT
+     - 4,090 of 4,092, -30.3
+     - 0, -3.7
+   * - FUNC_LO
+     - FF
+     - 4,090 of 4,092, -24.2
+     - 0, -2.4
+
+Figures that involve the SRAM macros rest on their typical-only views and are estimates.
 
 The views first written for route_2 failed in two more ways. The integrator's timer dropped the ``pln_clk`` arc
 with two warnings, so the chip saw the plane clock with no insertion delay. Every clock-to-output table also stood
 10 to 15 ps high, because the writer added the constraints' 5 fF of port load to each point of the table, so the
 tables described 5 fF more than their index. ``flow/views.tcl`` now rewrites the ``pln_clk`` arc and holds the
 port loads back until the model is written.
-
-.. list-table::
-   :header-rows: 1
-
-   * - FUNC_HI at SS, model less block
-     - Views as first written
-     - Views of run views_check_1
-   * - ``pln_clk`` arc at the top
-     - dropped, two STA-1212 warnings
-     - from ``cdclk_a``, 417.5 ps rising and 468.6 ps falling
-   * - clock to output, timed as the model is written
-     - +10.5 to +14.6 ps
-     - -0.4 to -0.2 ps
-   * - clock to output, with OCV and port drives
-     - -6.9 to -31.5 ps
-     - -21.0 to -42.9 ps
-   * - arcs out of tolerance, timed as the model is written
-     - 1,552 of 4,090, and 2 missing
-     - 0 of 4,092
-
-Figures that involve the SRAM macros rest on their typical-only views and are estimates.

@@ -37,18 +37,22 @@ final: $(if $(filter 5_route,$(FINAL_FROM)),route,eco)
 	$(STAGE) image_6_final $(FLOW_OUT)/6_final.png $(FLOW_OUT)/6_final.odb flow/image.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen STAGE=6_final $(OPENROAD_RUN) flow/image.tcl
 
-# timing models of both functional modes, each corner in a session of its own
+# timing models of both functional modes, each corner in a session of its own, the sessions side by side
+VIEWS_RUN := openroad -no_init -threads 2 -exit
 views: final
 	$(STAGE) views_layout $(VIEWS_OUT)/mynah_fbc.lef $(FLOW_OUT)/6_final.odb flow/setup.tcl flow/views_layout.tcl -- \
 	  env VIEWS_OUT=$(VIEWS_OUT) $(OPENROAD_RUN) flow/views_layout.tcl
+	status=0; \
 	for mode in func_hi func_lo; do for corner in ss tt ff; do \
 	  $(STAGE) views_$${mode}_$$corner $(VIEWS_OUT)/mynah_fbc_$${mode}_$$corner.lib $(FLOW_OUT)/6_final.odb \
 	    $(VIEWS_OUT)/mynah_fbc_$$corner.spef flow/setup.tcl flow/views.tcl $(MODE_SDC) -- \
-	    env VIEWS_OUT=$(VIEWS_OUT) MODE=$$mode CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl || exit 1; \
-	done; done
+	    env VIEWS_OUT=$(VIEWS_OUT) MODE=$$mode CORNER=$$corner $(VIEWS_RUN) flow/views.tcl & \
+	done; done; \
 	$(STAGE) views_shift $(VIEWS_OUT)/mynah_fbc_shift.sdc $(FLOW_OUT)/6_final.odb $(VIEWS_OUT)/mynah_fbc_ss.spef \
 	  flow/setup.tcl flow/views.tcl $(MODE_SDC) -- \
-	  env VIEWS_OUT=$(VIEWS_OUT) MODE=shift CORNER=ss $(OPENROAD_RUN) flow/views.tcl
+	  env VIEWS_OUT=$(VIEWS_OUT) MODE=shift CORNER=ss $(VIEWS_RUN) flow/views.tcl & \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	exit $$status
 	cp $(FLOW_OUT)/6_final_logic.v $(VIEWS_OUT)/mynah_fbc.v
 	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/mynah_fbc.gds
 

@@ -78,8 +78,14 @@ foreach port [all_inputs] {
     lappend data_inputs $port
   }
 }
+# The block's own timing derates the port drivers with everything else, so the top derates its cells as the
+# constraints do. The model's arcs carry the block's derates already and take none.
 if {![info exists ::env(CONDITIONS)] || $::env(CONDITIONS) ne "ideal"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set_timing_derate -early -cell_delay 1.0 [get_lib_cells */mynah_fbc]
+  set_timing_derate -late -cell_delay 1.0 [get_lib_cells */mynah_fbc]
 }
 set_input_delay 0 -clock fclk $data_inputs
 set_output_delay 0 -clock fclk [all_outputs]
