@@ -461,8 +461,12 @@ follows its guides. The ECO on the routed database is a stage in the chain to th
 functional constraints and one with SHIFT's. Each extracts the routed wires, has the resizer estimate only the nets
 it makes or changes, repairs slew, setup by sizing and threshold swaps alone (the resizer's buffering and pin
 swaps misjudge nets that lose their extracted parasitics), then hold, then setup and slew again, legalizes only new
-and resized cells, and destroys the wires of every net whose pins changed. The global router takes the routed database's guides as they
-stand and reroutes only those nets, and the second session routes them in detail. ``flow/final.tcl`` adds fillers,
+and resized cells, and destroys the wires of every net whose pins changed. Where sizing leaves a setup miss, the
+functional session gives the capturing registers a later clock with a buffer on their own leaf branch
+(``flow/eco_skew.tcl``), as far as the paths they launch allow. The global router takes the routed database's guides
+as they stand and reroutes only the changed nets. The detailed route then starts again from the guides with every
+signal wire removed (``flow/eco_route.tcl``), because routing the changed nets among the old wires ran out of
+memory on this block (run eco_3). ``flow/final.tcl`` adds fillers,
 and the GDS is merged from the DEF and the cell GDS by KLayout, with the SRAMs left as empty cells because the kit
 has no layout for them.
 

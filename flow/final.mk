@@ -57,14 +57,16 @@ views: final
 	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/mynah_fbc.gds
 
 # Timing ECO on the routed database, a session for the functional modes and one for SHIFT, each repairing on
-# extracted parasitics and rerouting only the nets it touched; the second session routes them in detail
+# extracted parasitics and global-routing again only the nets it touched; then the detailed route from the guides
 eco: route
 	$(STAGE) eco_functional $(FLOW_OUT)/5_eco_func.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/floorplan_settings.tcl \
 	  flow/eco.tcl flow/eco_skew.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  env MODE=functional INPUT=5_route OUTPUT=5_eco_func $(OPENROAD_RUN) flow/eco.tcl
-	$(STAGE) eco_shift $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_func.odb flow/setup.tcl flow/floorplan_settings.tcl \
+	$(STAGE) eco_shift $(FLOW_OUT)/5_eco_shift.odb $(FLOW_OUT)/5_eco_func.odb flow/setup.tcl flow/floorplan_settings.tcl \
 	  flow/eco.tcl flow/eco_skew.tcl constraints/shift.sdc -- \
-	  env MODE=shift INPUT=5_eco_func OUTPUT=5_eco ROUTE=1 $(ROUTE_RUN) flow/eco.tcl
+	  env MODE=shift INPUT=5_eco_func OUTPUT=5_eco_shift $(OPENROAD_RUN) flow/eco.tcl
+	$(STAGE) eco_route $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_shift.odb flow/setup.tcl flow/floorplan_settings.tcl \
+	  flow/eco_route.tcl -- $(ROUTE_RUN) flow/eco_route.tcl
 	cat $(FLOW_OUT)/reports/eco_functional.txt $(FLOW_OUT)/reports/eco_shift.txt
 	$(call stage_timing,5_eco,ss ff)
 
