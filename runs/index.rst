@@ -208,6 +208,36 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 
      - SIGNOFF OPEN (slack, electrical)
      - 
+   * - :doc:`place_6 <place_6>`
+     - f48efe5 on the place_5 global placement
+     - placement
+     - +18.9 / +43.3
+     - 0 / 0
+     - +361.9
+     - SHIFT +25.2 (SS)
+     - not routed
+     - not routed
+     - 94,913 / 56.3%
+   * - :doc:`cts_5 <cts_5>` (grt_3)
+     - f48efe5 on the place_6 database
+     - global route
+     - +3.4 / +12.8 (tree), -34.6 / +6.2 (global route)
+     - 0 (tree), -1,202 / 0 (global route)
+     - +364.4 (global route)
+     - FF: core -2.4, fclk -11.1, rclk -5.9; SHIFT -13.0 (SS), -14.8 (FF), global route
+     - 0
+     - not routed
+     - 103,791 / 59.5%
+   * - :doc:`route_4 <route_4>`
+     - f48efe5 on the cts_5 database
+     - detailed route
+     - see eco_3
+     - 
+     - 
+     - 
+     - 0
+     - 0 violations after 6 passes (30,303 after the first)
+     - 103,791 / 59.5%
 
 The three worst paths of every failing setup and hold group of runs signoff_2 and signoff_3, by mode and corner, are
 in ``runs/signoff_2_paths.txt`` and ``runs/signoff_3_paths.txt``, with the clock arrivals at launch and capture and the cells of each data path. The files
