@@ -456,17 +456,22 @@ with the SHIFT constraints. There the scan enable is held at the scan flops' own
 because OpenSTA passes no edge through a clock gate whose test enable is held at 1. ``flow/cts_plane.tcl`` repairs
 hold at the plane outputs alone, at FF and then at SS, one corner a session.
 
-Routing and ECO. Global routing uses M2 to M7 with a 0.25 adjustment and clocks on M4 and above; detailed routing
-follows its guides. The ECO on the routed database is a stage in the chain to the GDS, in two sessions, one with the
-functional constraints and one with SHIFT's. Each extracts the routed wires, has the resizer estimate only the nets
-it makes or changes, repairs slew, setup by sizing and threshold swaps alone (the resizer's buffering and pin
-swaps misjudge nets that lose their extracted parasitics), then hold, then setup and slew again, legalizes only new
-and resized cells, and destroys the wires of every net whose pins changed. Where sizing leaves a setup miss, the
-functional session gives the capturing registers a later clock with a buffer on their own leaf branch
-(``flow/eco_skew.tcl``), as far as the paths they launch allow. The global router takes the routed database's guides
-as they stand and reroutes only the changed nets. The detailed route then starts again from the guides with every
-signal wire removed (``flow/eco_route.tcl``), because routing the changed nets among the old wires ran out of
-memory on this block (run eco_3). ``flow/final.tcl`` adds fillers,
+Routing and ECO. Global routing uses M2 to M7 with a 0.25 adjustment and clocks on M4 and above. The same repair
+as the ECO's below (``flow/eco.tcl`` with ``PARASITICS=global``) then runs on the global routes' parasitics, in the
+functional modes and in SHIFT, with setup and hold margins of 10 ps, and the global router reroutes the nets that it
+changed; the hold margin is larger than the ECO's because the detailed route moved hold at FF by up to 8 ps from the
+global route (runs grt_3 and eco_3). Detailed routing follows the guides. The ECO on the routed database is a stage
+in the chain to the GDS, in two sessions, one with the functional constraints and one with SHIFT's. Each extracts the
+routed wires, has the resizer estimate only the nets it makes or changes, repairs slew, setup by threshold swaps
+first (the three flavours share each cell's outline and pins, so a swap needs no new wire) and then by sizing
+(the resizer's buffering and pin swaps misjudge nets that lose their extracted parasitics), then hold, then setup
+and slew again, legalizes only new and resized cells, and destroys the wires of every net whose pins changed. Where
+sizing leaves a setup miss, the functional session gives the capturing registers a later clock with a buffer on
+their own leaf branch (``flow/eco_skew.tcl``), as far as the paths they launch allow. The global router takes the
+routed database's guides as they stand and reroutes only the changed nets. ``flow/eco_route.tcl`` then routes the
+changed nets among the old wires, in a session of its own; past 500 changed nets it removes every signal wire and
+starts again from the guides, because routing 2,693 changed nets among the old wires inside the repair session ran
+out of memory on this block (run eco_3). ``flow/final.tcl`` adds fillers,
 and the GDS is merged from the DEF and the cell GDS by KLayout, with the SRAMs left as empty cells because the kit
 has no layout for them.
 

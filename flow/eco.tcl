@@ -1,28 +1,44 @@
 # usage: MODE=functional|shift INPUT=5_route OUTPUT=5_eco_func openroad -exit flow/eco.tcl; ROUTE=1 routes the nets
-# that this and earlier sessions left without wires
+# that this and earlier sessions left without wires.
+# PARASITICS=global repairs a globally routed database on the global routes' parasitics (the repair ahead of the
+# detailed route, stage grt_repair); the default, extracted, repairs a routed database on its extracted wires (the
+# ECO). SETUP_MARGIN and HOLD_MARGIN are in ps.
 source flow/setup.tcl
 source flow/floorplan_settings.tcl
 set mode $::env(MODE)
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 8}]
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 5}]
+if {$parasitics ni {global extracted}} {
+  error "eco: PARASITICS must be global or extracted, not $parasitics"
+}
 read_corners {ss ff}
 read_db $out/$::env(INPUT).odb
 set_dont_use $dont_use
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set block [ord::get_db_block]
 file mkdir $out/reports
-set report [open $out/reports/eco_$mode.txt w]
+set report [open $out/reports/$::env(OUTPUT).txt w]
 
 # Parasitics: every routed net is extracted, and a net that the repair makes or changes is estimated from its
 # placement, since the resizer re-estimates the nets it touches with the source it was last given.
 set_wire_estimates
-estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $out/scratch
-set spef $out/scratch/eco_$mode.spef
-write_spef $spef
-read_spef -corner ss $spef
-read_spef -corner ff $spef
-file delete $spef
+if {$parasitics eq "global"} {
+  if {![grt::have_routes]} {
+    error "eco: $::env(INPUT).odb holds no global routes"
+  }
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  file mkdir $out/scratch
+  set spef $out/scratch/eco_${mode}_$::env(OUTPUT).spef
+  write_spef $spef
+  read_spef -corner ss $spef
+  read_spef -corner ff $spef
+  file delete $spef
+}
 
 set ::clock_tree_built 1
 if {$mode eq "functional"} {
@@ -84,9 +100,17 @@ repair_design
 # an ECO keeps the buffers anyway. Setup is mended by sizing and threshold swaps alone: on route_3's database these
 # took the functional modes from -21.2 to +1.9 ps, and the later moves of the same repair (a buffer and five pin swaps,
 # whose changed nets lose their extracted parasitics for a placement estimate) then left -24.7 ps at its end.
+# On the routed database, threshold swaps go first: the three flavours share each cell's outline and pins, so a swap
+# leaves every wire as it is and the ECO has fewer nets to route again.
 proc setup_repair {} {
-  repair_timing -setup -setup_margin 8 -max_utilization 75 -skip_buffer_removal -skip_buffering -skip_pin_swap \
-    -skip_gate_cloning -skip_last_gasp -verbose
+  if {$::parasitics eq "extracted"} {
+    repair_timing -setup -setup_margin $::setup_margin -sequence vt_swap -max_utilization 75 -verbose
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0} {
+      return
+    }
+  }
+  repair_timing -setup -setup_margin $::setup_margin -max_utilization 75 -skip_buffer_removal -skip_buffering \
+    -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
 }
 setup_repair
 puts $::report [slack_line "after setup repair"]
@@ -97,7 +121,7 @@ if {$mode eq "functional" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} 
 }
 # the hold repair visits each endpoint once, so further rounds take what one buffer did not mend
 for {set round 0} {$round < 3} {incr round} {
-  repair_timing -hold -setup_margin 5 -hold_margin 5 -max_utilization 75 -verbose
+  repair_timing -hold -setup_margin 5 -hold_margin $hold_margin -max_utilization 75 -verbose
 }
 puts $::report [slack_line "after hold repair"]
 # hold buffers lengthen some setup paths; sizing takes back what they cost

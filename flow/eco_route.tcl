@@ -6,22 +6,42 @@ if {![grt::have_routes]} {
 }
 set block [ord::get_db_block]
 
-# Every signal wire goes, and the router starts again from the guides: the routed database's own for the nets that
-# the ECO left alone and the incremental global route's for those it changed. Routing only the changed nets among
-# the old wires (flow/eco.tcl with ROUTE=1) grew past 44 GB a quarter of the way through its first pass on this
-# block (run eco_3).
-set destroyed 0
+# The nets that the ECO changed have no wires. A few are routed among the old wires, which stay as they are; past
+# ECO_ROUTE_LIMIT of them, every signal wire goes and the router starts again from the guides (the routed database's
+# own for the nets that the ECO left alone, the incremental global route's for the rest): routing 2,753 changed nets
+# among the old wires, inside the ECO's own session with its timing data, grew past 44 GB a quarter of the way
+# through its first pass on this block (run eco_3).
+set limit [expr {[info exists ::env(ECO_ROUTE_LIMIT)] ? $::env(ECO_ROUTE_LIMIT) : 500}]
+set unrouted 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
 }
-puts "eco_route: wires of $destroyed nets removed"
+puts "eco_route: $unrouted nets without wires"
+set route 1
+if {$unrouted == 0} {
+  puts "eco_route: nothing to route"
+  set route 0
+} elseif {$unrouted > $limit} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco_route: more than $limit, wires of $destroyed more nets removed, full route from the guides"
+} else {
+  puts "eco_route: routed among the old wires"
+}
 
 set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
 file mkdir $out/reports
-detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+if {$route} {
+  detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
 check_antennas -report_file $out/reports/5_eco_antennas.txt
 
 write_db $out/5_eco.odb

@@ -67,7 +67,7 @@ eco: route
 	  env MODE=shift INPUT=5_eco_func OUTPUT=5_eco_shift $(OPENROAD_RUN) flow/eco.tcl
 	$(STAGE) eco_route $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_shift.odb flow/setup.tcl flow/floorplan_settings.tcl \
 	  flow/eco_route.tcl -- $(ROUTE_RUN) flow/eco_route.tcl
-	cat $(FLOW_OUT)/reports/eco_functional.txt $(FLOW_OUT)/reports/eco_shift.txt
+	cat $(FLOW_OUT)/reports/5_eco_func.txt $(FLOW_OUT)/reports/5_eco_shift.txt
 	$(call stage_timing,5_eco,ss ff)
 
 # the routed layout picture committed for the README

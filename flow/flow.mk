@@ -82,16 +82,28 @@ endef
 clocks: cts
 	$(call clock_figures,5_cts_plane_ss)
 
+# Timing repair on the global routes' parasitics, ahead of the detailed route, so that the ECO on the routed database
+# takes only the last paths: in run eco_3 the routed database needed 1,294 cells and 2,693 nets routed again, and
+# its hold misses after the detailed route lay up to 8 ps beyond those at global route (run grt_3 against eco_3),
+# hence the larger hold margin here.
+GRT_MARGINS := SETUP_MARGIN=10 HOLD_MARGIN=10
 global-route: cts
 	$(STAGE) global_route $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_cts_plane_ss.odb flow/setup.tcl flow/floorplan_settings.tcl flow/global_route.tcl \
 	  flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  env QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/global_route.tcl
-	$(call stage_timing,5_1_grt,ss ff)
 	$(STAGE) image_5_1_grt $(FLOW_OUT)/5_1_grt.png $(FLOW_OUT)/5_1_grt.odb flow/image.tcl -- \
 	  env QT_QPA_PLATFORM=offscreen STAGE=5_1_grt $(OPENROAD_RUN) flow/image.tcl
+	$(STAGE) grt_repair_functional $(FLOW_OUT)/5_2_grt_func.odb $(FLOW_OUT)/5_1_grt.odb flow/setup.tcl \
+	  flow/floorplan_settings.tcl flow/eco.tcl flow/eco_skew.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
+	  env MODE=functional PARASITICS=global $(GRT_MARGINS) INPUT=5_1_grt OUTPUT=5_2_grt_func $(OPENROAD_RUN) flow/eco.tcl
+	$(STAGE) grt_repair_shift $(FLOW_OUT)/5_2_grt.odb $(FLOW_OUT)/5_2_grt_func.odb flow/setup.tcl \
+	  flow/floorplan_settings.tcl flow/eco.tcl flow/eco_skew.tcl constraints/shift.sdc -- \
+	  env MODE=shift PARASITICS=global $(GRT_MARGINS) INPUT=5_2_grt_func OUTPUT=5_2_grt $(OPENROAD_RUN) flow/eco.tcl
+	cat $(FLOW_OUT)/reports/5_2_grt_func.txt $(FLOW_OUT)/reports/5_2_grt.txt
+	$(call stage_timing,5_2_grt,ss ff)
 
 route: global-route
-	$(STAGE) route $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_1_grt.odb flow/setup.tcl flow/floorplan_settings.tcl flow/route.tcl -- \
+	$(STAGE) route $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_2_grt.odb flow/setup.tcl flow/floorplan_settings.tcl flow/route.tcl -- \
 	  $(ROUTE_RUN) flow/route.tcl
 
 check-floorplan: place

@@ -1,8 +1,8 @@
 source flow/setup.tcl
 source flow/floorplan_settings.tcl
-read_db $out/5_1_grt.odb
+read_db $out/5_2_grt.odb
 if {![grt::have_routes]} {
-  error "route: 5_1_grt.odb holds no global routes"
+  error "route: 5_2_grt.odb holds no global routes"
 }
 
 # on the global routes' layers; the DRC report is written every fifth pass
