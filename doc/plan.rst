@@ -460,13 +460,20 @@ Routing and ECO. Global routing uses M2 to M7 with a 0.25 adjustment and clocks 
 as the ECO's below (``flow/eco.tcl`` with ``PARASITICS=global``) then runs on the global routes' parasitics, in the
 functional modes and in SHIFT, with setup and hold margins of 10 ps, and the global router reroutes the nets that it
 changed; the hold margin is larger than the ECO's because the detailed route moved hold at FF by up to 8 ps from the
-global route (runs grt_3 and eco_3). Detailed routing follows the guides. The ECO on the routed database is a stage
-in the chain to the GDS, in two sessions, one with the functional constraints and one with SHIFT's. Each extracts the
-routed wires, has the resizer estimate only the nets it makes or changes, repairs slew, setup by threshold swaps
-first (the three flavours share each cell's outline and pins, so a swap needs no new wire) and then by sizing
-(the resizer's buffering and pin swaps misjudge nets that lose their extracted parasitics), then hold, then setup
-and slew again, legalizes only new and resized cells, and destroys the wires of every net whose pins changed. Where
-sizing leaves a setup miss, the functional session gives the capturing registers a later clock with a buffer on
+global route (runs grt_3 and eco_3). Detailed routing follows the guides. The ECO on the routed database (``flow/eco_corner.tcl``) is a stage in the
+chain to the GDS, in four sessions of one corner each, as the sign-off times each corner alone: the functional modes
+at FF (slew, hold), then at SS (slew, setup, hold, setup again, so that the slow corner takes back what the fast
+corner's hold buffers cost), then SHIFT at FF and at SS (hold, with an 8 ps margin, since the sign-off times the
+registers behind held clock gates and its SHIFT figures differed from the stage timing's by up to 6 ps). With two
+corners loaded, the port budgets' reference registers are those nearest the mean at both corners together, and the
+repair at global route left a 1.9 ps hold miss at FF that a session of one corner shows. Each session reads the
+constraints before the parasitics, as the stage timing does (its functional figures equal the sign-off's), extracts
+the routed wires, has the resizer estimate only the nets it makes or changes, repairs setup by threshold swaps first
+(the three flavours share each cell's outline and pins, so a swap needs no new wire) and then by sizing (the
+resizer's buffering and pin swaps misjudge nets that lose their extracted parasitics), legalizes only new and resized
+cells, and destroys the wires of every net whose pins changed. ``flow/eco.tcl``, which serves the repair at global
+route, has the same steps with both corners in one session; its path for a routed database is no longer used. Where
+sizing leaves a setup miss, the functional session at SS gives the capturing registers a later clock with a buffer on
 their own leaf branch (``flow/eco_skew.tcl``), as far as the paths they launch allow. The global router takes the
 routed database's guides as they stand and reroutes only the changed nets. ``flow/eco_route.tcl`` then routes the
 changed nets among the old wires, in a session of its own; past 500 changed nets it removes every signal wire and

@@ -56,18 +56,25 @@ views: final
 	cp $(FLOW_OUT)/6_final_logic.v $(VIEWS_OUT)/mynah_fbc.v
 	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/mynah_fbc.gds
 
-# Timing ECO on the routed database, a session for the functional modes and one for SHIFT, each repairing on
-# extracted parasitics and global-routing again only the nets it touched; then the detailed route from the guides
+# Timing ECO on the routed database, one corner a session as the sign-off times them, in the functional modes and
+# in SHIFT: hold at FF, then slew, setup and hold at SS (setup last, so that it takes back what the fast corner's
+# hold buffers cost); each session repairs on extracted parasitics and global-routes again only the nets it touched;
+# then the detailed route of those nets
+ECO_RUN = env MODE=$(1) CORNER=$(2) INPUT=$(3) OUTPUT=$(4) $(OPENROAD_RUN) flow/eco_corner.tcl
+ECO_INPUTS := flow/setup.tcl flow/floorplan_settings.tcl flow/eco_corner.tcl flow/eco_skew.tcl
 eco: route
-	$(STAGE) eco_functional $(FLOW_OUT)/5_eco_func.odb $(FLOW_OUT)/5_route.odb flow/setup.tcl flow/floorplan_settings.tcl \
-	  flow/eco.tcl flow/eco_skew.tcl flow/mynah_fbc.sdc constraints/functional.sdc -- \
-	  env MODE=functional INPUT=5_route OUTPUT=5_eco_func $(OPENROAD_RUN) flow/eco.tcl
-	$(STAGE) eco_shift $(FLOW_OUT)/5_eco_shift.odb $(FLOW_OUT)/5_eco_func.odb flow/setup.tcl flow/floorplan_settings.tcl \
-	  flow/eco.tcl flow/eco_skew.tcl constraints/shift.sdc -- \
-	  env MODE=shift INPUT=5_eco_func OUTPUT=5_eco_shift $(OPENROAD_RUN) flow/eco.tcl
+	$(STAGE) eco_functional_ff $(FLOW_OUT)/5_eco_func_ff.odb $(FLOW_OUT)/5_route.odb $(ECO_INPUTS) flow/mynah_fbc.sdc \
+	  constraints/functional.sdc -- $(call ECO_RUN,functional,ff,5_route,5_eco_func_ff)
+	$(STAGE) eco_functional_ss $(FLOW_OUT)/5_eco_func.odb $(FLOW_OUT)/5_eco_func_ff.odb $(ECO_INPUTS) flow/mynah_fbc.sdc \
+	  constraints/functional.sdc -- $(call ECO_RUN,functional,ss,5_eco_func_ff,5_eco_func)
+	$(STAGE) eco_shift_ff $(FLOW_OUT)/5_eco_shift_ff.odb $(FLOW_OUT)/5_eco_func.odb $(ECO_INPUTS) constraints/shift.sdc -- \
+	  $(call ECO_RUN,shift,ff,5_eco_func,5_eco_shift_ff)
+	$(STAGE) eco_shift_ss $(FLOW_OUT)/5_eco_shift.odb $(FLOW_OUT)/5_eco_shift_ff.odb $(ECO_INPUTS) constraints/shift.sdc -- \
+	  $(call ECO_RUN,shift,ss,5_eco_shift_ff,5_eco_shift)
 	$(STAGE) eco_route $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_shift.odb flow/setup.tcl flow/floorplan_settings.tcl \
 	  flow/eco_route.tcl -- $(ROUTE_RUN) flow/eco_route.tcl
-	cat $(FLOW_OUT)/reports/5_eco_func.txt $(FLOW_OUT)/reports/5_eco_shift.txt
+	cat $(FLOW_OUT)/reports/5_eco_func_ff.txt $(FLOW_OUT)/reports/5_eco_func.txt $(FLOW_OUT)/reports/5_eco_shift_ff.txt \
+	  $(FLOW_OUT)/reports/5_eco_shift.txt
 	$(call stage_timing,5_eco,ss ff)
 
 # the routed layout picture committed for the README
