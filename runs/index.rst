@@ -238,6 +238,16 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 0
      - 0 violations after 6 passes (30,303 after the first)
      - 103,791 / 59.5%
+   * - :doc:`grt_4 <grt_4>`
+     - a882822 (to the trees) and 702146c, from an empty build folder
+     - global route with timing repair
+     - +11.2 / +16.5 (global route, after repair)
+     - 0 / 0
+     - +364.0
+     - FF: core +10.0, fclk -1.9, rclk +10.8; SHIFT -6.4 (SS), +6.6 (FF)
+     - 0
+     - not routed
+     - 109,985 / 61.0%
 
 The three worst paths of every failing setup and hold group of runs signoff_2 and signoff_3, by mode and corner, are
 in ``runs/signoff_2_paths.txt`` and ``runs/signoff_3_paths.txt``, with the clock arrivals at launch and capture and the cells of each data path. The files
