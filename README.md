@@ -22,18 +22,31 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` on the routed database (run signoff_3, on the
-database of run route_3, flow of commit 9aebded) passed 23 checks; rtl, ir and clocks passed every item of their own
-and failed only on rows of [signoff/pending](signoff/pending) that no longer matched a miss. What is left is timing
-and electrical: setup at SS in FUNC_HI (-21.2 ps, 44 endpoints), hold at FF (-8.1 ps) and in SHIFT (-5.6 to
--12.1 ps), 17 to 34 pins over the 320 ps slew limit, and the two PLL pins without a port buffer. Each is a row of
-the pending list, and the same whole run repeated with that list and `--record` (run signoff_4) ends SIGNOFF OPEN,
-with 26 checks passed and only slack and electrical open. The ECO stage that repairs such misses on the routed database (rewritten, and
-tried on the previous database in run eco_2) did not run on this one, because its detailed route would not have
-ended in time for a whole sign-off run in the session; the final database is the detailed route's
-(`FINAL_FROM=5_route`).
+The design is not signed off. The last whole `signoff run` on a routed database is run signoff_3 (with its pending
+list, signoff_4), on the database of run route_3 (flow of commit 9aebded): 26 checks passed, and slack and electrical
+were open with setup at SS in FUNC_HI (-21.2 ps, 44 endpoints), hold at FF (-8.1 ps) and in SHIFT (-5.6 to
+-12.1 ps), 17 to 34 pins over the 320 ps slew limit and the two PLL pins without a port buffer. The table below
+gives that run's figures.
 
-Closed since the first full pass: the core tree (358.3 ps and 55.3 ps against 400 ps and 80 ps, a planned tree with
+Since then the flow has changed at each of those causes, and the database has been built again, but no whole
+sign-off run has been made on it:
+
+- a port buffer on each PLL pin, the scan-enable tree planned over all its pins, and the SHIFT balance filling the
+  trees from below (runs place_6 and cts_5);
+- the ECO's repair also runs at global route, on the global routes' parasitics with 10 ps margins: FUNC_HI SS
+  -34.6 to +2.5 ps by sizing and threshold swaps, and 6,142 hold buffers (run grt_4);
+- the ECO on the routed database runs one corner a session, as the sign-off times each corner, reads the constraints
+  before the parasitics as the stage timing does, repairs SHIFT hold against both ways of placing the port budgets,
+  tries threshold swaps first (which leave the wires as they are), and routes the changed nets among the old wires
+  (`flow/eco_corner.tcl`, `flow/eco_route.tcl`). It was tried on the global-route database only (run grt_4), not on
+  a routed one.
+
+The build folder was lost between sessions, and the flow was built again from an empty folder (runs grt_4 and
+route_5, which repeated place_6, cts_5 and grt_3 to the figure). Its detailed route took about 2 h 50 min, against
+1 h 41 min for route_4 with 6,173 fewer cells, which left no time in the session for the ECO, the views and a
+whole sign-off run.
+
+Closed in signoff_3 and the own checks on route_3's database, since the first full pass: the core tree (358.3 ps and 55.3 ps against 400 ps and 80 ps, a planned tree with
 regional clock-gate clones), the clock-pin slew, static IR drop (2.12% and 2.23% against 3%, with a macro grid and
 denser top straps on the same bump array), the check of the final netlist against the RTL (one RTL change after the
 freeze, run rtl_1), the scan_out port buffers, and the segment-state SRAMs' clock arrival (now planned in the tree
@@ -43,15 +56,11 @@ coverage and mutants; equivalence; crossings, structure, placement, macros, grid
 routing; power; the `fclk` tree; the Gray pointer buses; the SLVT share; the scan shift through all 16 chains; the
 clock switch on the timed final netlist at SS and FF (run clock_switch_sdf_2, on route_3's database).
 
-Open besides the pending rows: `make signoff` has run as one command only from the detailed route on (its earlier
-stages were built by `make global-route` of the same session, and kept by their input hashes), and that run stopped
-at its last step, the scan shift, whose bench had no model of the tree's new gate size; with the model added the
-scan shift passes (run separately); the hand-off Liberty
-models miss the block's own timing by up to 44.5 ps because the model writer leaves out the derates (run
-views_check_1, doc/integration.rst), so release 1.0 is not made; the mutant for review finding R2 still survives
-(doc/verification.rst); the scan-enable tree of the placement stage built a single leaf (run place_5). Figures are
-from run signoff_3 unless the table says otherwise; figures that involve the SRAMs rest on their typical-only views
-and are estimates.
+Open: sign-off itself (`make signoff` has not run from a clean checkout as one command; the ECO on a routed
+database, the views of the new database and the whole `signoff run` on it are still to run); the hand-off Liberty
+models were read back within tolerance on route_3's views (run views_check_2) but not yet on a closed database, so
+release 1.0 is not made; the mutant for review finding R2 still survives (doc/verification.rst). Figures that
+involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
@@ -98,11 +107,12 @@ must be installed. rumur (Debian package) is needed only for `make model`.
 | `make worst-paths RUN=name`, `worst-paths-fault` | the three worst paths of each failing group of a sign-off run into `runs/` |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | flow stages into `build/flow/`; a stage is redone only when its inputs' content changes |
-| `make cts`, `clocks`, `global-route`, `route`, `eco` | the planned core tree and the other trees with their repair and SHIFT balance, the tree report against the clocking targets, global and detailed routing, the timing ECO on the routed database |
+| `make cts`, `clocks`, `global-route`, `route`, `eco` | the planned core tree and the other trees with their repair and SHIFT balance, the tree report against the clocking targets, global routing with timing repair on its parasitics, detailed routing, the timing ECO on the routed database (one corner a session) with the route of the nets it changed |
 | `make final`, `views`, `doc-image`, `unit-image` | fill, final database, netlists and GDS; the hand-off views in `build/views/`; the routed picture and the unit picture |
 | `make final-checks` | stage timing at SS, TT and FF, the trees, the Gray buses, the SLVT share and the scan shift on the final database |
 | `make slvt-share`, `gray-spread`, `check-floorplan`, `early` | the SLVT share and Gray buses on the tree's database, the floorplan check, `signoff run --early` on the placed database |
 
 `build/` holds every generated file and is not committed. `make ci` took 33 minutes on a clean clone of commit 5bfdc84 with an empty HOME,
-most of it in the flow through placement. From the placement of run place_5, the tree stages and global route took
-about 45 minutes, the detailed route 2 h 17 min at up to 36 GB, and the whole sign-off run 34 minutes on 12 threads.
+most of it in the flow through placement. From an empty build folder (run grt_4, 8 threads), synthesis to placement
+took 35 minutes, the tree stages 53, the global route 14 and its repair 26; the detailed route (route_5, 14 threads)
+took about 2 h 50 min at up to 37.7 GB. The whole sign-off run took 34 minutes on 12 threads (signoff_3).
