@@ -41,9 +41,16 @@ sign-off run has been made on it:
   (`flow/eco_corner.tcl`, `flow/eco_route.tcl`). It was tried on the global-route database only (run grt_4), not on
   a routed one.
 
+On the new database, taken to the GDS without the ECO (run route_5), `signoff run --only slack,electrical,clocks`
+(no sign-off) found setup met at every corner of all three modes (FUNC_HI SS +7.7 ps), hold missed at 12 endpoints
+(five line-history bank enables at FF, -3.5 ps; `scan_in[10]` into its chain's head in SHIFT, up to -17.1 ps), and
+17 to 36 pins over the slew limit; the PLL pins' port buffers pass. These are the rows of
+[signoff/pending](signoff/pending). The ECO that should take them stopped on that database's guides (RSZ-0074,
+run route_5).
+
 The build folder was lost between sessions, and the flow was built again from an empty folder (runs grt_4 and
 route_5, which repeated place_6, cts_5 and grt_3 to the figure). Its detailed route took about 2 h 50 min, against
-1 h 41 min for route_4 with 6,173 fewer cells, which left no time in the session for the ECO, the views and a
+1 h 41 min for route_4 with 6,173 fewer cells, which left no time in the session for the ECO's route, the views and a
 whole sign-off run.
 
 Closed in signoff_3 and the own checks on route_3's database, since the first full pass: the core tree (358.3 ps and 55.3 ps against 400 ps and 80 ps, a planned tree with
@@ -56,16 +63,17 @@ coverage and mutants; equivalence; crossings, structure, placement, macros, grid
 routing; power; the `fclk` tree; the Gray pointer buses; the SLVT share; the scan shift through all 16 chains; the
 clock switch on the timed final netlist at SS and FF (run clock_switch_sdf_2, on route_3's database).
 
-Open: sign-off itself (`make signoff` has not run from a clean checkout as one command; the ECO on a routed
-database, the views of the new database and the whole `signoff run` on it are still to run); the hand-off Liberty
+Open: sign-off itself (`make signoff` has not run from a clean checkout as one command; the ECO on the routed
+database, which must first global-route the nets whose guides miss pins, the views of the new database and the whole
+`signoff run` on it are still to run); the hold and slew misses above; the hand-off Liberty
 models were read back within tolerance on route_3's views (run views_check_2) but not yet on a closed database, so
 release 1.0 is not made; the mutant for review finding R2 still survives (doc/verification.rst). Figures that
 involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack | FUNC_HI -21.2 ps (44 endpoints, TNS -0.35 ns); FUNC_LO +24.3 ps; SHIFT +4,838 ps; TT and FF met | signoff_3, slack |
-| Hold, SS, TT and FF | no negative slack | FUNC_HI and FUNC_LO: SS +12.8 ps, TT +1.6 ps, FF -8.1 ps (90 endpoints); SHIFT -6.6 ps (SS), -5.6 ps (TT), -12.1 ps (FF, 93 endpoints) | signoff_3, slack |
+| Setup, SS with OCV, three modes | no negative slack | route_5 (no ECO): met at SS, TT and FF in all three modes, FUNC_HI SS +7.7 ps; signoff_3: FUNC_HI -21.2 ps (44 endpoints) | route_5 partial checks; signoff_3, slack |
+| Hold, SS, TT and FF | no negative slack | route_5 (no ECO): FUNC_HI and FUNC_LO FF -3.5 ps (5 endpoints), SHIFT -3.2 ps (SS), -11.2 ps (TT), -17.1 ps (FF, 6 endpoints), the rest met; signoff_3: FF -8.1 ps (90 endpoints), SHIFT -5.6 to -12.1 ps | route_5 partial checks; signoff_3, slack |
 | Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 358.3 ps and 55.3 ps (FUNC_HI), 358.6 ps and 55.3 ps (FUNC_LO) | `make final-clocks` on the final database of route_3 |
 | fclk tree | insertion 350 ps, skew 80 ps | 306.8 ps and 67.0 ps | `make final-clocks` |
 | Clock-pin slew at TT | 60 ps | 44.9 ps | signoff_3, clocks |
@@ -74,7 +82,7 @@ involve the SRAMs rest on their typical-only views and are estimates.
 | SLVT share | at most 35% of cells | 7.40% of standard cells | `make final-slvt` |
 | Static IR drop | 3% per rail | VDD 2.12% (13.4 mV), VSS 2.23% (14.0 mV), fed at a 50 um bump array (plan, Power) | signoff_3, ir |
 | Power, workload at 1.0 GHz | | 98.11 mW at SS over the 19.74 us workload run, of which 77.3 mW in the SRAMs (their Liberty and the specification's figures) and 9.9 mW in the clock network; an estimate | signoff_3, power |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | 17 pins at SS and 34 at FF over 320 ps (worst 381 ps); `cdclk_a` and `cdclk_b` without a port buffer | signoff_3, electrical |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | route_5 (no ECO): 17 pins at SS, 3 at TT and 36 at FF over 320 ps (worst 380 ps); port buffers pass; signoff_3: 17 and 34 pins, PLL pins without a port buffer | route_5 partial checks; signoff_3, electrical |
 | Routing | no violation | 0 violations, 776,674 um of wire, 1,014,963 vias; routing, DRC (92 of 460 windows) and LVS checks pass | route_3, signoff_3 |
 | Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_3 |
 | Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_3 |
