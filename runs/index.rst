@@ -248,6 +248,16 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 0
      - not routed
      - 109,985 / 61.0%
+   * - :doc:`route_5 <route_5>`
+     - 702146c on the grt_4 database; final stage of 4d22fb7 without the ECO
+     - detailed route, GDS, partial sign-off checks (slack, electrical)
+     - +7.7 (FUNC_HI SS, sign-off extraction); setup met at every corner
+     - 0
+     - met
+     - FF: -3.5 (5 endpoints); SHIFT -3.2 (SS), -11.2 (TT), -17.1 (FF)
+     - 0
+     - 0 violations after 6 passes (30,619 after the first)
+     - 109,985 / 61.0% before fill
 
 The three worst paths of every failing setup and hold group of runs signoff_2 and signoff_3, by mode and corner, are
 in ``runs/signoff_2_paths.txt`` and ``runs/signoff_3_paths.txt``, with the clock arrivals at launch and capture and the cells of each data path. The files

@@ -49,7 +49,7 @@ On the new database, taken to the GDS without the ECO (run route_5), `signoff ru
 run route_5).
 
 The build folder was lost between sessions, and the flow was built again from an empty folder (runs grt_4 and
-route_5, which repeated place_6, cts_5 and grt_3 to the figure). Its detailed route took about 2 h 50 min, against
+route_5, which repeated place_6, cts_5 and grt_3 to the figure). Its detailed route (flow of commit 702146c) took 3 h 12 min, against
 1 h 41 min for route_4 with 6,173 fewer cells, which left no time in the session for the ECO's route, the views and a
 whole sign-off run.
 
@@ -123,4 +123,4 @@ must be installed. rumur (Debian package) is needed only for `make model`.
 `build/` holds every generated file and is not committed. `make ci` took 33 minutes on a clean clone of commit 5bfdc84 with an empty HOME,
 most of it in the flow through placement. From an empty build folder (run grt_4, 8 threads), synthesis to placement
 took 35 minutes, the tree stages 53, the global route 14 and its repair 26; the detailed route (route_5, 14 threads)
-took about 2 h 50 min at up to 37.7 GB. The whole sign-off run took 34 minutes on 12 threads (signoff_3).
+took 3 h 12 min at up to 37.7 GB. The whole sign-off run took 34 minutes on 12 threads (signoff_3).
