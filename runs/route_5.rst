@@ -96,3 +96,7 @@ database (functional, FF, 3 threads, beside the checks) stopped in its first ``r
 so the guides that the database keeps do not reach every pin of some nets that the repair at global route changed,
 and the ECO as written cannot run on it. That is the next step: global-route those nets again (or every net) at
 the start of the ECO session before the repair reads the routes.
+
+Own checks on the same final database: ``make final-slvt`` gives 7,198 of 102,314 standard cells in SLVT, 7.04%
+against 35% (pass); ``make reset-x`` passes 20 of 20. ``make final-clocks``, ``final-gray``, ``scan-shift``,
+``views``, ``views-check`` and ``clock-switch-sdf`` did not run on it.
