@@ -54,7 +54,8 @@ if {$mode eq "functional"} {
 # choose their reference registers (at_mean_arrival) from the arrivals at that point, and reading the parasitics
 # first moved a SHIFT port path by 15 ps (reg_req into u_regs.ack on 5_2_grt: -6.4 ps against +8.9 ps).
 # Parasitics: every routed net is extracted, and a net that the repair makes or changes is estimated from its
-# placement, since the resizer re-estimates the nets it touches with the source it was last given.
+# placement; so is a net that an earlier session of the ECO left without wires (extraction skips it, and the
+# placement estimate stands).
 set_wire_estimates
 if {$parasitics eq "global"} {
   if {![grt::have_routes]} {
@@ -70,6 +71,8 @@ if {$parasitics eq "global"} {
   write_spef $spef
   read_spef $spef
   file delete $spef
+  # the nets that the repair makes or changes are estimated on Steiner trees of their placement
+  est::set_parasitics_src placement
 }
 
 proc slack_line {label} {
@@ -86,10 +89,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
 }
 
-# The global router takes the routed database's guides as they stand and reroutes only the nets changed from here on
-# (run eco_1 routed every net again and its detailed route met the old wires with new guides).
-set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
-global_route -start_incremental
+# No global routes in this session. Where the router holds routes, the resizer takes the tree of each net that it
+# repairs from them, and those that it loads from the guides of a routed database do not reach all pins: on route_5,
+# after the first hold buffers, repair_design stopped with RSZ-0074 on every net that it tried (a net's route
+# reaching 1 of its 5 loads), with the guides as they stood, after a global route of every net, and with the
+# router's incremental mode ended and started again between repairs. So the guides go, the repair works on Steiner
+# trees, and flow/eco_route.tcl routes globally before it routes the nets without wires in detail.
+if {$parasitics eq "extracted"} {
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+}
 
 # Electrical repair first: routing left long nets past the 320 ps slew limit (57 pins in run signoff_1, 17 at SS and
 # 34 at FF in run signoff_3).
@@ -141,9 +151,125 @@ if {$corner eq "ss"} {
   # hold buffers lengthen some setup paths; sizing takes back what they cost
   setup_repair
 }
-# and the delay cells are weak drivers: signoff_3's worst slew (381 ps) was a hold buffer's output
-repair_design
+# Slew after the repairs. A second repair_design here (the delay cells are weak drivers: signoff_3's worst slew, 381 ps,
+# was a hold buffer's output) stopped on route_5 with RSZ-0074 on every net it tried: after the first edits the
+# resizer takes a net's tree from routes that reach 1 of its pins, with the guides as the detailed route left them,
+# without guides, and after a global route of every net. The first repair_design, before any edit, runs; it left a
+# 104-load net at 332 ps at FF (36 pins, sign-off on route_5), since its estimate of that routed net was under the
+# limit. So the pins still over the limit, timed on the extracted parasitics, are repaired here in up to four rounds:
+# the driver a step stronger in its own family and threshold first, then a buffer at the centre of the loads that are
+# still over the limit, driving them.
+proc drive_steps {master} {
+  if {![regexp {^([A-Z0-9a-z]+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> family drive fast flavour]} {
+    return {}
+  }
+  set steps {}
+  foreach cell [get_lib_cells -quiet ${family}x*_$flavour] {
+    set name [get_name $cell]
+    if {![regexp "^${family}x(\[0-9\]+)(f?)_$flavour\$" $name -> other other_fast]} {
+      continue
+    }
+    set rank [expr {$other * 2 + ($other_fast eq "f")}]
+    if {$rank <= $drive * 2 + ($fast eq "f")} {
+      continue
+    }
+    set usable 1
+    foreach pattern $::dont_use {
+      if {[string match $pattern $name]} {
+        set usable 0
+      }
+    }
+    if {$usable} {
+      lappend steps [list $rank $name]
+    }
+  }
+  return [lmap step [lsort -integer -index 0 -unique $steps] {lindex $step 1}]
+}
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc slew_repair {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set edits 0
+  for {set round 0} {$round < 4} {incr round} {
+    # the pins over the limit, by net: its driver, and the loads among them
+    set nets [dict create]
+    foreach name [slew_pins] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set net_name [get_name $net]
+      if {![dict exists $nets $net_name]} {
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        dict set nets $net_name [dict create net $net driver [lindex [get_cells -quiet -of_objects $drivers] 0] loads {}]
+      }
+      if {[get_property $pin direction] eq "input"} {
+        dict with nets $net_name {
+          lappend loads $pin
+        }
+      }
+    }
+    if {[dict size $nets] == 0} {
+      break
+    }
+    set changed 0
+    dict for {net_name entry} $nets {
+      set cell [dict get $entry driver]
+      set loads [dict get $entry loads]
+      set steps {}
+      set master ""
+      if {$cell ne ""} {
+        set master [get_property $cell ref_name]
+        set steps [drive_steps $master]
+      }
+      if {($round == 0 || [llength $loads] == 0) && [llength $steps] > 0} {
+        # a stronger driver first
+        replace_cell $cell [lindex [get_lib_cells */[lindex $steps 0]] 0]
+        puts $::report "eco: $::mode $::corner slew: [get_name $cell] $master -> [lindex $steps 0]"
+      } elseif {[llength $loads] > 0} {
+        # the wire itself is too slow for its far loads: a buffer among them drives them
+        set x 0
+        set y 0
+        foreach pin $loads {
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] - px py
+          set x [expr {$x + $px}]
+          set y [expr {$y + $py}]
+        }
+        set count [llength $loads]
+        set location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
+        insert_buffer -buffer_cell $::slew_buffer -load_pins $loads -location $location
+        puts $::report "eco: $::mode $::corner slew: buffer before $count loads of $net_name at $location"
+      } else {
+        puts $::report "eco: $::mode $::corner slew: $net_name ($master) left: no stronger driver, no load over the limit"
+        continue
+      }
+      incr changed
+      incr edits
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $edits
+}
+set slew_buffer BUFx6f_ASAP7_75t_R
+puts $report "eco: $mode $corner pins over their slew limit: [sta::max_slew_violation_count]"
+slew_repair
 puts $report [slack_line "after repair"]
+puts $report "eco: $mode $corner pins over their slew limit after sizing: [sta::max_slew_violation_count]"
+
 
 # only new and resized cells move in legalization
 set locked {}
@@ -195,7 +321,6 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
 puts $report "eco: $mode $corner cells added $added, changed $changed, removed $removed, nets to route again [dict size $touched]"
 
 close $report

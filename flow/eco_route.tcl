@@ -1,16 +1,12 @@
 source flow/setup.tcl
 source flow/floorplan_settings.tcl
 read_db $out/5_eco_shift.odb
-if {![grt::have_routes]} {
-  error "eco_route: 5_eco_shift.odb holds no global routes"
-}
 set block [ord::get_db_block]
 
 # The nets that the ECO changed have no wires. A few are routed among the old wires, which stay as they are; past
-# ECO_ROUTE_LIMIT of them, every signal wire goes and the router starts again from the guides (the routed database's
-# own for the nets that the ECO left alone, the incremental global route's for the rest): routing 2,753 changed nets
-# among the old wires, inside the ECO's own session with its timing data, grew past 44 GB a quarter of the way
-# through its first pass on this block (run eco_3).
+# ECO_ROUTE_LIMIT of them, every signal wire goes and the router starts again from the guides of the global route
+# below: routing 2,753 changed nets among the old wires, inside the ECO's own session with its timing data, grew past
+# 44 GB a quarter of the way through its first pass on this block (run eco_3).
 set limit [expr {[info exists ::env(ECO_ROUTE_LIMIT)] ? $::env(ECO_ROUTE_LIMIT) : 500}]
 set unrouted 0
 foreach net [$block getNets] {
@@ -20,6 +16,19 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_route: $unrouted nets without wires"
+
+# The ECO's sessions leave no guides (flow/eco_corner.tcl): every net is routed globally again, with the stage's
+# settings (flow/global_route.tcl); the wires of the nets that the ECO left alone stay as they are.
+set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
+set_global_routing_layer_adjustment M2-$max_signal_layer 0.25
+global_route -congestion_iterations 50 -allow_congestion -verbose
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    error "eco_route: [$net getName] has neither wires nor guides"
+  }
+}
+
 set route 1
 if {$unrouted == 0} {
   puts "eco_route: nothing to route"
@@ -37,7 +46,6 @@ if {$unrouted == 0} {
   puts "eco_route: routed among the old wires"
 }
 
-set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
 file mkdir $out/reports
 if {$route} {
   detailed_route -output_drc $out/reports/5_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
