@@ -158,7 +158,7 @@ if {$corner eq "ss"} {
 # 104-load net at 332 ps at FF (36 pins, sign-off on route_5), since its estimate of that routed net was under the
 # limit. So the pins still over the limit, timed on the extracted parasitics, are repaired here in up to four rounds:
 # the driver a step stronger in its own family and threshold first, then a buffer at the centre of the loads that are
-# still over the limit, driving them.
+# still over the limit, driving them (placed by odb: insert_buffer crashed in makeNewInstName on route_5).
 proc drive_steps {master} {
   if {![regexp {^([A-Z0-9a-z]+?)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> family drive fast flavour]} {
     return {}
@@ -248,8 +248,26 @@ proc slew_repair {} {
           set y [expr {$y + $py}]
         }
         set count [llength $loads]
-        set location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]]
-        insert_buffer -buffer_cell $::slew_buffer -load_pins $loads -location $location
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        set db_net [$block findNet $net_name]
+        set index 0
+        while {[$block findInst eco_slew_$index] ne "NULL" || [$block findNet eco_slew_net_$index] ne "NULL"} {
+          incr index
+        }
+        set buffer [odb::dbInst_create $block $::slew_master eco_slew_$index]
+        set buffered [odb::dbNet_create $block eco_slew_net_$index]
+        $buffered setSigType SIGNAL
+        [$buffer findITerm A] connect $db_net
+        [$buffer findITerm Y] connect $buffered
+        foreach pin $loads {
+          set term [sta::sta_to_db_pin $pin]
+          $term disconnect
+          $term connect $buffered
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
         puts $::report "eco: $::mode $::corner slew: buffer before $count loads of $net_name at $location"
       } else {
         puts $::report "eco: $::mode $::corner slew: $net_name ($master) left: no stronger driver, no load over the limit"
@@ -264,9 +282,13 @@ proc slew_repair {} {
   }
   return $edits
 }
-set slew_buffer BUFx6f_ASAP7_75t_R
+set slew_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+if {$slew_master eq "NULL"} {
+  error "eco_corner: no BUFx6f_ASAP7_75t_R"
+}
 puts $report "eco: $mode $corner pins over their slew limit: [sta::max_slew_violation_count]"
 slew_repair
+global_connect
 puts $report [slack_line "after repair"]
 puts $report "eco: $mode $corner pins over their slew limit after sizing: [sta::max_slew_violation_count]"
 
