@@ -462,23 +462,32 @@ functional modes and in SHIFT, with setup and hold margins of 10 ps, and the glo
 changed; the hold margin is larger than the ECO's because the detailed route moved hold at FF by up to 8 ps from the
 global route (runs grt_3 and eco_3). Detailed routing follows the guides. The ECO on the routed database (``flow/eco_corner.tcl``) is a stage in the
 chain to the GDS, in four sessions of one corner each, as the sign-off times each corner alone: the functional modes
-at FF (slew, hold), then at SS (slew, setup, hold, setup again, so that the slow corner takes back what the fast
-corner's hold buffers cost), then SHIFT at FF and at SS (hold, with an 8 ps margin, since the sign-off times the
+at FF (slew, hold, slew), then at SS (slew, setup, hold, setup again, so that the slow corner takes back what the
+fast corner's hold buffers cost, slew), then SHIFT at FF and at SS (hold, with an 8 ps margin, since the sign-off times the
 registers behind held clock gates and its SHIFT figures differed from the stage timing's by up to 6 ps). With two
 corners loaded, the port budgets' reference registers are those nearest the mean at both corners together, and the
 repair at global route left a 1.9 ps hold miss at FF that a session of one corner shows. Each session reads the
 constraints before the parasitics, as the stage timing does (its functional figures equal the sign-off's), extracts
-the routed wires, has the resizer estimate only the nets it makes or changes, repairs setup by threshold swaps first
+the routed wires, has the resizer estimate only the nets it makes or changes (on Steiner trees of their placement),
+repairs setup by threshold swaps first
 (the three flavours share each cell's outline and pins, so a swap needs no new wire) and then by sizing (the
 resizer's buffering and pin swaps misjudge nets that lose their extracted parasitics), legalizes only new and resized
 cells, and destroys the wires of every net whose pins changed. ``flow/eco.tcl``, which serves the repair at global
 route, has the same steps with both corners in one session; its path for a routed database is no longer used. Where
 sizing leaves a setup miss, the functional session at SS gives the capturing registers a later clock with a buffer on
-their own leaf branch (``flow/eco_skew.tcl``), as far as the paths they launch allow. The global router takes the
-routed database's guides as they stand and reroutes only the changed nets. ``flow/eco_route.tcl`` then routes the
-changed nets among the old wires, in a session of its own; past 500 changed nets it removes every signal wire and
-starts again from the guides, because routing 2,693 changed nets among the old wires inside the repair session ran
-out of memory on this block (run eco_3). ``flow/final.tcl`` adds fillers,
+their own leaf branch (``flow/eco_skew.tcl``), as far as the paths they launch allow. The sessions do no
+global routing and keep the routed database's guides. The resizer takes the tree of each net that it repairs from
+the routes it loads from them, and on route_5's database every net that ``repair_design`` tried after the first hold
+buffers reached only one of its pins (RSZ-0074), with the guides as the detailed route left them, after a global
+route of every net, and without guides. So each session runs ``repair_design`` once, before any other edit, and ends
+with its own slew repair on the extracted timing: a pin still over the 320 ps limit has its driver sized a step up
+within its family and threshold, and where that is not enough a buffer placed among the far loads drives them (run
+eco_4: a 104-load net at 332 ps at FF, which ``repair_design``'s estimate had under the limit). ``flow/eco_route.tcl``
+then routes globally the nets without wires (the global router leaves routed nets alone) and routes them in detail
+among the old wires, in a session of its own (on route_5's database that route grew like a full route, past 30 GB,
+and has not yet run to its end: run eco_4); past 500 changed nets it removes every signal wire and starts again
+from the guides, because routing 2,693 changed nets among the old wires inside the repair session ran out of memory
+on this block (run eco_3). ``flow/final.tcl`` adds fillers,
 and the GDS is merged from the DEF and the cell GDS by KLayout, with the SRAMs left as empty cells because the kit
 has no layout for them.
 

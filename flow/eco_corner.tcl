@@ -89,17 +89,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
 }
 
-# No global routes in this session. Where the router holds routes, the resizer takes the tree of each net that it
-# repairs from them, and those that it loads from the guides of a routed database do not reach all pins: on route_5,
-# after the first hold buffers, repair_design stopped with RSZ-0074 on every net that it tried (a net's route
-# reaching 1 of its 5 loads), with the guides as they stood, after a global route of every net, and with the
-# router's incremental mode ended and started again between repairs. So the guides go, the repair works on Steiner
-# trees, and flow/eco_route.tcl routes globally before it routes the nets without wires in detail.
-if {$parasitics eq "extracted"} {
-  foreach net [$block getNets] {
-    $net clearGuides
-  }
-}
+# No global routing in this session; the routed database's guides stay, since the detailed route of the changed nets
+# among the old wires needs them: with every guide cleared, that route (run eco_4) counted 1,279,594 violations at a
+# third of its first pass and grew to 41 GB. The resizer takes the tree of a net that it repairs from the routes it
+# loads from those guides, and after the first edits they reach only one pin of each net that repair_design tries
+# (RSZ-0074; eco_4): so repair_design runs once, before any edit, and the session's last slew repair is its own (below).
 
 # Electrical repair first: routing left long nets past the 320 ps slew limit (57 pins in run signoff_1, 17 at SS and
 # 34 at FF in run signoff_3).

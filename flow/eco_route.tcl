@@ -17,8 +17,8 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $unrouted nets without wires"
 
-# The ECO's sessions leave no guides (flow/eco_corner.tcl): every net is routed globally again, with the stage's
-# settings (flow/global_route.tcl); the wires of the nets that the ECO left alone stay as they are.
+# The nets without wires are routed globally, with the stage's settings (flow/global_route.tcl); the global router
+# leaves the routed nets, their wires and guides, as they are (run eco_4: 341 nets).
 set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer
 set_global_routing_layer_adjustment M2-$max_signal_layer 0.25
 global_route -congestion_iterations 50 -allow_congestion -verbose
