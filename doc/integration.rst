@@ -327,6 +327,13 @@ is ``reg_rdata[28]`` at SS, 5.0 ps below the block against 5.6 ps allowed. The w
 edge of the ``pln_clk`` arc, 5.9 ps below the block at SS in FUNC_HI and 6.0 ps in FUNC_LO, against 7.9 ps
 allowed. In every mode and corner, 40 ports are untimed as listed above.
 
+Run views_check_3 repeated the check on the views of route_5's final database (without the ECO; run signoff_5),
+one invocation a mode and corner: the abstract and the GDS pass, and every mode and corner passes with 4,092 arcs
+compared and none out of tolerance. The worst differences are again the falling edge of ``pln_clk``: -5.4 ps
+(FUNC_HI SS), -3.5 (TT), -2.4 (FF), and -5.5, -3.5, -2.4 ps in FUNC_LO. The views of that database are not the
+release's: it is not signed off (hold and slew misses, run signoff_5), and they are not committed. Its figures rest
+on the typical-only SRAM views and are estimates.
+
 Models written without the derates fail on the same database and with the same check, as the table below shows
 (worst difference, model less block). At SS the derates move the setup arcs by 4.8 to 42.8 ps and the hold arcs
 by 11.9 to 25.6 ps, and they scale every clock-to-output table by 1.05, because no output path passes through an

@@ -206,6 +206,10 @@ phases, so no switch produced a shorter one. At SS the low phase loses about 20 
 exceeds its rise delay, and stands 28 ps above the 450 ps limit. STATUS settled after every switch, and both
 counters matched.
 
+Run clock_switch_sdf_3 repeated the target on the final database of run route_5 (without the ECO; run signoff_5):
+both corners pass, with shortest pulses of 518 ps high and 482 ps low at SS and 507 and 493 ps at FF, 18 switches a
+corner, and every beat of four frames (5,120) matched. Each corner took about 530 s.
+
 The fault runs were made on the same database at SS. ``make clock-switch-sdf-fault`` took 819 s and passed, which
 means that both of its runs failed.
 

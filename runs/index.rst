@@ -258,6 +258,26 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 0
      - 0 violations after 6 passes (30,619 after the first)
      - 109,985 / 61.0% before fill
+   * - :doc:`eco_4 <eco_4>`
+     - 30438c4 on the route_5 database (guides kept from 4392517)
+     - ECO sessions; route of the changed nets stopped
+     - +14.7 (FUNC_HI SS, the ECO's view, after one threshold swap)
+     - 0
+     - met
+     - FF +5.0; SHIFT +8.0 (FF), +23.3 (SS), the ECO's views
+     - 0 (341 nets)
+     - not routed: stopped at 60% of the first pass, 41 GB, 2,046,505 violations counted
+     - 110,154 (169 cells added)
+   * - :doc:`signoff_5 <signoff_5>`
+     - 30438c4, final database of route_5 without the ECO
+     - whole sign-off run, views, own checks
+     - +7.7 (FUNC_HI SS); setup met at every corner
+     - 0
+     - met
+     - FF: -3.5 (5 endpoints); SHIFT -3.2 (SS), -11.2 (TT), -17.1 (FF)
+     - 0
+     - 0 (routing, drc on 92 of 460 windows)
+     - 109,985 / 61.0% before fill
 
 The three worst paths of every failing setup and hold group of runs signoff_2 and signoff_3, by mode and corner, are
 in ``runs/signoff_2_paths.txt`` and ``runs/signoff_3_paths.txt``, with the clock arrivals at launch and capture and the cells of each data path. The files
@@ -272,3 +292,5 @@ Other runs
 * :doc:`ir_1 <ir_1>`: static IR drop with the macro grid and the 8.1 um top straps, on the route_2 database regridded.
 * mutants_2: the bench's new directed cases, 27 of 30 mutants and 17 of 20 in control (verification notes).
 * clock_switch_sdf_1: the clock switch on the timed final netlist of route_2 at SS and FF (verification notes).
+* views_check_3 and clock_switch_sdf_3: the views check and the clock switch on the timed final netlist of route_5's
+  database, beside run signoff_5 (its record).

@@ -22,76 +22,59 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` on a routed database is run signoff_3 (with its pending
-list, signoff_4), on the database of run route_3 (flow of commit 9aebded): 26 checks passed, and slack and electrical
-were open with setup at SS in FUNC_HI (-21.2 ps, 44 endpoints), hold at FF (-8.1 ps) and in SHIFT (-5.6 to
--12.1 ps), 17 to 34 pins over the 320 ps slew limit and the two PLL pins without a port buffer. The table below
-gives that run's figures.
+The design is not signed off. The last whole `signoff run` is run signoff_5 (`make signoff FINAL_FROM=5_route` of
+commit 30438c4, on the final database of run route_5 without the ECO): SIGNOFF OPEN, 26 checks passed, and slack and
+electrical are open, each miss a row of [signoff/pending](signoff/pending):
 
-Since then the flow has changed at each of those causes, and the database has been built again, but no whole
-sign-off run has been made on it:
+- hold at FF in FUNC_HI and FUNC_LO, -3.5 ps at five line-history bank enables into an SRAM's `ce_in`;
+- hold in SHIFT, `scan_in[10]` into its chain's head: -3.2 ps (SS), -11.2 ps (TT), -17.1 ps (FF, six endpoints);
+- 17 pins over the 320 ps slew limit at SS, 3 at TT and 36 at FF (worst 380 ps; at FF the loads of one 104-load net).
 
-- a port buffer on each PLL pin, the scan-enable tree planned over all its pins, and the SHIFT balance filling the
-  trees from below (runs place_6 and cts_5);
-- the ECO's repair also runs at global route, on the global routes' parasitics with 10 ps margins: FUNC_HI SS
-  -34.6 to +2.5 ps by sizing and threshold swaps, and 6,142 hold buffers (run grt_4);
-- the ECO on the routed database runs one corner a session, as the sign-off times each corner, reads the constraints
-  before the parasitics as the stage timing does, repairs SHIFT hold against both ways of placing the port budgets,
-  tries threshold swaps first (which leave the wires as they are), and routes the changed nets among the old wires
-  (`flow/eco_corner.tcl`, `flow/eco_route.tcl`). It was tried on the global-route database only (run grt_4), not on
-  a routed one.
+Setup is met at SS, TT and FF in all three modes (worst +7.7 ps, FUNC_HI SS), and every other check passes, among them
+the trees, the clock-pin slew, the port skews, IR drop, DRC, LVS, equivalence, the rtl check, crossings, mutants and
+coverage; the die is within the outline goal. The table below gives signoff_5's figures and the own checks on the same
+database.
 
-On the new database, taken to the GDS without the ECO (run route_5), `signoff run --only slack,electrical,clocks`
-(no sign-off) found setup met at every corner of all three modes (FUNC_HI SS +7.7 ps), hold missed at 12 endpoints
-(five line-history bank enables at FF, -3.5 ps; `scan_in[10]` into its chain's head in SHIFT, up to -17.1 ps), and
-17 to 36 pins over the slew limit; the PLL pins' port buffers pass. These are the rows of
-[signoff/pending](signoff/pending). The ECO that should take them stopped on that database's guides (RSZ-0074,
-run route_5).
+The ECO on the routed database that should take the remaining misses (run eco_4) now runs its four sessions on
+route_5's database: on the extracted routes they leave hold at +5.0 ps (functional, FF) and +8.0 ps (SHIFT, FF), setup
++14.7 ps at SS and no pin over the slew limit, with 169 added cells and 341 changed nets. Two tool faults were met on
+the way: the resizer's `repair_design` stops with RSZ-0074 once the first hold buffers are in (so it runs once, first,
+and an own slew repair ends each session), and `insert_buffer -load_pins` crashed (the buffer is made with odb). The
+detailed route of the 341 changed nets among the old wires did not end: with every guide cleared it counted 2,046,505
+violations at 60% of its first pass at 41 GB and was stopped; the stage now keeps the guides, and a test with them
+printed no violation marker through its first tenth but grew past 30 GB like a full route and was stopped to keep the
+sign-off run alive. That route needs the machine alone for about an hour and a half, then the final stage, the views
+and a whole sign-off run: more than the session had left.
 
-The build folder was lost between sessions, and the flow was built again from an empty folder (runs grt_4 and
-route_5, which repeated place_6, cts_5 and grt_3 to the figure). Its detailed route (flow of commit 702146c) took 3 h 12 min, against
-1 h 41 min for route_4 with 6,173 fewer cells, which left no time in the session for the ECO's route, the views and a
-whole sign-off run.
-
-Closed in signoff_3 and the own checks on route_3's database, since the first full pass: the core tree (358.3 ps and 55.3 ps against 400 ps and 80 ps, a planned tree with
-regional clock-gate clones), the clock-pin slew, static IR drop (2.12% and 2.23% against 3%, with a macro grid and
-denser top straps on the same bump array), the check of the final netlist against the RTL (one RTL change after the
-freeze, run rtl_1), the scan_out port buffers, and the segment-state SRAMs' clock arrival (now planned in the tree
-stage). Also closed: the RTL of every unit at full size with LANES = 4; the bench on the RTL and on both netlists;
-coverage and mutants; equivalence; crossings, structure, placement, macros, grid, LVS and DRC of the GDS (DRC on the
-92 of 460 windows that the check draws; LVS by tracing metal to the cells' pins, since the kit has no LVS deck);
-routing; power; the `fclk` tree; the Gray pointer buses; the SLVT share; the scan shift through all 16 chains; the
-clock switch on the timed final netlist at SS and FF (run clock_switch_sdf_2, on route_3's database).
-
-Open: sign-off itself (`make signoff` has not run from a clean checkout as one command; the ECO on the routed
-database, which must first global-route the nets whose guides miss pins, the views of the new database and the whole
-`signoff run` on it are still to run); the hold and slew misses above; the hand-off Liberty
-models were read back within tolerance on route_3's views (run views_check_2) but not yet on a closed database, so
-release 1.0 is not made; the mutant for review finding R2 still survives (doc/verification.rst). Figures that
-involve the SRAMs rest on their typical-only views and are estimates.
+`make signoff` has not run from a clean checkout as one command: signoff_5 reused the build folder of runs grt_4 and
+route_5 (stages are redone only when their inputs' content changes), and it left the ECO out (`FINAL_FROM=5_route`).
+The views of route_5's database were built and read back within tolerance in every mode and corner (views_check_3),
+and the clock switch on its timed netlist passes at SS and FF (clock_switch_sdf_3); they are not committed and are not
+a release. Release 1.0 is not made. The mutant for review finding R2 still survives (doc/verification.rst). Figures
+that involve the SRAMs rest on their typical-only views and are estimates.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack | route_5 (no ECO): met at SS, TT and FF in all three modes, FUNC_HI SS +7.7 ps; signoff_3: FUNC_HI -21.2 ps (44 endpoints) | route_5 partial checks; signoff_3, slack |
-| Hold, SS, TT and FF | no negative slack | route_5 (no ECO): FUNC_HI and FUNC_LO FF -3.5 ps (5 endpoints), SHIFT -3.2 ps (SS), -11.2 ps (TT), -17.1 ps (FF, 6 endpoints), the rest met; signoff_3: FF -8.1 ps (90 endpoints), SHIFT -5.6 to -12.1 ps | route_5 partial checks; signoff_3, slack |
-| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 358.3 ps and 55.3 ps (FUNC_HI), 358.6 ps and 55.3 ps (FUNC_LO) | `make final-clocks` on the final database of route_3 |
-| fclk tree | insertion 350 ps, skew 80 ps | 306.8 ps and 67.0 ps | `make final-clocks` |
-| Clock-pin slew at TT | 60 ps | 44.9 ps | signoff_3, clocks |
-| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 241.6 ps, worst spread 87.0 ps (both modes) | `make final-gray` |
-| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner | signoff_3, slack |
-| SLVT share | at most 35% of cells | 7.40% of standard cells | `make final-slvt` |
-| Static IR drop | 3% per rail | VDD 2.12% (13.4 mV), VSS 2.23% (14.0 mV), fed at a 50 um bump array (plan, Power) | signoff_3, ir |
-| Power, workload at 1.0 GHz | | 98.11 mW at SS over the 19.74 us workload run, of which 77.3 mW in the SRAMs (their Liberty and the specification's figures) and 9.9 mW in the clock network; an estimate | signoff_3, power |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | route_5 (no ECO): 17 pins at SS, 3 at TT and 36 at FF over 320 ps (worst 380 ps); port buffers pass; signoff_3: 17 and 34 pins, PLL pins without a port buffer | route_5 partial checks; signoff_3, electrical |
-| Routing | no violation | 0 violations, 776,674 um of wire, 1,014,963 vias; routing, DRC (92 of 460 windows) and LVS checks pass | route_3, signoff_3 |
-| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_3 |
-| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_3 |
-| Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 96,232 placed cells after the trees and repairs | signoff_3 |
-| Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_3, goals |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | signoff_3, mutants |
-| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_3, coverage |
-| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x` |
-| Scan shift through every chain | | 16 of 16 chains, 19,828 flops | `make scan-shift` on the final database of route_3 |
+| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst FUNC_HI SS +7.7 ps (signoff_3 on route_3: -21.2 ps) | signoff_5, slack |
+| Hold, SS, TT and FF | no negative slack | FUNC_HI and FUNC_LO FF -3.5 ps (5 endpoints); SHIFT -3.2 ps (SS), -11.2 ps (TT), -17.1 ps (FF, 6 endpoints); the rest met. Open: the ECO that repairs them (eco_4) is not routed | signoff_5, slack |
+| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 368.1 ps and 59.9 ps (FUNC_HI), 368.9 ps and 59.9 ps (FUNC_LO) | `make final-clocks` on signoff_5's database |
+| fclk tree | insertion 350 ps, skew 80 ps | 309.6 ps and 70.6 ps | `make final-clocks` on signoff_5's database |
+| Clock-pin slew at TT | 60 ps | 43.3 ps | signoff_5, clocks |
+| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 347.8 ps, worst spread 124.0 ps (both modes) | `make final-gray` on signoff_5's database |
+| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner; shortest pulses 482 ps (SS) and 493 ps (FF) through 18 switches on the timed netlist | signoff_5, slack; clock_switch_sdf_3 |
+| SLVT share | at most 35% of cells | 7.04% of standard cells (7,198 of 102,314) | `make final-slvt` on signoff_5's database |
+| Static IR drop | 3% per rail | VDD 2.12% (13.4 mV), VSS 2.23% (14.0 mV), fed at a 50 um bump array (plan, Power) | signoff_5, ir |
+| Power, workload at 1.0 GHz | | 98.16 mW at SS over the 19.74 us workload run, of which 77.3 mW in the SRAMs (their Liberty and the specification's figures) and 9.95 mW in the clock network; an estimate | signoff_5, power |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | 17 pins at SS, 3 at TT and 36 at FF over 320 ps (worst 380 ps); capacitance and port buffers pass. Open: the ECO takes them to 0 on its extracted routes (eco_4), not routed | signoff_5, electrical |
+| Routing | no violation | 0 violations, 773,234 um of wire, 1,034,227 vias; routing, DRC (92 of 460 windows) and LVS checks pass | route_5, signoff_5 |
+| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_5 |
+| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_5 |
+| Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 109,985 placed cells after the trees and the repair at global route (6,142 of them hold buffers) | signoff_5; grt_4 |
+| Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_5, goals |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | signoff_5, mutants |
+| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_5, coverage |
+| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x` in signoff_5's target |
+| Scan shift through every chain | | 16 of 16 chains, 19,828 flops | `make scan-shift` on signoff_5's database |
 
 LANES stays 4. The fetch sequencer and line history are written for four pixels a cycle only (LANES = 2 and 3 are
 not implemented there), and narrowing the compressor and decompressor to LANES = 2 would leave an estimated 80,303
@@ -123,4 +106,4 @@ must be installed. rumur (Debian package) is needed only for `make model`.
 `build/` holds every generated file and is not committed. `make ci` took 33 minutes on a clean clone of commit 5bfdc84 with an empty HOME,
 most of it in the flow through placement. From an empty build folder (run grt_4, 8 threads), synthesis to placement
 took 35 minutes, the tree stages 53, the global route 14 and its repair 26; the detailed route (route_5, 14 threads)
-took 3 h 12 min at up to 37.7 GB. The whole sign-off run took 34 minutes on 12 threads (signoff_3).
+took 3 h 12 min at up to 37.7 GB. The whole sign-off run took 34 minutes on 12 threads (signoff_3), and 72 minutes on 8 threads beside the views check and a route test (signoff_5).
