@@ -31,8 +31,9 @@ electrical are open, each miss a row of [signoff/pending](signoff/pending):
 - 17 pins over the 320 ps slew limit at SS, 3 at TT and 36 at FF (worst 380 ps; at FF the loads of one 104-load net).
 
 Setup is met at SS, TT and FF in all three modes (worst +7.7 ps, FUNC_HI SS), and every other check passes, among them
-the trees, the clock-pin slew, the port skews, IR drop, DRC, LVS, equivalence, the rtl check, crossings, mutants and
-coverage; the die is within the outline goal. The table below gives signoff_5's figures and the own checks on the same
+the clock-pin slew, the port skews, IR drop, DRC, LVS, equivalence, the rtl check, crossings, mutants and coverage;
+the die is within the outline goal. The own checks on the same database pass: the trees, the Gray buses, the SLVT
+share, the scan shift and the reset check. The table below gives signoff_5's figures and the own checks on the same
 database.
 
 The ECO on the routed database that should take the remaining misses (run eco_4) now runs its four sessions on
