@@ -483,11 +483,19 @@ route of every net, and without guides. So each session runs ``repair_design`` o
 with its own slew repair on the extracted timing: a pin still over the 320 ps limit has its driver sized a step up
 within its family and threshold, and where that is not enough a buffer placed among the far loads drives them (run
 eco_4: a 104-load net at 332 ps at FF, which ``repair_design``'s estimate had under the limit). ``flow/eco_route.tcl``
-then routes globally the nets without wires (the global router leaves routed nets alone) and routes them in detail
-among the old wires, in a session of its own (on route_5's database that route grew like a full route, past 30 GB,
-and has not yet run to its end: run eco_4); past 500 changed nets it removes every signal wire and starts again
-from the guides, because routing 2,693 changed nets among the old wires inside the repair session ran out of memory
-on this block (run eco_3). ``flow/final.tcl`` adds fillers,
+then routes globally the nets without wires (the global router leaves routed nets alone), removes every signal wire
+and routes the block again in detail from the guides, in a session of its own. The route of only the changed nets
+among the old wires costs as much on this block: 2,693 changed nets inside the repair session ran out of memory (run
+eco_3), and 341 or 25 changed nets in a session of their own grew like a full route, past 30 GB (run eco_4). The old
+wires could not have stayed as they were in any case: the extractor orders each wire again and drops its patches,
+and the ECO sessions write their database after extracting (route_5's DEF holds 154,271 RECT patches in its nets, the same
+database after ``extract_parasitics`` none; run eco_5). Last, ``flow/eco_vt.tcl`` repairs the routed
+database without touching a wire, by threshold swaps only: it extracts once in a session that writes no database,
+dumps every cell's worst output slack in each mode at SS and FF, then, one mode and corner a session, gives the cells
+of each path under the hold margin at FF a slower flavour (the launching register first, while the cell's setup
+slack at SS in every mode stays above 25 ps), gives each driver of a pin over its slew limit at SS a faster flavour
+(while its hold slack at FF stays above 10 ps), and takes back the slower flavours on any path that then misses setup
+at SS. ``flow/final.tcl`` adds fillers,
 and the GDS is merged from the DEF and the cell GDS by KLayout, with the SRAMs left as empty cells because the kit
 has no layout for them.
 

@@ -3,11 +3,13 @@ source flow/floorplan_settings.tcl
 read_db $out/5_eco_shift.odb
 set block [ord::get_db_block]
 
-# The nets that the ECO changed have no wires. A few are routed among the old wires, which stay as they are; past
-# ECO_ROUTE_LIMIT of them, every signal wire goes and the router starts again from the guides of the global route
-# below: routing 2,753 changed nets among the old wires, inside the ECO's own session with its timing data, grew past
-# 44 GB a quarter of the way through its first pass on this block (run eco_3).
-set limit [expr {[info exists ::env(ECO_ROUTE_LIMIT)] ? $::env(ECO_ROUTE_LIMIT) : 500}]
+# The nets that the ECO changed have no wires. Past ECO_ROUTE_LIMIT of them, every signal wire goes and the router
+# starts again from the guides (the routed database's, and those of the global route below); up to it, they are
+# routed among the old wires. On this block the router's first pass costs as much among the old wires as from
+# scratch: 2,753 changed nets grew past 44 GB a quarter of the way through it (run eco_3), and 25 changed nets took
+# 20 minutes of pin access and 16 for the first tenth of the pass on 5 threads, at 17.9 GB (run eco_4), against
+# 7 and 2.5 minutes on 14 threads for the full route of route_5. So the default is the full route.
+set limit [expr {[info exists ::env(ECO_ROUTE_LIMIT)] ? $::env(ECO_ROUTE_LIMIT) : 0}]
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&

@@ -23,7 +23,7 @@ export gds_via_count
 
 # fill and stream out the routed database
 # the final database takes the ECO's; FINAL_FROM=5_route takes the detailed route's and leaves the ECO out
-FINAL_FROM ?= 5_eco
+FINAL_FROM ?= 5_vt
 final: $(if $(filter 5_route,$(FINAL_FROM)),route,eco)
 	$(STAGE) final $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/$(FINAL_FROM).odb flow/setup.tcl flow/final.tcl -- \
 	  env FINAL_FROM=$(FINAL_FROM) $(OPENROAD_RUN) flow/final.tcl
@@ -75,7 +75,46 @@ eco: route
 	  flow/eco_route.tcl -- $(ROUTE_RUN) flow/eco_route.tcl
 	cat $(FLOW_OUT)/reports/5_eco_func_ff.txt $(FLOW_OUT)/reports/5_eco_func.txt $(FLOW_OUT)/reports/5_eco_shift_ff.txt \
 	  $(FLOW_OUT)/reports/5_eco_shift.txt
-	$(call stage_timing,5_eco,ss ff)
+	$(MAKE) --no-print-directory eco-vt
+
+# The metal-free ECO on the routed database (flow/eco_vt.tcl): the parasitics once, each mode's and corner's slacks
+# side by side, then one session a mode and corner swapping thresholds, FF (hold) before SS (slew, and setup taken
+# back); the database keeps every wire. The sessions' own lines give each mode's and corner's slack before and after;
+# the stage timing of the final database (make final-timing, in final-checks) follows.
+VT_INPUTS := flow/setup.tcl flow/floorplan_settings.tcl flow/eco_vt.tcl $(MODE_SDC)
+VT_SPEF := $(FLOW_OUT)/scratch/eco_vt_5_eco.spef
+VT_SLACKS := $(foreach mode,func_hi func_lo shift,$(foreach corner,ss ff,$(FLOW_OUT)/scratch/eco_vt_5_eco_$(mode)_$(corner).slack))
+VT_SESSIONS := func_hi_ff func_lo_ff shift_ff func_hi_ss func_lo_ss shift_ss
+VT_RUN := openroad -no_init -threads 2 -exit
+vt_output = $(if $(filter shift_ss,$(1)),5_vt,5_vt_$(1))
+vt_input = $(if $(filter func_hi_ff,$(1)),5_eco,$(call vt_output,$(word $(2),$(VT_SESSIONS))))
+vt_previous = $(foreach session,$(wordlist 1,$(2),$(VT_SESSIONS)),$(call vt_output,$(session)))
+define vt_fix
+	$(STAGE) eco_vt_$(1) $(FLOW_OUT)/$(call vt_output,$(1)).odb $(FLOW_OUT)/$(call vt_input,$(1),$(2)).odb $(VT_SPEF) \
+	  $(VT_SLACKS) $(VT_INPUTS) -- env STEP=fix MODE=$(patsubst %_ff,%,$(patsubst %_ss,%,$(1))) CORNER=$(lastword $(subst _, ,$(1))) \
+	  SOURCE=5_eco INPUT=$(call vt_input,$(1),$(2)) OUTPUT=$(call vt_output,$(1)) \
+	  PREVIOUS="$(if $(filter func_hi_ff,$(1)),,$(call vt_previous,$(1),$(2)))" $(VT_RUN) flow/eco_vt.tcl
+
+endef
+.PHONY: eco-vt
+eco-vt:
+	$(STAGE) eco_vt_extract $(VT_SPEF) $(FLOW_OUT)/5_eco.odb flow/setup.tcl flow/eco_vt.tcl -- \
+	  env STEP=extract INPUT=5_eco $(OPENROAD_RUN) flow/eco_vt.tcl
+	status=0; \
+	for mode in func_hi func_lo shift; do for corner in ss ff; do \
+	  $(STAGE) eco_vt_slack_$${mode}_$$corner $(FLOW_OUT)/scratch/eco_vt_5_eco_$${mode}_$$corner.slack \
+	    $(FLOW_OUT)/5_eco.odb $(VT_SPEF) $(VT_INPUTS) -- \
+	    env STEP=slack MODE=$$mode CORNER=$$corner INPUT=5_eco $(VT_RUN) flow/eco_vt.tcl & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	exit $$status
+	$(call vt_fix,func_hi_ff,0)
+	$(call vt_fix,func_lo_ff,1)
+	$(call vt_fix,shift_ff,2)
+	$(call vt_fix,func_hi_ss,3)
+	$(call vt_fix,func_lo_ss,4)
+	$(call vt_fix,shift_ss,5)
+	cat $(foreach session,$(VT_SESSIONS),$(FLOW_OUT)/reports/$(call vt_output,$(session)).txt) | grep -v ': .* -> '
 
 # the routed layout picture committed for the README
 doc-image: final

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-set from 5_eco
+set from 5_vt
 if {[info exists ::env(FINAL_FROM)]} {
   set from $::env(FINAL_FROM)
 }
