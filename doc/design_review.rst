@@ -163,7 +163,8 @@ and the plan before detailed routing, with the figures of the tree stage's trial
      - A later SRAM clock costs hold at the SRAM's inputs, about half the move at FF.
      - medium
      - Hold repair at FF after the move, and the ECO on extracted parasitics.
-     - sign-off hold at FF on the final database
+     - sign-off hold at FF on the final database: -3.5 ps at five bank enables into ``ce_in`` without the ECO (run
+       signoff_5), met with it (run signoff_6)
    * - C4
      - ``pln_clk`` aimed at the registers' mid-range less 25 ps lands 10 to 20 ps late against the plane output
        registers.
@@ -175,7 +176,7 @@ and the plan before detailed routing, with the figures of the tree stage's trial
      - The SHIFT test port delays were set before the delay cells moved the trees' mean arrival.
      - medium
      - They are set after the balance.
-     - sign-off SHIFT hold at the scan inputs on the final database
+     - sign-off SHIFT hold at the scan inputs on the final database: met at SS, TT and FF (run signoff_6)
    * - C6
      - Register clock pins reach 55.5 ps and tap nets 58.7 ps at TT with eight gates a tap, against the 60 ps limit.
      - medium

@@ -334,6 +334,13 @@ compared and none out of tolerance. The worst differences are again the falling 
 release's: it is not signed off (hold and slew misses, run signoff_5), and they are not committed. Its figures rest
 on the typical-only SRAM views and are estimates.
 
+Run views_check_4 repeated the check on the views of the final database of commit 3ac6834 (the ECO routed and its
+threshold swaps; run signoff_6), one invocation a mode and corner: the abstract and the GDS pass, and every mode and
+corner passes with 4,092 arcs compared and none out of tolerance. The worst differences are the falling edge of
+``pln_clk``: -5.4 ps (FUNC_HI SS), -3.5 (TT), -2.4 (FF), and -5.5, -3.5, -2.4 ps in FUNC_LO. These views are not
+committed: that database is not signed off (slew at two nets, and the gate-level runs with one random start; run
+signoff_6). Its figures rest on the typical-only SRAM views and are estimates.
+
 Models written without the derates fail on the same database and with the same check, as the table below shows
 (worst difference, model less block). At SS the derates move the setup arcs by 4.8 to 42.8 ps and the hold arcs
 by 11.9 to 25.6 ps, and they scale every clock-to-output table by 1.05, because no output path passes through an

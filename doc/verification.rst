@@ -210,7 +210,12 @@ Run clock_switch_sdf_3 repeated the target on the final database of run route_5 
 both corners pass, with shortest pulses of 518 ps high and 482 ps low at SS and 507 and 493 ps at FF, 18 switches a
 corner, and every beat of four frames (5,120) matched. Each corner took about 530 s.
 
-The fault runs were made on the same database at SS. ``make clock-switch-sdf-fault`` took 819 s and passed, which
+Run clock_switch_sdf_4 repeated the target on the final database of commit 3ac6834 (the ECO routed and its
+threshold swaps; run signoff_6): both corners pass, with shortest pulses of 518 ps high and 482 ps low at SS and 507
+and 493 ps at FF, 18 switches a corner, and every beat of four frames (5,120) matched. The corners took 674 s and
+650 s, side by side.
+
+The fault runs were made on the route_5 database at SS. ``make clock-switch-sdf-fault`` took 819 s and passed, which
 means that both of its runs failed.
 
 .. list-table::

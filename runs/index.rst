@@ -278,6 +278,26 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 0
      - 0 (routing, drc on 92 of 460 windows)
      - 109,985 / 61.0% before fill
+   * - :doc:`eco_5 <eco_5>`
+     - 3ac6834 (route from 3ac6834's parent) on the eco_4 sessions' databases
+     - ECO routed (full route from the guides), threshold swaps
+     - +18.2 (FUNC_HI SS, the ECO's view after the route)
+     - 0
+     - +25.3 (SS)
+     - +5.6 at FF in every mode; SHIFT +13.0 (SS), +8.0 (FF) after the swaps; the ECO's views
+     - 0 (341 nets)
+     - 0 violations after 8 passes (30,988 after the first)
+     - 110,154 (the ECO's 169 cells added; 38 cells swapped to another threshold)
+   * - :doc:`signoff_6 <signoff_6>`
+     - 3ac6834, final database with the ECO routed and the threshold swaps
+     - whole sign-off run (SIGNOFF FAIL: gatesim seed 2, stale pending rows), views, own checks
+     - +18.2 (FUNC_HI SS); setup met at every corner
+     - 0
+     - +25.3 (SS)
+     - met everywhere; worst +5.8 (SHIFT FF), +8.0 (functional FF)
+     - 0
+     - 0 (routing, drc)
+     - 110,154 before fill; SLVT 7.03%
 
 The three worst paths of every failing setup and hold group of runs signoff_2 and signoff_3, by mode and corner, are
 in ``runs/signoff_2_paths.txt`` and ``runs/signoff_3_paths.txt``, with the clock arrivals at launch and capture and the cells of each data path. The files
@@ -294,3 +314,4 @@ Other runs
 * clock_switch_sdf_1: the clock switch on the timed final netlist of route_2 at SS and FF (verification notes).
 * views_check_3 and clock_switch_sdf_3: the views check and the clock switch on the timed final netlist of route_5's
   database, beside run signoff_5 (its record).
+* views_check_4 and clock_switch_sdf_4: the same on the final database of run signoff_6 (its record).

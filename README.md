@@ -22,60 +22,60 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` is run signoff_5 (`make signoff FINAL_FROM=5_route` of
-commit 30438c4, on the final database of run route_5 without the ECO): SIGNOFF OPEN, 26 checks passed, and slack and
-electrical are open, each miss a row of [signoff/pending](signoff/pending):
+The design is not signed off. The last whole `signoff run` is run signoff_6 (`make signoff THREADS=8` of commit
+3ac6834, on the final database with the ECO routed and its threshold swaps; runs eco_5 and signoff_6). Its verdict is
+SIGNOFF FAIL, for two reasons that the pending list did not yet hold:
 
-- hold at FF in FUNC_HI and FUNC_LO, -3.5 ps at five line-history bank enables into an SRAM's `ce_in`;
-- hold in SHIFT, `scan_in[10]` into its chain's head: -3.2 ps (SS), -11.2 ps (TT), -17.1 ps (FF, six endpoints);
-- 17 pins over the 320 ps slew limit at SS, 3 at TT and 36 at FF (worst 380 ps; at FF the loads of one 104-load net).
+- gatesim: the twelve runs of the final netlist fail with the sign-off's random start of seed 2 (a plane beat with
+  `pln_frame_start` 3.5 ns after the resets end, before any plane is configured), while the same compiled bench passes
+  seeds 1 and 3, the all-ones start and seeds 4 to 15, the synthesized netlist passes seed 2, and equivalence passes.
+  The cause is not found yet; it is now a row of [signoff/pending](signoff/pending).
+- slack: the five hold rows of the pending list no longer fail, and the command asks for their removal; they are
+  removed.
 
-Setup is met at SS, TT and FF in all three modes (worst +7.7 ps, FUNC_HI SS), and every other check passes, among them
-the clock-pin slew, the port skews, IR drop, DRC, LVS, equivalence, the rtl check, crossings, mutants and coverage;
-the die is within the outline goal. The own checks on the same database pass: the trees, the Gray buses, the SLVT
-share, the scan shift and the reset check. The table below gives signoff_5's figures and the own checks on the same
-database.
+Timing is met: setup and hold pass at SS, TT and FF in FUNC_HI, FUNC_LO and SHIFT on the sign-off's extraction (worst
+setup +18.2 ps, FUNC_HI SS; worst hold +5.8 ps, SHIFT FF, and +8.0 ps in the functional modes at FF). Review finding
+C3 (hold at the SRAM inputs at FF) is met. Open besides gatesim, and a pending row: 1 pin over the 320 ps slew limit
+at SS (328.5 ps) and 5 at FF (322.6 ps), on two long nets whose drivers the threshold swaps had already made SLVT; a
+buffer among their far loads needs a route again, and a full route takes 3 h 07 min here (eco_5). Every other check
+passes, among them DRC, LVS, routing, IR drop, the clock-pin slew, equivalence, the rtl check, crossings, mutants and
+coverage; the die is within the outline goal. The table below gives signoff_6's figures and the own checks on the
+same database.
 
-The ECO on the routed database that should take the remaining misses (run eco_4) now runs its four sessions on
-route_5's database: on the extracted routes they leave hold at +5.0 ps (functional, FF) and +8.0 ps (SHIFT, FF), setup
-+14.7 ps at SS and no pin over the slew limit, with 169 added cells and 341 changed nets. Two tool faults were met on
-the way: the resizer's `repair_design` stops with RSZ-0074 once the first hold buffers are in (so it runs once, first,
-and an own slew repair ends each session), and `insert_buffer -load_pins` crashed (the buffer is made with odb). The
-detailed route of the 341 changed nets among the old wires did not end: with every guide cleared it counted 2,046,505
-violations at 60% of its first pass at 41 GB and was stopped; the stage now keeps the guides, and a test with them
-printed no violation marker through its first tenth but grew past 30 GB like a full route and was stopped to keep the
-sign-off run alive. That route needs the machine alone for about an hour and a half, then the final stage, the views
-and a whole sign-off run: more than the session had left.
+The ECO (run eco_5): the four single-corner repair sessions on the routed database (169 cells, 341 changed nets), a
+full detailed route again from the guides (0 violations after eight passes), since routing only the changed nets
+among the old wires cost as much as a full route on this block and the sessions' extraction had dropped the old
+wires' patches; then a metal-free stage that swaps thresholds only (38 cells), guarded by the other corner's slack.
+The views of that database read back within tolerance in every mode and corner (views_check_4), and the clock switch
+on its timed netlist passes at SS and FF (clock_switch_sdf_4); the views are not committed and are not a release.
 
-`make signoff` has not run from a clean checkout as one command: signoff_5 reused the build folder of runs grt_4 and
-route_5 (stages are redone only when their inputs' content changes), and it left the ECO out (`FINAL_FROM=5_route`).
-The views of route_5's database were built and read back within tolerance in every mode and corner (views_check_3),
-and the clock switch on its timed netlist passes at SS and FF (clock_switch_sdf_3); they are not committed and are not
-a release. Release 1.0 is not made. The mutant for review finding R2 still survives (doc/verification.rst). Figures
-that involve the SRAMs rest on their typical-only views and are estimates.
+`make signoff` has not run from a clean checkout as one command: signoff_6 reused the build folder of runs grt_4,
+route_5 and eco_4 (stages are redone only when their inputs' content changes). Release 1.0 is not made. The mutant
+for review finding R2 still survives (doc/verification.rst). Figures that involve the SRAMs rest on their
+typical-only views and are estimates.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst FUNC_HI SS +7.7 ps (signoff_3 on route_3: -21.2 ps) | signoff_5, slack |
-| Hold, SS, TT and FF | no negative slack | FUNC_HI and FUNC_LO FF -3.5 ps (5 endpoints); SHIFT -3.2 ps (SS), -11.2 ps (TT), -17.1 ps (FF, 6 endpoints); the rest met. Open: the ECO that repairs them (eco_4) is not routed | signoff_5, slack |
-| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 368.1 ps and 59.9 ps (FUNC_HI), 368.9 ps and 59.9 ps (FUNC_LO) | `make final-clocks` on signoff_5's database |
-| fclk tree | insertion 350 ps, skew 80 ps | 309.6 ps and 70.6 ps | `make final-clocks` on signoff_5's database |
-| Clock-pin slew at TT | 60 ps | 43.3 ps | signoff_5, clocks |
-| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 347.8 ps, worst spread 124.0 ps (both modes) | `make final-gray` on signoff_5's database |
-| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner; shortest pulses 482 ps (SS) and 493 ps (FF) through 18 switches on the timed netlist | signoff_5, slack; clock_switch_sdf_3 |
-| SLVT share | at most 35% of cells | 7.04% of standard cells (7,198 of 102,314) | `make final-slvt` on signoff_5's database |
-| Static IR drop | 3% per rail | VDD 2.12% (13.4 mV), VSS 2.23% (14.0 mV), fed at a 50 um bump array (plan, Power) | signoff_5, ir |
-| Power, workload at 1.0 GHz | | 98.16 mW at SS over the 19.74 us workload run, of which 77.3 mW in the SRAMs (their Liberty and the specification's figures) and 9.95 mW in the clock network; an estimate | signoff_5, power |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | 17 pins at SS, 3 at TT and 36 at FF over 320 ps (worst 380 ps); capacitance and port buffers pass. Open: the ECO takes them to 0 on its extracted routes (eco_4), not routed | signoff_5, electrical |
-| Routing | no violation | 0 violations, 773,234 um of wire, 1,034,227 vias; routing, DRC (92 of 460 windows) and LVS checks pass | route_5, signoff_5 |
-| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_5 |
-| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_5 |
-| Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 109,985 placed cells after the trees and the repair at global route (6,142 of them hold buffers) | signoff_5; grt_4 |
-| Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_5, goals |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | signoff_5, mutants |
-| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_5, coverage |
-| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x` in signoff_5's target |
-| Scan shift through every chain | | 16 of 16 chains, 19,828 flops | `make scan-shift` on signoff_5's database |
+| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst FUNC_HI SS +18.2 ps (signoff_5 without the ECO: +7.7 ps) | signoff_6, slack |
+| Hold, SS, TT and FF | no negative slack | met at SS, TT and FF in all three modes; worst SHIFT FF +5.8 ps, FUNC_HI and FUNC_LO FF +8.0 ps (signoff_5 without the ECO: -3.5 ps at FF, -17.1 ps in SHIFT) | signoff_6, slack |
+| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 368.8 ps and 60.0 ps (FUNC_HI), 369.5 ps and 60.0 ps (FUNC_LO) | `make final-clocks` on signoff_6's database |
+| fclk tree | insertion 350 ps, skew 80 ps | 309.3 ps and 70.1 ps | `make final-clocks` on signoff_6's database |
+| Clock-pin slew at TT | 60 ps | 44.5 ps | signoff_6, clocks |
+| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 347.8 ps, worst spread 101.5 ps (both modes) | `make final-gray` on signoff_6's database |
+| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner; shortest pulses 482 ps (SS) and 493 ps (FF) through 18 switches on the timed netlist | signoff_6, slack; clock_switch_sdf_4 |
+| SLVT share | at most 35% of cells | 7.03% of standard cells (7,201 of 102,483) | `make final-slvt` on signoff_6's database |
+| Static IR drop | 3% per rail | VDD 2.12% (13.4 mV), VSS 2.23% (14.0 mV), fed at a 50 um bump array (plan, Power) | signoff_6, ir |
+| Power, workload at 1.0 GHz | | 98.17 mW at SS over the 19.74 us workload run, of which 77.3 mW in the SRAMs (their Liberty and the specification's figures) and 9.95 mW in the clock network; an estimate | signoff_6, power |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | 1 pin at SS (328.5 ps) and 5 at FF (worst 322.6 ps) over 320 ps, none at TT; capacitance and port buffers pass. Open, in signoff/pending | signoff_6, electrical |
+| Routing | no violation | 0 violations, 773,238 um of wire, 1,036,054 vias after the ECO's full route; routing, DRC (windows drawn by the command) and LVS checks pass | eco_5, signoff_6 |
+| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_6 |
+| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_6 |
+| Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 109,985 placed cells after the trees and the repair at global route (6,142 of them hold buffers) | signoff_6; grt_4 |
+| Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_6, goals |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | signoff_6, mutants |
+| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_6, coverage |
+| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x`, beside signoff_6 |
+| Scan shift through every chain | | 16 of 16 chains | `make scan-shift` on signoff_6's database |
 
 LANES stays 4. The fetch sequencer and line history are written for four pixels a cycle only (LANES = 2 and 3 are
 not implemented there), and narrowing the compressor and decompressor to LANES = 2 would leave an estimated 80,303
@@ -99,7 +99,7 @@ must be installed. rumur (Debian package) is needed only for `make model`.
 | `make worst-paths RUN=name`, `worst-paths-fault` | the three worst paths of each failing group of a sign-off run into `runs/` |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | flow stages into `build/flow/`; a stage is redone only when its inputs' content changes |
-| `make cts`, `clocks`, `global-route`, `route`, `eco` | the planned core tree and the other trees with their repair and SHIFT balance, the tree report against the clocking targets, global routing with timing repair on its parasitics, detailed routing, the timing ECO on the routed database (one corner a session) with the route of the nets it changed |
+| `make cts`, `clocks`, `global-route`, `route`, `eco` | the planned core tree and the other trees with their repair and SHIFT balance, the tree report against the clocking targets, global routing with timing repair on its parasitics, detailed routing, the timing ECO on the routed database (one corner a session), the block routed again from the guides after it, and the metal-free threshold-swap stage (`make eco-vt`) |
 | `make final`, `views`, `doc-image`, `unit-image` | fill, final database, netlists and GDS; the hand-off views in `build/views/`; the routed picture and the unit picture |
 | `make final-checks` | stage timing at SS, TT and FF, the trees, the Gray buses, the SLVT share and the scan shift on the final database |
 | `make slvt-share`, `gray-spread`, `check-floorplan`, `early` | the SLVT share and Gray buses on the tree's database, the floorplan check, `signoff run --early` on the placed database |
