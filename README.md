@@ -37,7 +37,9 @@ Timing is met: setup and hold pass at SS, TT and FF in FUNC_HI, FUNC_LO and SHIF
 setup +18.2 ps, FUNC_HI SS; worst hold +5.8 ps, SHIFT FF, and +8.0 ps in the functional modes at FF). Review finding
 C3 (hold at the SRAM inputs at FF) is met. Open besides gatesim, and a pending row: 1 pin over the 320 ps slew limit
 at SS (328.5 ps) and 5 at FF (322.6 ps), on two long nets whose drivers the threshold swaps had already made SLVT; a
-buffer among their far loads needs a route again, and a full route takes 3 h 07 min here (eco_5). Every other check
+buffer among their far loads needs a route again, and a full route takes 3 h 07 min here (eco_5). The buffering script flow/eco_slew.tcl, outside
+the chain, routed among the kept wires in run eco_slew_1, and its detailed route still ran over the whole block
+(43 min first pass, 1,531 violations); it was stopped, and the figures above are unchanged. Every other check
 passes, among them DRC, LVS, routing, IR drop, the clock-pin slew, equivalence, the rtl check, crossings, mutants and
 coverage; the die is within the outline goal. The table below gives signoff_6's figures and the own checks on the
 same database.
