@@ -315,3 +315,5 @@ Other runs
 * views_check_3 and clock_switch_sdf_3: the views check and the clock switch on the timed final netlist of route_5's
   database, beside run signoff_5 (its record).
 * views_check_4 and clock_switch_sdf_4: the same on the final database of run signoff_6 (its record).
+* :doc:`gatesim_seed_1 <gatesim_seed_1>`: the cause of signoff_6's gatesim failure from seed 2, found on the RTL
+  (seed 8) in the bench's plane sink, and the bench fix.

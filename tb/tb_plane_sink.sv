@@ -334,6 +334,13 @@ module tb_plane_sink (
     frame_start = pln_frame_start;
   end
 
+  // A sample taken before a core reset is never a beat after it: the core clock stops in the reset, so without
+  // this a sample from before the reset (at time 0, from the random start) would be taken at the first edge after
+  // the release.
+  always @(negedge core_rst_n) begin
+    transfer = 0;
+  end
+
   always @(posedge pln_clk) begin
     cycle++;
     if (transfer && core_rst_n) begin
