@@ -34,5 +34,10 @@ After the fix:
 - ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on the same tree: SIGNOFF PARTIAL with the five
   groups passed; 99.2% of lines, 98.7% of branches, 27 of 30 mutants and 17 of 20 in control, as in run signoff_6.
 
+- ``signoff run --only gatesim -j 3`` with a copy of the configuration whose database is the placed one
+  (``build/flow/4_place.odb`` of the rebuild in the same session, with its scan chains): 24 of 24 runs pass, the
+  twelve on the synthesized and on the placed netlist, each from the sign-off's three random starts and from all
+  ones (1,375 s).
+
 Not run: the gatesim of the final netlist, which needs the final database; the row in signoff/pending stays until
 a sign-off run shows the 12 runs pass on it.
