@@ -81,6 +81,15 @@ that bench, ``signoff run --only lock,design,bench,coverage,mutants`` gave 99.2%
 30 mutants and 15 of 20 in control logic. The whole sign-off run signoff_1 repeated all of these on the final netlist
 of run route_2 with the same results, gatesim again 24 of 24.
 
+Run signoff_6 then failed the twelve runs of the final netlist from the random start of seed 2. The RTL fails the
+same way from the start of seed 8 (run gatesim_seed_1): the plane sink sampled the port on a falling edge of
+``pln_clk`` at time 0, before the resets were asserted, and took that sample as a beat at the first rising edge
+after the release, since the core clock, and with it ``pln_clk``, stops in a core reset. The bench judged an output
+before reset had acted; the sink now drops its pending sample at each assertion of ``core_rst_n``. After it, the
+RTL passes all twelve runs from the random starts of seeds 1 to 8 and from all ones (108 of 108), ``signoff run
+--only gatesim`` passes 24 of 24 on the synthesized and placed netlists of the rebuild, and coverage and mutants are
+unchanged. The final netlist was not simulated in that session.
+
 Scan shift simulation
 ---------------------
 

@@ -27,9 +27,13 @@ The design is not signed off. The last whole `signoff run` is run signoff_6 (`ma
 SIGNOFF FAIL, for two reasons that the pending list did not yet hold:
 
 - gatesim: the twelve runs of the final netlist fail with the sign-off's random start of seed 2 (a plane beat with
-  `pln_frame_start` 3.5 ns after the resets end, before any plane is configured), while the same compiled bench passes
-  seeds 1 and 3, the all-ones start and seeds 4 to 15, the synthesized netlist passes seed 2, and equivalence passes.
-  The cause is not found yet; it is now a row of [signoff/pending](signoff/pending).
+  `pln_frame_start` 3.5 ns after the resets end, before any plane is configured). The cause was found later in the
+  bench, not the design (run gatesim_seed_1, commit b966bb7): the RTL fails the same way from the random start of
+  seed 8; the plane sink sampled the port at time 0, before the resets were asserted, and took that sample at the
+  first pln_clk edge after the release, since the core clock stops in a core reset. The sink now drops its sample
+  at each core reset; the RTL passes 108 of 108 runs from nine starts, and the sign-off's gatesim passes 24 of 24 on
+  the synthesized and placed netlists. The final netlist has not been simulated since, so the row in
+  [signoff/pending](signoff/pending) stays.
 - slack: the five hold rows of the pending list no longer fail, and the command asks for their removal; they are
   removed.
 
