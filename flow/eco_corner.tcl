@@ -228,6 +228,11 @@ proc slew_repair {} {
         set master [get_property $cell ref_name]
         set steps [drive_steps $master]
       }
+      # a tied input's slew is no timing (the SRAMs' tied write masks read several ns on one tie cell, over the
+      # tightened limit below)
+      if {[string match TIE* $master]} {
+        continue
+      }
       if {($round == 0 || [llength $loads] == 0) && [llength $steps] > 0} {
         # a stronger driver first
         replace_cell $cell [lindex [get_lib_cells */[lindex $steps 0]] 0]
@@ -244,6 +249,18 @@ proc slew_repair {} {
         set count [llength $loads]
         set x [expr {$x / $count}]
         set y [expr {$y / $count}]
+        # a long wire is split, not moved: where the loads' centre lies more than 40 um from the driver, the buffer
+        # stands half-way along the line to it (run signoff_6: place9580/A at the end of an 84 um wire)
+        set dx $x
+        set dy $y
+        if {$cell ne ""} {
+          lassign [[sta::sta_to_db_pin [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]] getAvgXY] \
+            - dx dy
+        }
+        if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) > 40.0} {
+          set x [expr {($x + $dx) / 2}]
+          set y [expr {($y + $dy) / 2}]
+        }
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         set db_net [$block findNet $net_name]
         set index 0
@@ -281,10 +298,17 @@ if {$slew_master eq "NULL"} {
   error "eco_corner: no BUFx6f_ASAP7_75t_R"
 }
 puts $report "eco: $mode $corner pins over their slew limit: [sta::max_slew_violation_count]"
+# The repair takes the pins over the limit less a margin: the full route from the guides after the ECO (flow/eco_route.tcl)
+# lengthens some long nets, and two nets that the sessions before it had left ended over the limit (run signoff_6:
+# place9580/A 328.5 ps at SS, 5 loads of net6531 up to 322.6 ps at FF, after runs eco_4 and eco_5). The margin is
+# the one flow/eco_slew.tcl takes.
+set slew_margin 15.0
+set_max_transition [expr {320.0 - $slew_margin}] [current_design]
+puts $report "eco: $mode $corner pins over the limit less $slew_margin ps: [sta::max_slew_violation_count]"
 slew_repair
 global_connect
 puts $report [slack_line "after repair"]
-puts $report "eco: $mode $corner pins over their slew limit after sizing: [sta::max_slew_violation_count]"
+puts $report "eco: $mode $corner pins over the limit less $slew_margin ps after sizing, tied SRAM inputs among them: [sta::max_slew_violation_count]"
 
 
 # only new and resized cells move in legalization

@@ -317,3 +317,5 @@ Other runs
 * views_check_4 and clock_switch_sdf_4: the same on the final database of run signoff_6 (its record).
 * :doc:`gatesim_seed_1 <gatesim_seed_1>`: the cause of signoff_6's gatesim failure from seed 2, found on the RTL
   (seed 8) in the bench's plane sink, and the bench fix.
+* :doc:`eco_slew_2 <eco_slew_2>`: a 15 ps slew margin in the ECO's repair sessions, tried on the global route's
+  parasitics (the route after it not run).
