@@ -62,6 +62,15 @@ views: final
 # then the detailed route of those nets
 ECO_RUN = env MODE=$(1) CORNER=$(2) INPUT=$(3) OUTPUT=$(4) $(OPENROAD_RUN) flow/eco_corner.tcl
 ECO_INPUTS := flow/setup.tcl flow/floorplan_settings.tcl flow/eco_corner.tcl flow/eco_skew.tcl
+# The route after the sessions: by default the whole block again from the guides (flow/eco_route.tcl); ECO_ROUTE=held
+# routes only the changed nets and those over the edited cells, with every other net held (flow/eco_route_held.py,
+# tried on a small block only, run eco_route_held_1)
+ECO_ROUTE ?= full
+ECO_ROUTE_FULL = $(STAGE) eco_route $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_shift.odb flow/setup.tcl \
+  flow/floorplan_settings.tcl flow/eco_route.tcl -- $(ROUTE_RUN) flow/eco_route.tcl
+ECO_ROUTE_HELD = $(STAGE) eco_route_held $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_shift.odb flow/setup.tcl \
+  flow/floorplan_settings.tcl flow/eco_route_held.py -- \
+  env INPUT=5_eco_shift OUTPUT=5_eco openroad -python -no_init -threads 14 flow/eco_route_held.py
 eco: route
 	$(STAGE) eco_functional_ff $(FLOW_OUT)/5_eco_func_ff.odb $(FLOW_OUT)/5_route.odb $(ECO_INPUTS) flow/mynah_fbc.sdc \
 	  constraints/functional.sdc -- $(call ECO_RUN,functional,ff,5_route,5_eco_func_ff)
@@ -71,8 +80,7 @@ eco: route
 	  $(call ECO_RUN,shift,ff,5_eco_func,5_eco_shift_ff)
 	$(STAGE) eco_shift_ss $(FLOW_OUT)/5_eco_shift.odb $(FLOW_OUT)/5_eco_shift_ff.odb $(ECO_INPUTS) constraints/shift.sdc -- \
 	  $(call ECO_RUN,shift,ss,5_eco_shift_ff,5_eco_shift)
-	$(STAGE) eco_route $(FLOW_OUT)/5_eco.odb $(FLOW_OUT)/5_eco_shift.odb flow/setup.tcl flow/floorplan_settings.tcl \
-	  flow/eco_route.tcl -- $(ROUTE_RUN) flow/eco_route.tcl
+	$(if $(filter held,$(ECO_ROUTE)),$(ECO_ROUTE_HELD),$(ECO_ROUTE_FULL))
 	cat $(FLOW_OUT)/reports/5_eco_func_ff.txt $(FLOW_OUT)/reports/5_eco_func.txt $(FLOW_OUT)/reports/5_eco_shift_ff.txt \
 	  $(FLOW_OUT)/reports/5_eco_shift.txt
 	$(MAKE) --no-print-directory eco-vt

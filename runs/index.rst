@@ -319,3 +319,5 @@ Other runs
   (seed 8) in the bench's plane sink, and the bench fix.
 * :doc:`eco_slew_2 <eco_slew_2>`: a 15 ps slew margin in the ECO's repair sessions, tried on the global route's
   parasitics (the route after it not run).
+* :doc:`eco_route_held_1 <eco_route_held_1>`: the ECO's route with every other net held as special wiring, on a
+  small block (not yet on this one).
