@@ -1,4 +1,4 @@
-# usage: INPUT=5_eco_shift OUTPUT=5_eco [FLOW_OUT=build/flow] [END_ITER=8] openroad -python -no_init -threads 14 flow/eco_route_held.py
+# usage: INPUT=5_eco_shift OUTPUT=5_eco [FLOW_OUT=build/flow] [END_ITER=8] [THREADS=14] openroad -python -no_init flow/eco_route_held.py
 #
 # The ECO's route of the changed nets with every other net held as it is: not yet in the chain to the GDS (the ECO
 # stage routes the whole block again from the guides, flow/eco_route.tcl, 3 h 07 min in run eco_5). On this block a
@@ -123,6 +123,8 @@ def route():
         return False
 
 
+    # the thread count pinned, as in the other stages
+    run("set_thread_count %d" % int(os.environ.get("THREADS", "14")))
     run("source flow/setup.tcl")
     run("source flow/floorplan_settings.tcl")
     run("set_routing_layers -signal M2-$max_signal_layer -clock M4-$max_signal_layer")

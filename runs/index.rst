@@ -321,3 +321,5 @@ Other runs
   parasitics (the route after it not run).
 * :doc:`eco_route_held_1 <eco_route_held_1>`: the ECO's route with every other net held as special wiring, on a
   small block (not yet on this one).
+* :doc:`route_6 <route_6>`: the chain again from an empty build folder, synthesis to the detailed route; it repeats
+  grt_4 and route_5 to the figure.
