@@ -50,3 +50,24 @@ time and memory are not known), and the sign-off on a database routed this way. 
 patches (the binding cannot read a rectangle from the wire decoder), which the router may then report as spacing
 that the real wires do not have; ``END_ITER`` (8) bounds its passes, and the database's DRC after the restore is
 the measure.
+
+On this block, with a synthetic edit (stopped)
+----------------------------------------------
+
+On the database of run route_6 a scratch script made a synthetic ECO: 31 nets lose their wires and one of them gets
+a BUFx4f for half its loads (every other cell locked). ``flow/eco_route_held.py`` on 14 threads::
+
+    eco_route_held: 31 changed nets without wires (0 s)
+    eco_route_held: 148 cells on the changed nets (0 s)
+    eco_route_held: 1747 held nets pass over the edit regions on M1 to M3 and are routed again (17 s)
+    eco_route_held: pin access done (333 s)
+    eco_route_held: 102283 nets held as special wiring (771488 segments, 978391 vias) (349 s)
+
+The copies into special wiring took 16 s. The first try ran pin access on one thread (``openroad -python`` left the
+count at one); the script now sets it. The router's first pass then went over the whole block as a full route's
+does, in time and memory alike: 10% after 4 min 41 s (17.5 GB), 20% after 8 min 50 s (30.7 GB), 30% after 13 min
+39 s with 2,997 violations (34.4 GB), against 47 minutes and 37 GB for the whole first pass of route_6. It was stopped
+there, at the session's landing time. So holding the other nets takes the rip-up of every net away, but not the
+router's cost of building each region with its fixed shapes, and the violations (near the held wires, whose
+patches the copies leave out, or real) are not yet read. Whether later passes stay local, and the DRC of the
+restored database, are not known. The ECO stage keeps the full route by default.
