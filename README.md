@@ -55,14 +55,14 @@ wires' patches; then a metal-free stage that swaps thresholds only (38 cells), g
 The views of that database read back within tolerance in every mode and corner (views_check_4), and the clock switch
 on its timed netlist passes at SS and FF (clock_switch_sdf_4); the views are not committed and are not a release.
 
-Since signoff_6 (this README's last update, commit of the same message): the build folder was empty at the start
-of the session, so the chain ran again from synthesis to the detailed route (`make route THREADS=8`, run route_6 in
+After signoff_6 (commits b966bb7 to 73f9f0c): the build folder was empty at the start of a session, so the chain ran
+again from synthesis to the detailed route (`make route THREADS=8`, run route_6 in
 [runs/route_6.rst](runs/route_6.rst)). It repeats runs grt_4 and route_5 to the figure: 103,791 cells after the trees, the same repair at
 global route (6,163 cells added), the same router passes (30,619, 3,769, 2,318, 119, 15, then 0 violations) and
 773,234 um of wire with 1,034,227 vias, in 2 h 46 min of detailed routing. The ECO, final database, views and
 sign-off were not run on it. Three changes are for the next run of the chain:
 
-- the bench fix for the gatesim failure (above);
+- the bench fix for the gatesim failure (above), which the rebuilt database has not yet been simulated with;
 - the ECO's sessions repair slew to the limit less 15 ps (run eco_slew_2): on the global route's parasitics that takes
   `net9581`, the net of signoff_6's SS slew miss; whether it clears the miss after the ECO's route is not known yet;
 - `make eco ECO_ROUTE=held` routes only the ECO's changed nets and the nets over the edited cells, with every other
