@@ -298,6 +298,26 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 0
      - 0 (routing, drc)
      - 110,154 before fill; SLVT 7.03%
+   * - :doc:`eco_6 <eco_6>`
+     - ffa6828 (flow files of 7edcad2) on route_6's database
+     - ECO with the 15 ps slew margin, full route from the guides, threshold swaps
+     - +15.7 (FUNC_HI SS, the ECO's view after the route)
+     - 0
+     - +22.5 (SS)
+     - +6.3 at FF in the functional modes, SHIFT +8.1 (FF) after the swaps; the ECO's views
+     - 0 (358 nets)
+     - 0 violations after 6 passes (31,071 after the first), 2 h 34 min
+     - the ECO's 172 cells added, 7 resized; 31 cells swapped to another threshold
+   * - :doc:`signoff_7 <signoff_7>`
+     - ffa6828, final database of eco_6
+     - whole sign-off run (SIGNOFF OPEN: one slew pin, on the pending list), views, own checks
+     - +15.7; setup met at every corner
+     - 0
+     - met
+     - met everywhere; worst +7.2
+     - 0
+     - 0 (routing, drc)
+     - SLVT 7.03%
 
 The three worst paths of every failing setup and hold group of runs signoff_2 and signoff_3, by mode and corner, are
 in ``runs/signoff_2_paths.txt`` and ``runs/signoff_3_paths.txt``, with the clock arrivals at launch and capture and the cells of each data path. The files
@@ -315,6 +335,7 @@ Other runs
 * views_check_3 and clock_switch_sdf_3: the views check and the clock switch on the timed final netlist of route_5's
   database, beside run signoff_5 (its record).
 * views_check_4 and clock_switch_sdf_4: the same on the final database of run signoff_6 (its record).
+* views_check_5 and clock_switch_sdf_5: the same on the final database of run signoff_7 (its record).
 * :doc:`gatesim_seed_1 <gatesim_seed_1>`: the cause of signoff_6's gatesim failure from seed 2, found on the RTL
   (seed 8) in the bench's plane sink, and the bench fix.
 * :doc:`eco_slew_2 <eco_slew_2>`: a 15 ps slew margin in the ECO's repair sessions, tried on the global route's
