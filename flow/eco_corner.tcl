@@ -233,7 +233,26 @@ proc slew_repair {} {
       if {[string match TIE* $master]} {
         continue
       }
-      if {($round == 0 || [llength $loads] == 0) && [llength $steps] > 0} {
+      # a load over the margin that lies far from the driver is at the end of a long branch, whose wire, not the
+      # driver, sets its slew: the full route after the ECO draws such a branch again, and a larger driver that the
+      # session's estimate passes may still leave it over the limit (run eco_6: place9581 sized up, and place9580/A,
+      # 120 um away, at 332.8 ps after the route). Such loads get a buffer half-way along the branch at once.
+      set far {}
+      if {$cell ne ""} {
+        lassign [[sta::sta_to_db_pin [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]] getAvgXY] \
+          - driver_x driver_y
+        foreach pin $loads {
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] - px py
+          if {(abs($px - $driver_x) + abs($py - $driver_y)) / double($dbu) > $::far_load_um} {
+            lappend far $pin
+          }
+        }
+      }
+      if {[llength $far] > 0} {
+        set loads $far
+        puts $::report "eco: $::mode $::corner slew: [llength $far] loads of $net_name over $::far_load_um um from the driver"
+      }
+      if {[llength $far] == 0 && ($round == 0 || [llength $loads] == 0) && [llength $steps] > 0} {
         # a stronger driver first
         replace_cell $cell [lindex [get_lib_cells */[lindex $steps 0]] 0]
         puts $::report "eco: $::mode $::corner slew: [get_name $cell] $master -> [lindex $steps 0]"
@@ -262,7 +281,11 @@ proc slew_repair {} {
           set y [expr {($y + $dy) / 2}]
         }
         set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        set db_net [$block findNet $net_name]
+        # the database's net of the timer's (a name lookup misses bus bits, which the database stores escaped)
+        set db_net [sta::sta_to_db_net [dict get $entry net]]
+        if {$db_net eq "NULL" || $db_net eq ""} {
+          error "eco_corner: no database net for $net_name"
+        }
         set index 0
         while {[$block findInst eco_slew_$index] ne "NULL" || [$block findNet eco_slew_net_$index] ne "NULL"} {
           incr index
@@ -303,6 +326,8 @@ puts $report "eco: $mode $corner pins over their slew limit: [sta::max_slew_viol
 # place9580/A 328.5 ps at SS, 5 loads of net6531 up to 322.6 ps at FF, after runs eco_4 and eco_5). The margin is
 # the one flow/eco_slew.tcl takes.
 set slew_margin 15.0
+# a load over the margin further than this from its driver is buffered half-way at once (slew_repair)
+set far_load_um 60.0
 set_max_transition [expr {320.0 - $slew_margin}] [current_design]
 puts $report "eco: $mode $corner pins over the limit less $slew_margin ps: [sta::max_slew_violation_count]"
 slew_repair
