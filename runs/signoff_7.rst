@@ -44,5 +44,9 @@ Own checks on the same final database
   518 ps high and 482 ps low at SS, 507 and 493 ps at FF, against 450 ps; 18 switches a corner; four frames, 5,120
   beats, matched.
 
-Not run: the stage timing of ``make final-checks`` had not finished when this record was written; ``signoff run
---release``.
+- The stage timing of ``make final-checks`` (``build/flow/reports/6_final_*.txt``, the flow's extraction), worst
+  setup and hold in ps: FUNC_HI SS +15.7 / +24.0, TT +163.9 / +14.8, FF +230.2 / +8.0; FUNC_LO SS +22.5 / +24.0,
+  TT +187.0 / +14.8, FF +263.8 / +8.0; SHIFT SS +4820.9 / +11.7, TT +5069.9 / +15.8, FF +5208.1 / +8.2.
+
+Not run: ``signoff run --release``. The target's second pass of the own checks after the stage timing was still
+running when this record was written; the figures above are from the pass beside the sign-off run.
