@@ -56,6 +56,17 @@ views: final
 	cp $(FLOW_OUT)/6_final_logic.v $(VIEWS_OUT)/mynah_fbc.v
 	cp $(FLOW_OUT)/6_final.gds $(VIEWS_OUT)/mynah_fbc.gds
 
+# the views that are committed for a release (views/, which the sign-off's [[rebuilt]] compares with build/views):
+# the abstract, the timing models, the constraints and the netlist; the GDS and the SPEF are too large to commit and
+# are rebuilt by make views. It copies what make views (or make signoff) built last, and builds nothing
+RELEASE_VIEWS := mynah_fbc.lef $(foreach mode,func_hi func_lo,$(foreach corner,ss tt ff,mynah_fbc_$(mode)_$(corner).lib)) \
+  mynah_fbc_func_hi.sdc mynah_fbc_func_lo.sdc mynah_fbc_shift.sdc mynah_fbc.v
+.PHONY: release-views
+release-views:
+	mkdir -p views
+	cp $(addprefix $(VIEWS_OUT)/,$(RELEASE_VIEWS)) views/
+	cd $(VIEWS_OUT) && sha256sum mynah_fbc.gds mynah_fbc_ss.spef mynah_fbc_tt.spef mynah_fbc_ff.spef $(RELEASE_VIEWS)
+
 # Timing ECO on the routed database, one corner a session as the sign-off times them, in the functional modes and
 # in SHIFT: hold at FF, then slew, setup and hold at SS (setup last, so that it takes back what the fast corner's
 # hold buffers cost); each session repairs on extracted parasitics and global-routes again only the nets it touched;
