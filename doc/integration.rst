@@ -341,6 +341,14 @@ corner passes with 4,092 arcs compared and none out of tolerance. The worst diff
 committed: that database is not signed off (slew at two nets, and the gate-level runs with one random start; run
 signoff_6). Its figures rest on the typical-only SRAM views and are estimates.
 
+Run views_check_6 repeated the check on the views of the final database of run signoff_8 (commit 2de66f5 with the
+ECO of run eco_7), which are the views committed in ``views/``, one invocation a mode and corner: the abstract and
+the GDS pass (1,457 pins; VDD and VSS each 28 straps on M8 and 23 on M9), and every mode and corner passes with
+4,092 arcs compared, none out of tolerance and 40 ports untimed by design. The worst differences are the falling
+edge of ``pln_clk``: -5.4 ps (FUNC_HI SS), -3.5 (TT), -2.4 (FF), and -5.5, -3.5, -2.4 ps in FUNC_LO. The earliest
+clock-to-output lies up to 276.8 ps below the latest at SS (``pln_valid``), 219.4 ps at TT and 186.0 ps at FF. The
+figures rest on the typical-only SRAM views and are estimates.
+
 Models written without the derates fail on the same database and with the same check, as the table below shows
 (worst difference, model less block). At SS the derates move the setup arcs by 4.8 to 42.8 ps and the hold arcs
 by 11.9 to 25.6 ps, and they scale every clock-to-output table by 1.05, because no output path passes through an

@@ -318,6 +318,26 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 0
      - 0 (routing, drc)
      - SLVT 7.03%
+   * - :doc:`eco_7 <eco_7>`
+     - 2de66f5 (flow files of 24701ea) on route_6's database
+     - ECO with far loads buffered along their branch, full route from the guides, threshold swaps
+     - +10.1 (FUNC_HI SS, the ECO's view after the route)
+     - 0
+     - +21.2 (SS)
+     - +5.2 at FF in the functional modes, SHIFT +8.0 (FF) after the swaps; the ECO's views
+     - 0 (357 nets)
+     - 0 violations after 8 passes (30,687 after the first), 2 h 51 min
+     - the ECO's 176 cells added, 3 resized; 26 cells swapped to another threshold; no slew violation
+   * - :doc:`signoff_8 <signoff_8>`
+     - 2de66f5, final database of eco_7
+     - whole sign-off run (SIGNOFF PASS, pending list empty), views, own checks
+     - +10.1; setup met at every corner
+     - 0
+     - met
+     - met everywhere; worst +7.6
+     - 0
+     - 0 (routing, drc)
+     - SLVT 7.02%
 
 The three worst paths of every failing setup and hold group of runs signoff_2 and signoff_3, by mode and corner, are
 in ``runs/signoff_2_paths.txt`` and ``runs/signoff_3_paths.txt``, with the clock arrivals at launch and capture and the cells of each data path. The files
@@ -336,6 +356,7 @@ Other runs
   database, beside run signoff_5 (its record).
 * views_check_4 and clock_switch_sdf_4: the same on the final database of run signoff_6 (its record).
 * views_check_5 and clock_switch_sdf_5: the same on the final database of run signoff_7 (its record).
+* views_check_6 and clock_switch_sdf_6: the same on the final database of run signoff_8 (its record).
 * :doc:`gatesim_seed_1 <gatesim_seed_1>`: the cause of signoff_6's gatesim failure from seed 2, found on the RTL
   (seed 8) in the bench's plane sink, and the bench fix.
 * :doc:`eco_slew_2 <eco_slew_2>`: a 15 ps slew margin in the ECO's repair sessions, tried on the global route's

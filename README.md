@@ -7,7 +7,7 @@ and CPU writes invalidate the segments they touch. The block is written in Syste
 with OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages, for FUNC_HI (cdclk_a, 1.0 GHz),
 FUNC_LO (cdclk_b, 625 MHz) and SHIFT (tclk) on one database.
 
-![Units and SRAM macros of the routed layout, run route_3](doc/images/units.png)
+![Units and SRAM macros of the routed layout, the final database of run signoff_8](doc/images/units.png)
 
 The picture colours the standard cells by unit and labels the SRAMs by function. The database is flat, so a cell
 without a unit in its name takes the unit of the net it drives or of most of its neighbours, and the borders between
@@ -22,54 +22,50 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-The design is not signed off. The last whole `signoff run` is run signoff_7 (`make signoff THREADS=8` of commit
-ffa6828 on the build folder of run route_6, with the ECO of run eco_6 routed; records in
-[runs/signoff_7.rst](runs/signoff_7.rst) and [runs/eco_6.rst](runs/eco_6.rst)). Its verdict is SIGNOFF OPEN: 27
-checks pass, and the one item open is on [signoff/pending](signoff/pending):
+The design is signed off at run signoff_8: `make signoff THREADS=8` of commit 2de66f5 on the build folder of run
+route_6, with the ECO of run eco_7 routed (records in [runs/signoff_8.rst](runs/signoff_8.rst) and
+[runs/eco_7.rst](runs/eco_7.rst)), gives **SIGNOFF PASS** for mynah_fbc: 28 checks pass, and frozen, antenna,
+rebuilt, levels, faults and record had nothing to judge (the command's reasons are in the run's log). The pending
+list is empty. The one item open after signoff_7, the slew at `place9580/A` (332.8 ps at SS against 320 ps), is
+closed: the ECO now buffers a load over 60 um from its driver half-way along its branch, and after the full route no
+pin is over its limit in any mode or corner.
 
-- electrical: one pin over the 320 ps slew limit in every mode, `place9580/A`, at 332.8 ps at SS, 322.6 ps at TT and
-  322.5 ps at FF. It sits at the far end of a 120 um branch of `net9581`. The ECO's SS session sized the driver up,
-  and estimated the pin under 305 ps on the old wires. The full route after the ECO drew that branch again, and the
-  wire, not the driver, sets the slew there. Since that run the ECO buffers a load over 60 um from its driver half-way
-  along its branch (commit after signoff_7; tried on eco_6's routed database, one far load buffered). That has not
-  yet gone through a full route and a sign-off run; one ECO route takes 2 h 34 min here.
+Setup and hold are met at SS, TT and FF in FUNC_HI, FUNC_LO and SHIFT on the sign-off's extraction (worst setup
++10.1 ps at FUNC_HI SS, worst hold +7.6 ps at SHIFT FF). The own checks on the same database pass (table below), and
+so do the views read-back in both functional modes at SS, TT and FF (views_check_6) and the clock switch on the timed
+netlist at SS and FF (clock_switch_sdf_6).
 
-Timing is met: setup and hold pass at SS, TT and FF in FUNC_HI, FUNC_LO and SHIFT on the sign-off's extraction (worst
-setup +15.7 ps, worst hold +7.2 ps). gatesim passes 24 of 24 on the final netlist, so the bench fix of commit b966bb7
-holds (signoff_6 had failed there with seed 2; run gatesim_seed_1). Every other check passes, among them DRC, LVS,
-routing, IR drop, the clock-pin slew, equivalence, the rtl check, crossings, mutants and coverage; the die is within
-the outline goal. The own checks on the same database pass (table below), and so do the views read-back in both
-functional modes at SS, TT and FF (views_check_5) and the clock switch on the timed netlist at SS and FF
-(clock_switch_sdf_5). The views are not committed and are not a release.
-
-`make signoff` has not run from a clean checkout as one command: signoff_7 reused the build folder of run route_6
-(stages are redone only when their inputs' content changes); from an empty folder the chain to the detailed route
-took 4 h 44 min (route_6) and the rest of the target about 5 h 20 min (signoff_7). Release 1.0 is not made. The mutant
+`make signoff` has not run from a clean checkout as one command: signoff_8 reused the build folder of run route_6
+(stages are redone only when their inputs' content changes, so the ECO and everything after it ran again because
+`flow/eco_corner.tcl` changed); from an empty folder the chain to the detailed route took 4 h 44 min (route_6) and
+the rest of the target about 5 h 40 min (signoff_8), more than one working session here. `signoff run --release` has
+not run, so release 1.0 is not made and not tagged; the hand-off views of signoff_8's database are committed in
+[views/](views/README.rst) for it, and the sign-off configuration now compares them with the built ones. The mutant
 for review finding R2 still survives (doc/verification.rst). Figures that involve the SRAMs rest on their
 typical-only views and are estimates.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst +15.7 ps (FUNC_HI SS) | signoff_7, slack |
-| Hold, SS, TT and FF | no negative slack | met at SS, TT and FF in all three modes; worst +7.2 ps | signoff_7, slack |
-| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 369.3 ps and 60.0 ps (FUNC_HI), 370.0 ps and 60.0 ps (FUNC_LO) | `make final-clocks` on signoff_7's database |
-| fclk tree | insertion 350 ps, skew 80 ps | 309.9 ps and 70.7 ps | `make final-clocks` on signoff_7's database |
-| Clock-pin slew at TT | 60 ps | 43.5 ps | signoff_7, clocks |
-| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 347.9 ps, worst spread 100.8 ps (both modes) | `make final-gray` on signoff_7's database |
-| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner; shortest pulses 482 ps (SS) and 493 ps (FF) through 18 switches on the timed netlist | signoff_7, slack; clock_switch_sdf_5 |
-| SLVT share | at most 35% of cells | 7.03% of standard cells (7,200 of 102,486) | `make final-slvt` on signoff_7's database |
-| Static IR drop | 3% per rail | VDD 2.12% (13.4 mV), VSS 2.23% (14.0 mV), fed at a 50 um bump array (plan, Power) | signoff_7, ir |
-| Power, workload at 1.0 GHz | | 98.17 mW at SS on the workload run (signoff_7); the split, from signoff_6's figure of the same total: 77.3 mW in the SRAMs (their Liberty and the specification's figures) and 9.95 mW in the clock network; an estimate | signoff_7, power; signoff_6 |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | 1 pin over 320 ps in every mode (place9580/A: 332.8 ps at SS, 322.6 ps at TT, 322.5 ps at FF); capacitance and port buffers pass. Open, in signoff/pending | signoff_7, electrical |
-| Routing | no violation | 0 violations, 773,233 um of wire, 1,035,337 vias after the ECO's full route; routing, DRC (windows drawn by the command) and LVS checks pass | eco_6, signoff_7 |
-| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_7 |
-| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_7 |
-| Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 109,985 placed cells after the trees and the repair at global route (6,142 of them hold buffers) | signoff_6; grt_4 |
-| Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_7, goals |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | signoff_7, mutants |
-| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_7, coverage |
-| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x`, beside signoff_7 |
-| Scan shift through every chain | | 16 of 16 chains | `make scan-shift` on signoff_7's database |
+| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst +10.1 ps (FUNC_HI SS) | signoff_8, slack |
+| Hold, SS, TT and FF | no negative slack | met at SS, TT and FF in all three modes; worst +7.6 ps (SHIFT FF, output hold at `reg_rdata[31]`) | signoff_8, slack |
+| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 369.6 ps and 61.0 ps (FUNC_HI), 370.4 ps and 61.0 ps (FUNC_LO) | `make final-clocks` on signoff_8's database |
+| fclk tree | insertion 350 ps, skew 80 ps | 308.5 ps and 69.8 ps | `make final-clocks` on signoff_8's database |
+| Clock-pin slew at TT | 60 ps | 45.3 ps | signoff_8, clocks |
+| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 347.8 ps, worst spread 114.1 ps (both modes) | `make final-gray` on signoff_8's database |
+| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner; shortest pulses 482 ps (SS) and 493 ps (FF) through 18 switches on the timed netlist | signoff_8, slack; clock_switch_sdf_6 |
+| SLVT share | at most 35% of cells | 7.02% of standard cells (7,199 of 102,490) | `make final-slvt` on signoff_8's database |
+| Static IR drop | 3% per rail | VDD 2.12% (13.4 mV), VSS 2.23% (14.0 mV), fed at a 50 um bump array (plan, Power) | signoff_8, ir |
+| Power, workload at 1.0 GHz | | 98.17 mW at SS on the workload run; an estimate (the SRAMs' power rests on their Liberty and the specification's figures) | signoff_8, power |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit in any mode or corner (19 of 19 items); the ECO buffers a load over 60 um from its driver half-way along its branch (run eco_7) | signoff_8, electrical |
+| Routing | no violation | 0 violations, 773,314 um of wire, 1,034,754 vias after the ECO's full route; routing, DRC (windows drawn by the command) and LVS checks pass | eco_7, signoff_8 |
+| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_8 |
+| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_8 |
+| Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 109,985 placed cells after the trees and the repair at global route (6,142 of them hold buffers) | signoff_8; signoff_6; grt_4 |
+| Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_8, goals |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | signoff_8, mutants |
+| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_8, coverage |
+| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x` on the RTL, beside signoff_8 |
+| Scan shift through every chain | | 16 of 16 chains | `make scan-shift` on signoff_8's database |
 
 LANES stays 4. The fetch sequencer and line history are written for four pixels a cycle only (LANES = 2 and 3 are
 not implemented there), and narrowing the compressor and decompressor to LANES = 2 would leave an estimated 80,303
@@ -94,7 +90,7 @@ must be installed. rumur (Debian package) is needed only for `make model`.
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `pdn`, `scan`, `place` | flow stages into `build/flow/`; a stage is redone only when its inputs' content changes |
 | `make cts`, `clocks`, `global-route`, `route`, `eco` | the planned core tree and the other trees with their repair and SHIFT balance, the tree report against the clocking targets, global routing with timing repair on its parasitics, detailed routing, the timing ECO on the routed database (one corner a session), the block routed again from the guides after it, and the metal-free threshold-swap stage (`make eco-vt`) |
-| `make final`, `views`, `doc-image`, `unit-image` | fill, final database, netlists and GDS; the hand-off views in `build/views/`; the routed picture and the unit picture |
+| `make final`, `views`, `release-views`, `doc-image`, `unit-image` | fill, final database, netlists and GDS; the hand-off views in `build/views/`; their copy into `views/` for a release (after `make views`); the routed picture and the unit picture |
 | `make final-checks` | stage timing at SS, TT and FF, the trees, the Gray buses, the SLVT share and the scan shift on the final database |
 | `make slvt-share`, `gray-spread`, `check-floorplan`, `early` | the SLVT share and Gray buses on the tree's database, the floorplan check, `signoff run --early` on the placed database |
 
