@@ -115,7 +115,10 @@ Hand-off views
 
 ``make views`` writes the block's views from the final database into ``build/views``. Each timing model is
 written in an OpenROAD session of its own, one corner a session, because with several corners loaded the fast
-model takes the slow clock-to-output.
+model takes the slow clock-to-output. ``make release-views`` copies the abstract, the timing models, the SDC files and the
+netlist into ``views/``, where release 1.0 commits them; the sign-off run compares them with the ones just built
+(run release_1: equal). The GDS and the SPEF files are built, not committed; the release notes give the SHA-256 sum
+of each file of release 1.0.
 
 .. list-table::
    :header-rows: 1

@@ -365,3 +365,6 @@ Other runs
   small block (not yet on this one).
 * :doc:`route_6 <route_6>`: the chain again from an empty build folder, synthesis to the detailed route; it repeats
   grt_4 and route_5 to the figure.
+* :doc:`release_1 <release_1>`: ``signoff run --release`` on the database and views of run signoff_8: SIGNOFF PASS,
+  30 checks passed, the committed views equal to the built ones, the figures within 2% of ``runs/signoff.csv``
+  (release 1.0, doc/release.rst).

@@ -1,0 +1,151 @@
+Release 1.0
+===========
+
+Version 1.0 of Mynah-FBC is the block as routed, extracted and signed off in run signoff_8 and judged again by
+``signoff run --release`` in run release_1. This page says what the release is, what was run for it and what was
+not, and what stays open.
+
+What 1.0 is
+-----------
+
+- **Source**: the commit tagged ``v1.0``. Its RTL, constraints and flow scripts are those of commit 2de66f5, from
+  which run signoff_8 built the database; the commits between the two add only the committed views, their copy
+  target (``make release-views``, which builds nothing) and run records, so every stage's input hash is the same.
+- **Database**: ``build/flow/6_final.odb`` of ``make signoff THREADS=8`` of commit 2de66f5 (run signoff_8). Its
+  stages up to the detailed route (``5_route.odb``) were reused by content hash from the build folder of run
+  route_6, which had built them from an empty folder with the same scripts; the timing ECO, its full route from the
+  guides and its threshold swaps ran in signoff_8 (run eco_7). 190.62 um by 228.42 um (43,541 um2), 102,490
+  standard cells and 13 SRAM macros.
+- **Views**: the abstract, the six timing models (FUNC_HI and FUNC_LO at SS, TT and FF), the three SDC files and the
+  netlist are committed in ``views/``; ``make views`` builds them from the database, and run release_1 found the
+  committed files equal to the built ones (the command's ``rebuilt`` check, 11 of 11). The GDS and the SPEF files are
+  not committed for their size; ``make views`` builds them. Their contents and limits are in the integration notes
+  (Hand-off views). The GDS holds the 13 SRAM macros as empty cells, because the kit has no layout for them.
+
+SHA-256 sums of the views and the database of 1.0, as built in run signoff_8 and read in run release_1::
+
+    ef336cd45d9900c1a719383b832f2d407c82a769258c5328493730d5b3010905  mynah_fbc.gds
+    37c430bedd8cfd14428a1f63e01d5c7a1e7987307e480265c5f3c705e81a561e  mynah_fbc_ss.spef
+    ed1c62d435c6bb75580eba080d09a3ed69ddac17efa273d9cb9b220d97f84487  mynah_fbc_tt.spef
+    b0e883aeb84c6ff14bdc9d5acf747ca00198b560c390b10f50fb140c65f2401a  mynah_fbc_ff.spef
+    67a5153c8e52083453f1fdee7502c942c8faeaab19faf09a7aa04de7961af0ff  mynah_fbc.lef
+    fcf169d20c807a5ea0e8c6051c61adb026cb4eebb6a281a10b4a0dd37b45f8c2  mynah_fbc_func_hi_ss.lib
+    667add1139b3db7a3c9de4849b98b2644606d23dd96c1a9f9d8e7df754e2638d  mynah_fbc_func_hi_tt.lib
+    4ec35f93605723d3e22b3991ce53ca82ba7843e50d12577988c27a2d12a49830  mynah_fbc_func_hi_ff.lib
+    0a6e5dd832c98f76cdf380edd91c0bca733cc1a7d6e4ee0d023acfbb36b204be  mynah_fbc_func_lo_ss.lib
+    86616607723b934601d67bade3375acb654850822518a494cda7377238e91afc  mynah_fbc_func_lo_tt.lib
+    1727a53c60348006b5be156cbe89bba9d4905751bfe841f4392527b13a4d45e2  mynah_fbc_func_lo_ff.lib
+    d24bb8174c54034f7b2899046101b99f546004b97d58d37948db8e7d651b906e  mynah_fbc_func_hi.sdc
+    e429ef3df86f9928677b957de36d3d7b865791b404676a81a4d42ed7d014497f  mynah_fbc_func_lo.sdc
+    df6d45d6e9e08a48c3467b985f9329e5e7be960c13e6afe74a4b02933d93c524  mynah_fbc_shift.sdc
+    6d90db0a788c0d1d56758fd653830af87464cb67d37de96777c96ab56867898a  mynah_fbc.v
+    bc9ad8b7e728498e8d0a0d34c9683fd9594f0c5f9d6ea92c1deb1613178c007f  6_final.odb
+
+Figures
+-------
+
+From run signoff_8 (``runs/signoff_8.rst``) and run release_1 (``runs/release_1.rst``), on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - 1.0
+   * - Setup, SS, TT and FF, FUNC_HI, FUNC_LO and SHIFT
+     - no negative slack
+     - met everywhere; worst +10.1 ps (FUNC_HI SS)
+   * - Hold, SS, TT and FF, all three modes
+     - no negative slack
+     - met everywhere; worst +7.6 ps (SHIFT FF, output hold at ``reg_rdata[31]``)
+   * - Core tree from either PLL pin (own check)
+     - 400 ps insertion, 80 ps skew
+     - 369.6 / 61.0 ps (FUNC_HI), 370.4 / 61.0 ps (FUNC_LO)
+   * - ``fclk`` tree (own check)
+     - 350 ps, 80 ps
+     - 308.5 / 69.8 ps
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 45.3 ps
+   * - Gray pointer buses (own check)
+     - 600 ps a bit, 250 ps spread
+     - 347.8 ps, 114.1 ps
+   * - Static IR drop
+     - 3% a rail
+     - VDD 2.12%, VSS 2.23% (14.0 mV)
+   * - SLVT share (own check)
+     - 35% of cells
+     - 7.02%
+   * - Power, workload at 1.0 GHz
+     - none
+     - 98.17 mW, an estimate (77.3 mW of it the SRAMs)
+   * - Routing, DRC, LVS
+     - no violation
+     - 0 router violations, 773,314 um of wire, 1,034,754 vias; the command's DRC ran on 92 of the die's 460
+       windows, which it draws, and its LVS traced the metal to the cells' pins without device extraction (the kit
+       has no LVS deck)
+   * - Die
+     - 43,554 um2
+     - 190.62 um by 228.42 um, 43,541 um2
+   * - Compression and expansion throughput
+     - 980 pixels a lane per 1000 core cycles
+     - 991.9 and 991.1
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 27 of 30, 17 of 20
+   * - Coverage
+     - 90% of lines and of branches
+     - 99.2%, 98.7%
+   * - Gate-level runs, scan shift, reset check
+     - all pass
+     - 24 of 24; 16 of 16 chains (own check); 20 of 20 (own check)
+   * - Views read back (own check, views_check_6)
+     - 5 ps or 2% an arc
+     - 4,092 arcs in each of six modes and corners, none out of tolerance; worst -5.5 ps, an estimate
+   * - Clock switch on the timed netlist (own check, clock_switch_sdf_6)
+     - no pulse under 450 ps, pixels matched
+     - shortest pulse 482 ps (SS), 493 ps (FF); four frames matched
+
+Figures that involve the SRAM macros (the power, the setup and hold of paths through them, and the timing models'
+arcs through them) rest on the SRAMs' typical-only timing views and are estimates.
+
+What was run
+------------
+
+- Run signoff_8: ``make signoff THREADS=8`` of commit 2de66f5 on route_6's build folder: the ECO (run eco_7), the
+  final database, the GDS and the views, ``signoff run signoff/mynah_fbc.toml -j 8 --record`` (SIGNOFF PASS, 28
+  checks passed, pending list empty) and the reset check. ``runs/signoff.csv`` holds its figures.
+- Run release_1: ``signoff run signoff/mynah_fbc.toml --release -j 8`` on the same database and views, with the
+  committed ``views/`` compared with the built ones and the figures compared with ``runs/signoff.csv``.
+- The own checks on the same database: stage timing at SS, TT and FF in all three modes, the core and ``fclk``
+  trees, the Gray buses, the SLVT share, the scan shift through all 16 chains and the four-state reset check (run
+  signoff_8's record).
+- The views read back as an integrator would, both functional modes at SS, TT and FF (run views_check_6,
+  integration notes), and the clock switch during refetch on the final netlist with SDF delays at SS and FF (run
+  clock_switch_sdf_6, verification notes).
+
+What was not run
+----------------
+
+- ``make signoff`` from a clean checkout as one command. From an empty build folder the chain to the detailed route
+  takes 4 h 44 min (run route_6) and the rest of the target about 5 h 40 min (run signoff_8), about 10 h 20 min in
+  all, longer than one working session here. Run clean_1
+  started it from a clean checkout of commit a897120 in an empty build folder beside the release run; when 1.0 was
+  recorded, every stage database it had written through the global route and its repair (``5_2_grt.odb``) was
+  byte for byte equal to route_6's, except the intermediate ``5_cts_func.odb``, whose successor ``5_cts.odb`` is
+  equal again. It cannot reach the end of the target within the session; its record is ``runs/clean_1.rst`` once
+  it is written.
+- The clock switch on the timed netlist at TT: only the SS and FF SDF files were simulated.
+- The flow's own ``make lvs``, which fails as installed; the sign-off command's ``lvs`` check is the layout-versus-
+  schematic check of this release.
+- Antenna rules: the kit has none, and the command's ``antenna`` check has nothing to judge.
+
+Open items
+----------
+
+- Issue 8's condition of one ``make signoff`` from a clean checkout, above.
+- Six mutants survive the bench (27 of 30 over all modules, 17 of 20 in control, against bars of 26 and 14),
+  among them the lookup that no longer compares with snoops queued behind the FIFO head (review finding R2); the
+  verification notes (Surviving mutants and known weaknesses) give the reason for each.
+- LANES = 2 and 3 are not implemented in the fetch sequencer and the line history; 1.0 is LANES = 4.
+- Figures resting on the typical-only SRAM views are estimates, as above.

@@ -22,32 +22,32 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-The design is signed off at run signoff_8: `make signoff THREADS=8` of commit 2de66f5 on the build folder of run
-route_6, with the ECO of run eco_7 routed (records in [runs/signoff_8.rst](runs/signoff_8.rst) and
-[runs/eco_7.rst](runs/eco_7.rst)), gives **SIGNOFF PASS** for mynah_fbc: 28 checks pass, and frozen, antenna,
-rebuilt, levels, faults and record had nothing to judge (the command's reasons are in the run's log). The pending
-list is empty. The one item open after signoff_7, the slew at `place9580/A` (332.8 ps at SS against 320 ps), is
-closed: the ECO now buffers a load over 60 um from its driver half-way along its branch, and after the full route no
-pin is over its limit in any mode or corner.
+Release 1.0 (tag `v1.0`, [doc/release.rst](doc/release.rst)) is the database of run signoff_8, judged by
+`signoff run --release` in run release_1: **SIGNOFF PASS** for mynah_fbc, 30 checks passed, pending list empty,
+nothing left unrun; frozen, antenna, levels and faults had nothing to judge (the command's reasons are in
+[runs/release_1.rst](runs/release_1.rst)). The release run also found the committed views in [views/](views/README.rst)
+equal to the ones that `make views` built (rebuilt, 11 of 11) and its figures within 2% of `runs/signoff.csv`
+(record, 21 of 21).
 
-Setup and hold are met at SS, TT and FF in FUNC_HI, FUNC_LO and SHIFT on the sign-off's extraction (worst setup
-+10.1 ps at FUNC_HI SS, worst hold +7.6 ps at SHIFT FF). The own checks on the same database pass (table below), and
-so do the views read-back in both functional modes at SS, TT and FF (views_check_6) and the clock switch on the timed
-netlist at SS and FF (clock_switch_sdf_6).
+The database comes from `make signoff THREADS=8` of commit 2de66f5 on the build folder of run route_6, with the ECO
+of run eco_7 routed (records in [runs/signoff_8.rst](runs/signoff_8.rst) and [runs/eco_7.rst](runs/eco_7.rst)),
+which gave SIGNOFF PASS with 28 checks passed. Setup and hold are met at SS, TT and FF in FUNC_HI, FUNC_LO and SHIFT
+on the sign-off's extraction (worst setup +10.1 ps at FUNC_HI SS, worst hold +7.6 ps at SHIFT FF). The own checks
+on the same database pass (table below), and so do the views read-back in both functional modes at SS, TT and FF
+(views_check_6) and the clock switch on the timed netlist at SS and FF (clock_switch_sdf_6).
 
-`make signoff` has not run from a clean checkout as one command: signoff_8 reused the build folder of run route_6
-(stages are redone only when their inputs' content changes, so the ECO and everything after it ran again because
-`flow/eco_corner.tcl` changed); from an empty folder the chain to the detailed route took 4 h 44 min (route_6) and
-the rest of the target about 5 h 40 min (signoff_8), more than one working session here. `signoff run --release` has
-not run, so release 1.0 is not made and not tagged; the hand-off views of signoff_8's database are committed in
-[views/](views/README.rst) for it, and the sign-off configuration now compares them with the built ones. The mutant
-for review finding R2 still survives (doc/verification.rst). Figures that involve the SRAMs rest on their
-typical-only views and are estimates.
+Open: `make signoff` has not run from a clean checkout as one command. signoff_8 reused the build folder of run
+route_6 (stages are redone only when their inputs' content changes); from an empty folder the chain to the detailed
+route takes 4 h 44 min (route_6) and the rest of the target about 5 h 40 min (signoff_8), more than one working
+session here. Run clean_1, from a clean checkout of commit a897120 in an empty folder, wrote its stage databases
+through the global route byte for byte equal to route_6's, all but one intermediate (doc/release.rst). The mutant for review finding R2 and
+five others still survive (doc/verification.rst). Figures that involve the SRAMs rest on their typical-only views
+and are estimates.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst +10.1 ps (FUNC_HI SS) | signoff_8, slack |
-| Hold, SS, TT and FF | no negative slack | met at SS, TT and FF in all three modes; worst +7.6 ps (SHIFT FF, output hold at `reg_rdata[31]`) | signoff_8, slack |
+| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst +10.1 ps (FUNC_HI SS) | signoff_8 and release_1, slack |
+| Hold, SS, TT and FF | no negative slack | met at SS, TT and FF in all three modes; worst +7.6 ps (SHIFT FF, output hold at `reg_rdata[31]`) | signoff_8 and release_1, slack |
 | Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 369.6 ps and 61.0 ps (FUNC_HI), 370.4 ps and 61.0 ps (FUNC_LO) | `make final-clocks` on signoff_8's database |
 | fclk tree | insertion 350 ps, skew 80 ps | 308.5 ps and 69.8 ps | `make final-clocks` on signoff_8's database |
 | Clock-pin slew at TT | 60 ps | 45.3 ps | signoff_8, clocks |
