@@ -130,11 +130,12 @@ What was not run
 - ``make signoff`` from a clean checkout as one command. From an empty build folder the chain to the detailed route
   takes 4 h 44 min (run route_6) and the rest of the target about 5 h 40 min (run signoff_8), about 10 h 20 min in
   all, longer than one working session here. Run clean_1
-  started it from a clean checkout of commit a897120 in an empty build folder beside the release run; when 1.0 was
-  recorded, every stage database it had written through the global route and its repair (``5_2_grt.odb``) was
-  byte for byte equal to route_6's, except the intermediate ``5_cts_func.odb``, whose successor ``5_cts.odb`` is
-  equal again. It cannot reach the end of the target within the session; its record is ``runs/clean_1.rst`` once
-  it is written.
+  started it from a clean checkout of commit a897120 in an empty build folder beside the release run and was
+  stopped after 5 h 25 min, once the ECO's four repair sessions had ended: every stage database it wrote through
+  the detailed route and those sessions is byte for byte equal to the one that the release's database was built
+  from, except the intermediate ``5_cts_func.odb`` (one instance mirrored differently), whose successor
+  ``5_cts.odb`` is equal again (``runs/clean_1.rst``). The ECO's full route, the final database, the views and the
+  sign-off run were not run from the clean checkout.
 - The clock switch on the timed netlist at TT: only the SS and FF SDF files were simulated.
 - The flow's own ``make lvs``, which fails as installed; the sign-off command's ``lvs`` check is the layout-versus-
   schematic check of this release.

@@ -368,3 +368,6 @@ Other runs
 * :doc:`release_1 <release_1>`: ``signoff run --release`` on the database and views of run signoff_8: SIGNOFF PASS,
   30 checks passed, the committed views equal to the built ones, the figures within 2% of ``runs/signoff.csv``
   (release 1.0, doc/release.rst).
+* :doc:`clean_1 <clean_1>`: ``make signoff`` from a clean checkout of a897120 in an empty build folder, stopped after
+  the ECO's repair sessions (5 h 25 min); every stage database but one intermediate byte for byte equal to the
+  release's build.

@@ -40,7 +40,8 @@ Open: `make signoff` has not run from a clean checkout as one command. signoff_8
 route_6 (stages are redone only when their inputs' content changes); from an empty folder the chain to the detailed
 route takes 4 h 44 min (route_6) and the rest of the target about 5 h 40 min (signoff_8), more than one working
 session here. Run clean_1, from a clean checkout of commit a897120 in an empty folder, wrote its stage databases
-through the global route byte for byte equal to route_6's, all but one intermediate (doc/release.rst). The mutant for review finding R2 and
+through the detailed route and the ECO's repair sessions byte for byte equal to those that the release's database was
+built from, all but one intermediate; it was stopped there, 5 h 25 min in ([runs/clean_1.rst](runs/clean_1.rst)). The mutant for review finding R2 and
 five others still survive (doc/verification.rst). Figures that involve the SRAMs rest on their typical-only views
 and are estimates.
 
