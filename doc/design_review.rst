@@ -29,7 +29,7 @@ First review
      - The line is computed before the FIFO write, and lookups compare L with every queued or in-flight line S
        (S = L or L - 1 reads INVALID).
      - bench ``snoop_fifo`` (the FIFO full with lookups of the snooped lines, and a snoop queued behind filler
-       snoops when its line is rechecked); table pipeline model
+       snoops when its line is rechecked or looked up first in a frame); table pipeline model
    * - R3
      - A snoop stream at one per ``fclk`` takes every table slot, starving lookups until the plane underruns.
      - high

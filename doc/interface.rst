@@ -204,9 +204,11 @@ Plane output
      - with the first beat of a frame
 
 The plane port is synchronous to ``pln_clk``. A beat transfers on a rising edge with ``pln_valid`` and ``pln_ready``
-high; once raised, ``pln_valid`` and the data are held until the transfer. Lines are sent in order from line 0, and
-pixels left to right. A pixel is ARGB8888 as stored in memory: [7:0] blue, [15:8] green, [23:16] red, [31:24] alpha.
-A frame abandoned by a reset is not completed; the next beat after the reset carries ``pln_frame_start``.
+high; once raised, ``pln_valid`` and the data are held until the transfer. While ``pln_valid`` is low,
+``pln_line_end`` and ``pln_frame_start`` are low too, except during a reset and in the first four ``pln_clk`` cycles
+after its release. Lines are sent in order from line 0, and pixels left to right. A pixel is ARGB8888 as stored in
+memory: [7:0] blue, [15:8] green, [23:16] red, [31:24] alpha. A frame abandoned by a reset is not
+completed, and the next beat after the reset carries ``pln_frame_start``.
 
 Memory fabric
 -------------

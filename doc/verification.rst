@@ -11,8 +11,11 @@ Bench runs
 
 Every run checks the plane output against the model bit for bit, every slot write against the model's slot bytes,
 the handshake rules on every port, that no port takes a transfer while its own reset is asserted, and the
-pass-through bus bit for bit. Most runs add random plane back-pressure and fabric returns out of order, 20 to 160
-``fclk`` cycles after the request.
+pass-through bus bit for bit. It also checks that ``pln_line_end`` and ``pln_frame_start`` are low at every rising
+edge of ``pln_clk`` at which ``pln_valid`` is low, except while a reset is asserted and in the first four ``pln_clk``
+cycles after the last release, and it starts with the first reset, because a netlist starts from random states.
+Most runs add random plane back-pressure and fabric returns out of order, 20 to 160 ``fclk`` cycles after the
+request.
 
 .. list-table::
    :header-rows: 1
@@ -27,10 +30,12 @@ pass-through bus bit for bit. Most runs add random plane back-pressure and fabri
        case on a 256-pixel plane (S1), and a one-line plane whose slot acknowledgment is held past the next frame start
        (model finding M2)
    * - ``snoop_fifo``
-     - the snoop FIFO full with lookups of the snooped lines (R2), one snoop per ``fclk`` into one table macro in
-       FUNC_LO (S3), and a snoop queued behind filler snoops when its line is rechecked (R2): the last block of the
-       line above is held, and a snoop taken no later than 13 core cycles less 5 ``fclk`` after that block returns
-       must make the line fetched again raw
+     - the snoop FIFO full with lookups of the snooped lines (R2), and one snoop per ``fclk`` into one table macro in
+       FUNC_LO (S3). Two cases queue a snoop behind filler snoops (R2). At the first lookup of frame 1 the
+       acknowledgment of the last slot of frame 0 is held until 5 ``fclk`` plus 3 core cycles after a snoop of line 0
+       is taken, and lines 0 and 1 must be fetched raw. At a recheck the last block of the line above is held, and a
+       snoop taken no later than 13 core cycles less 5 ``fclk`` after that block returns must make the line fetched
+       again raw
    * - ``snoop_stream``
      - one snoop per ``fclk`` over 37 lines during refetch in FUNC_LO (R3, findings P1 and P2); the plane must be fed at
        3000 pixels per 1000 core cycles or more; then one frame of a 646-line plane, whose lines from 640 on are the
@@ -48,7 +53,8 @@ pass-through bus bit for bit. Most runs add random plane back-pressure and fabri
      - CLK_SEL switched both ways during sustained refetch, no pixel lost or repeated at ``pln_clk`` (R6)
    * - ``odd_widths``
      - 1680 pixels at a stride of 6784 B (R7), and widths of 1284, 1400 and 1292 pixels, whose word counts mod 4 are
-       1, 2 and 3 (S6)
+       1, 2 and 3 (S6), then a fabric reset while the plane is stopped two beats before a line end of the
+       1292-pixel plane
    * - ``registers``
      - the four-phase protocol, reserved bits, unmapped addresses, a register write against a frame start, and a
        scan-mode segment on ``tclk``
@@ -72,6 +78,27 @@ cc6bfca and is caught. The runs took 66.6 s of simulation on a heavily loaded ma
 bench before on that machine, the 646-line plane (about 41,000 core cycles) doubles the time of ``snoop_stream`` and
 the recheck case adds under 1 s to ``snoop_fifo``. The bench before took 36.9 s at a lighter load (``tb/run.sh`` on commit
 f0f8951), so the whole bench is estimated at about 40 s there.
+
+Run mutants_4 (2026-12-23, working tree of 199672e) is ``signoff run --only bench,coverage,mutants`` on the bench
+with the first-lookup case of ``snoop_fifo``. The twelve runs pass, coverage is 99.2% of lines and 98.7% of
+branches, and 27 of 30 mutants over all modules and 17 of 20 in control logic are caught, with the same six
+survivors as run mutants_2. Run mutants_3, the mutant check alone on the bench before, gave the same figures. The
+new case passes on the RTL and leaves the lookup mutant of review finding R2 standing, for the reason given under
+the survivors below. The twelve runs took 34.7 s of simulation in run mutants_4. ``tb/run.sh`` gave 38.0 s against
+37.1 s for the bench before, at different loads of the machine, with ``snoop_fifo`` at 5.1 s against 4.9 s.
+
+Run mutants_5 (2026-12-23, working tree of 199672e) is ``signoff run --only bench,coverage,mutants`` on the bench
+with the marker check of the plane sink and a fabric reset at the end of ``odd_widths``. The twelve runs pass,
+coverage is 99.2% of lines and 98.7% of branches, and 27 of 30 mutants over all modules and 18 of 20 in control
+logic are caught. The mutant of the plane queue's line end while the queue is empty is now caught. It shows when a
+reset returns the queue's head to entry 0 while that entry, whose storage takes no reset, holds a line end. The
+mutant check starts every flop at one, so the marker check fails there at 71.5 ns in ``workload``. From a start at
+zero no run before had a line end in entry 0 at a reset, because every reset after bring-up came on a plane whose
+lines are a multiple of four beats. The new case stops the plane two beats before a line end of the 1292-pixel plane
+that lands in entry 0 and then resets the fabric domain alone. A copy of the RTL with the mutant fails there and
+passes the other eleven runs from a start at zero, and the RTL passes all twelve runs from a start at one and from
+three random starts. The case adds 6 us of simulated time and about 0.45 s to ``odd_widths``. The twelve runs took
+36.1 s of simulation against 34.7 s in run mutants_4, and ``tb/run.sh`` gave 40.2 s on a heavily loaded machine.
 
 The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
 checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the
@@ -254,7 +281,7 @@ estimates. The pulse widths at the root do not involve the SRAMs.
 Surviving mutants and known weaknesses
 --------------------------------------
 
-Run mutants_2 leaves three of the 30 mutants drawn over all modules and three of the 20 drawn in control logic. The
+Run mutants_5 leaves three of the 30 mutants drawn over all modules and two of the 20 drawn in control logic. The
 table gives the reason that no run catches each survivor, followed by the known weaknesses of the bench.
 
 .. list-table::
@@ -263,14 +290,19 @@ table gives the reason that no run catches each survivor, followed by the known 
    * - Survivor or weakness
      - Why it stands
    * - a lookup that no longer compares with snoops behind the FIFO head (``fbc_segment_table``)
-     - The bench can hold a lookup to a snoop only when the ports show that the lookup came after the snoop entered
-       the lookups' view. The earliest such lookup is the recheck, which the specification places 16 core cycles
-       after the last beat of the line above leaves the return buffer. In ``snoop_fifo`` the RTL makes that recheck
-       about 31 core cycles after the held block returns, while a snoop taken within the bound leaves the FIFO for
-       the table about 22 ns after it is taken (FUNC_LO, with about four filler snoops ahead of it in the core's
-       view; both measured once with probes in a copy of the RTL). The table is marked by the time of the recheck,
-       so the comparison with queued lines never gives the answer. The first lookup of a frame and the lookup after a rewind have looser bounds. The table pipeline
-       model checks the comparison.
+     - The bench can hold a lookup to a snoop only when the ports show that the lookup came 5 ``fclk`` plus 3 core
+       cycles or more after the snoop was taken. The recheck comes 16 core cycles or more after the last beat of the
+       line above leaves the return buffer, and the first lookup of a frame comes after the acknowledgment of the
+       last slot of the frame before. In ``snoop_fifo`` (FUNC_LO) the RTL makes the recheck 50.4 to 51.1 ns after
+       the held block returns and the first lookup of frame 1 21.2 ns after the held acknowledgment, so a snoop that
+       the specification puts in view at either lookup was taken at least 32 ns before it. A snoop taken behind
+       filler snoops leaves the FIFO for the table 20.6 to 21.8 ns after it is taken. No stimulus closes the gap. In
+       the first-lookup case the snoop of line 0 is the eighth of the eight snoops that the FIFO and its ``fclk``
+       pipeline hold, with one more filler at the head, and the fillers' odd-line marks take the table every other
+       core cycle, the slowest rate of marks alone. It still leaves 20.9 ns after it is taken. The lookups after a
+       rewind follow a drain whose last return crosses the same path as the recheck, and the first of them is of the
+       rewound segment, which is fetched raw in any case. All figures were measured with probes in a copy of the RTL.
+       The table pipeline model checks the comparison.
    * - the merge of queued snoops for one line (``fbc_snoop_fifo``)
      - A burst of 400 snoops to one odd line in FUNC_LO is taken at 0.66 a ``fclk`` with the merge and at 0.39
        without it, because the mark of an odd line reads and writes two macros and issues at most every other core
@@ -288,9 +320,12 @@ table gives the reason that no run catches each survivor, followed by the known 
        (``fbc_decompressor``)
      - Only the cycle in which a discarded beat is taken changes. The ``workload`` run gives the same 3964.4 pixels
        per 1000 cycles with it, and the specification states no other rate.
-   * - the plane queue's line end while the queue is empty (``fbc_plane_out``)
-     - ``pln_line_end`` may then be high while ``pln_valid`` is low. The specification defines the signal only with a
-       beat.
+   * - ``pln_frame_start`` high while the plane queue is empty (the twin of the line-end mutant, not in the draw)
+     - A copy of the RTL with that term stuck fails only from a start that leaves a frame start in entry 0 of the
+       queue. No run resets the unit with a frame start held in entry 0, which would take up to four more frames.
+   * - the reset case of ``odd_widths``
+     - It reaches entry 0 of the plane queue by counting beats, so it rests on the queue being four entries deep. A
+       deeper queue would leave the case running without reaching that entry.
    * - an early recheck that fails but is taken as passed
      - the fetch sequencer's unit bench catches it; at the top level no run turns it into different pixels yet
    * - throughput at widths whose last segment is one group (1284, 1292 pixels)

@@ -644,6 +644,18 @@ module mynah_fbc_tb;
     end
   endtask
 
+  task automatic wait_raw_fetches(string message);
+    realtime limit;
+    limit = $realtime + 20000.0;
+    while (raw_expected.size() > 0) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail(message);
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic hold_request(logic [39:0] address, logic [39:0] alternate = address);
     u_fabric.hold_address = address[39:7];
     u_fabric.hold_alternate = alternate[39:7];
@@ -894,6 +906,67 @@ module mynah_fbc_tb;
     check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
   endtask
 
+  // The first lookup of frame 1 comes after the update of the last line is written, so after the acknowledgment of
+  // that slot's header burst, which is held until 5 fclk plus 3 core cycles after a snoop of line 0 is taken behind
+  // filler snoops. Lines 0 and 1 must then be fetched raw. The fillers mark odd lines in one macro pair that neither
+  // the lookup of line 0 nor the update of the last line reads, so both go to the table without waiting.
+  task automatic first_lookup_meets_queue(int k);
+    plane_t plane;
+    logic [39:0] address;
+    int fillers[$];
+    int next;
+    longint refused;
+    realtime window;
+    realtime taken;
+    realtime limit;
+    plane = planes[k];
+    window = 10.0 * u_clocks.fabric_half + 6.0 * (clock_b ? u_clocks.b_half : u_clocks.a_half);
+    for (int f = 7; f < plane.height; f += 10) begin
+      fillers.push_back(f);
+    end
+
+    // frame 0 delivered, its last update waiting
+    wait_ack_hold();
+    limit = $realtime + 20000.0;
+    while (u_sink.lines_done < plane.height) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail("frame 0 not delivered while its last acknowledgment was held");
+        finish_run();
+      end
+    end
+
+    // fillers until the FIFO has refused some, then line 0
+    next = 0;
+    refused = u_snoop.refused;
+    while (u_snoop.refused - refused < 16) begin
+      if (snoop_queue.size() < 2) begin
+        address = line_address(plane, fillers[next % fillers.size()]);
+        queue_snoop(address[39:6], -1);
+        next++;
+      end
+      @(posedge fclk);
+    end
+    address = line_address(plane, 0);
+    queue_snoop(address[39:6], -1);
+    wait_snoops_taken();
+    taken = u_snoop.taken_time;
+
+    // the acknowledgment once the snoop is in the lookups' view
+    raw_expected_config = k;
+    raw_expected[0] = 1;
+    raw_expected[16] = 1;
+    while ($realtime < taken + window) begin
+      @(posedge fclk);
+    end
+    @(negedge fclk);
+    u_fabric.ack_hold_armed = 0;
+    wait_raw_fetches("lines 0 and 1 were not fetched raw in the frame after the held acknowledgment");
+    $display("first lookup of frame 1: snoop of line 0 taken at %0.3f ns, acknowledgment at %0.3f ns", taken,
+             u_fabric.ack_hold_done);
+    raw_expected_config = -1;
+  endtask
+
   // Line L's recheck comes 16 core cycles or more after the last beat of line L - 1 leaves the return buffer. The
   // last block of that slot is held back, with lines up to L - 1 delivered, while filler snoops that read and write
   // one macro pair back the FIFO up. The write of L is offered delay fclk cycles after the block is back, so its
@@ -975,14 +1048,19 @@ module mynah_fbc_tb;
   task automatic run_snoop_fifo();
     int k;
     int counted;
+    logic [39:0] address;
     int recheck_lines[2] = '{36, 76};
     int recheck_delays[2] = '{0, 2};
     k = case_config("tests/cases/tall");
     u_sink.ready_percent = 90;
     u_fabric.request_ready_percent = 90;
+    address = planes[k].cbuf + 40'(8192 * (planes[k].height - 1));
+    u_fabric.ack_hold_address = address[39:5];
+    u_fabric.ack_hold_hit = 0;
+    u_fabric.ack_hold_armed = 1;
     start(k, 1);
     wait_clock_side(1);
-    wait_frames(1);
+    first_lookup_meets_queue(k);
 
     // a burst of 64 snoops for line 40 fills the snoop FIFO while its slot request waits
     hold_request(planes[k].cbuf + 40'(512 * 16 * 40), line_address(planes[k], 40));
@@ -1368,6 +1446,40 @@ module mynah_fbc_tb;
       raw += planes[k].raw;
       check_counters(u_sink.frames_done, compressed, raw, snoops_accepted);
     end
+    reset_with_line_end_queued(first + 3);
+  endtask
+
+  // The plane queue's storage takes no reset, and a reset returns its head to entry 0. The plane is stopped two
+  // beats before a line end that lands in entry 0, so a fabric reset leaves the queue empty with that line end at
+  // its head. The sink's beat count gives the entry of each beat because the run has had no reset since bring-up
+  // and every frame so far was delivered whole.
+  task automatic reset_with_line_end_queued(int k);
+    int line_beats;
+    longint line_end_beat;
+    line_beats = planes[k].width / 4;
+    line_end_beat = u_sink.beats + line_beats - 1;
+    for (int n = 0; n < 4 && line_end_beat % 4 != 0; n++) begin
+      line_end_beat += line_beats;
+    end
+    if (line_end_beat % 4 != 0) begin
+      fail($sformatf("no line end of a %0d-pixel plane lands in queue entry 0", planes[k].width));
+      return;
+    end
+
+    // stopped with the line end queued
+    u_fabric.static_config = -1;
+    start(k, 0);
+    wait (u_sink.beats == line_end_beat - 2);
+    u_sink.hold = 1;
+    repeat (40) @(posedge fclk);
+    if (!pln_valid) begin
+      fail("no plane beat waiting before the fabric reset");
+    end
+
+    reset_alone(0, 1, 0, k, 0);
+    wait_frames(1);
+    stop();
+    check_counters(u_sink.frames_since_reset, -1, -1, -1);
   endtask
 
   task automatic run_registers();

@@ -57,6 +57,7 @@ module tb_fabric (
   bit ack_hold_armed = 0;
   logic [39:5] ack_hold_address = '0;
   bit ack_hold_hit = 0;
+  realtime ack_hold_done = 0;
 
   // outstanding reads
   bit tag_busy [32];
@@ -453,6 +454,9 @@ module tb_fabric (
       end
 
       if (ack_transfer) begin
+        if (ack_burst[0] == ack_hold_address) begin
+          ack_hold_done = $realtime;
+        end
         void'(ack_due.pop_front());
         void'(ack_burst.pop_front());
         void'(ack_headers.pop_front());

@@ -60,9 +60,15 @@ module tb_plane_sink (
 
   // transfer due at the coming rising edge
   bit transfer = 0;
+  logic valid = 0;
   logic [127:0] data = '0;
   logic line_end = 0;
   logic frame_start = 0;
+
+  // markers without a beat, judged from the fifth pln_clk edge after the last reset release
+  localparam int MARKER_GRACE_EDGES = 4;
+  bit reset_acted = 0;
+  int edges_since_release = 0;
 
   initial begin
     pln_ready = 0;
@@ -329,6 +335,7 @@ module tb_plane_sink (
   always @(negedge pln_clk) begin
     pln_ready = force_ready || (!hold && random_percent(ready_percent));
     transfer = pln_valid && pln_ready;
+    valid = pln_valid;
     data = pln_data;
     line_end = pln_line_end;
     frame_start = pln_frame_start;
@@ -352,6 +359,29 @@ module tb_plane_sink (
   // time of the last reset release, for the frame restart check
   always @(posedge all_rst_n) begin
     released_time = $realtime;
+  end
+
+  // A netlist starts from a random state, so the markers are not judged before the first reset. A reset that is
+  // asserted and released between two pln_clk edges still restarts the count.
+  always @(negedge all_rst_n) begin
+    reset_acted = 1;
+    edges_since_release = 0;
+  end
+
+  always @(posedge pln_clk) begin
+    if (!all_rst_n) begin
+      edges_since_release = 0;
+    end else if (edges_since_release <= MARKER_GRACE_EDGES) begin
+      edges_since_release++;
+    end
+    if (reset_acted && edges_since_release > MARKER_GRACE_EDGES && !valid) begin
+      if (line_end) begin
+        fail("pln_line_end high while pln_valid is low");
+      end
+      if (frame_start) begin
+        fail("pln_frame_start high while pln_valid is low");
+      end
+    end
   end
 
 endmodule

@@ -12,6 +12,7 @@ module tb_snoop_source (
   bit transfer = 0;
   snoop_t current;
   longint refused = 0;
+  realtime taken_time = 0;
 
   initial begin
     fab_snp_valid = 0;
@@ -37,6 +38,7 @@ module tb_snoop_source (
   always @(posedge fclk) begin
     if (transfer && fab_rst_n) begin
       snoop_accepted(current);
+      taken_time = $realtime;
       offering = 0;
     end
     transfer = 0;
