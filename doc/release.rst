@@ -127,15 +127,12 @@ What was run
 What was not run
 ----------------
 
-- ``make signoff`` from a clean checkout as one command. From an empty build folder the chain to the detailed route
-  takes 4 h 44 min (run route_6) and the rest of the target about 5 h 40 min (run signoff_8), about 10 h 20 min in
-  all, longer than one working session here. Run clean_1
-  started it from a clean checkout of commit a897120 in an empty build folder beside the release run and was
-  stopped after 5 h 25 min, once the ECO's four repair sessions had ended: every stage database it wrote through
-  the detailed route and those sessions is byte for byte equal to the one that the release's database was built
-  from, except the intermediate ``5_cts_func.odb`` (one instance mirrored differently), whose successor
-  ``5_cts.odb`` is equal again (``runs/clean_1.rst``). The ECO's full route, the final database, the views and the
-  sign-off run were not run from the clean checkout.
+- ``make signoff`` from a clean checkout as one command, before the release. Run clean_1 started it from a clean
+  checkout of commit a897120 and was stopped after 5 h 25 min, once the ECO's repair sessions had ended, with every
+  stage database through them equal to the release's build but one intermediate (``runs/clean_1.rst``). After the
+  release, run clean_2 ran the whole target from a clean checkout of commit 199672e in an empty build folder, as
+  one command, in 4 h 21 min on a faster machine: SIGNOFF PASS with 29 checks passed, the reset check and the own
+  checks passed, and its ``6_final.odb`` has the sum above, so it is the database of 1.0 (``runs/clean_2.rst``).
 - The clock switch on the timed netlist at TT: only the SS and FF SDF files were simulated.
 - The flow's own ``make lvs``, which fails as installed; the sign-off command's ``lvs`` check is the layout-versus-
   schematic check of this release.
@@ -144,9 +141,9 @@ What was not run
 Open items
 ----------
 
-- Issue 8's condition of one ``make signoff`` from a clean checkout, above.
-- Six mutants survive the bench (27 of 30 over all modules, 17 of 20 in control, against bars of 26 and 14),
-  among them the lookup that no longer compares with snoops queued behind the FIFO head (review finding R2); the
+- Six mutants survive the bench of 1.0 (27 of 30 over all modules, 17 of 20 in control, against bars of 26 and
+  14). The bench of commit f9d0dca catches one more in control (run signoff_9, on the same database), and five
+  survive, among them the lookup that no longer compares with snoops queued behind the FIFO head (review finding R2); the
   verification notes (Surviving mutants and known weaknesses) give the reason for each.
 - LANES = 2 and 3 are not implemented in the fetch sequencer and the line history; 1.0 is LANES = 4.
 - Figures resting on the typical-only SRAM views are estimates, as above.

@@ -99,6 +99,8 @@ that lands in entry 0 and then resets the fabric domain alone. A copy of the RTL
 passes the other eleven runs from a start at zero, and the RTL passes all twelve runs from a start at one and from
 three random starts. The case adds 6 us of simulated time and about 0.45 s to ``odd_widths``. The twelve runs took
 36.1 s of simulation against 34.7 s in run mutants_4, and ``tb/run.sh`` gave 40.2 s on a heavily loaded machine.
+Run signoff_9, the whole sign-off run on this bench and the final database of run clean_2, repeated these figures
+and passed gatesim, 24 of 24, on the synthesized and the final netlist.
 
 The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
 checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the

@@ -351,6 +351,9 @@ Other runs
 * :doc:`rtl_1 <rtl_1>`: the rtl check's unpaired fetch-sequencer registers, cause and RTL fix (commit cc6bfca).
 * :doc:`ir_1 <ir_1>`: static IR drop with the macro grid and the 8.1 um top straps, on the route_2 database regridded.
 * mutants_2: the bench's new directed cases, 27 of 30 mutants and 17 of 20 in control (verification notes).
+* mutants_3, mutants_4 and mutants_5: the mutant check on the bench before, with the first-lookup case of
+  ``snoop_fifo``, and with the plane sink's marker check and the reset case of ``odd_widths``; 27 of 30 and 17, 17
+  and 18 of 20 in control (verification notes).
 * clock_switch_sdf_1: the clock switch on the timed final netlist of route_2 at SS and FF (verification notes).
 * views_check_3 and clock_switch_sdf_3: the views check and the clock switch on the timed final netlist of route_5's
   database, beside run signoff_5 (its record).
@@ -371,3 +374,8 @@ Other runs
 * :doc:`clean_1 <clean_1>`: ``make signoff`` from a clean checkout of a897120 in an empty build folder, stopped after
   the ECO's repair sessions (5 h 25 min); every stage database but one intermediate byte for byte equal to the
   release's build.
+* :doc:`clean_2 <clean_2>`: ``make signoff`` from a clean checkout of 199672e in an empty build folder, as one
+  command, in 4 h 21 min: SIGNOFF PASS (29 passed), the own checks and the reset check pass, and the final database
+  is byte for byte release 1.0's.
+* :doc:`signoff_9 <signoff_9>`: the whole sign-off run with the bench of f9d0dca on clean_2's database: SIGNOFF PASS,
+  30 checks passed, 27 of 30 mutants and 18 of 20 in control.

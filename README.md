@@ -36,14 +36,20 @@ on the sign-off's extraction (worst setup +10.1 ps at FUNC_HI SS, worst hold +7.
 on the same database pass (table below), and so do the views read-back in both functional modes at SS, TT and FF
 (views_check_6) and the clock switch on the timed netlist at SS and FF (clock_switch_sdf_6).
 
-Open: `make signoff` has not run from a clean checkout as one command. signoff_8 reused the build folder of run
-route_6 (stages are redone only when their inputs' content changes); from an empty folder the chain to the detailed
-route takes 4 h 44 min (route_6) and the rest of the target about 5 h 40 min (signoff_8), more than one working
-session here. Run clean_1, from a clean checkout of commit a897120 in an empty folder, wrote its stage databases
-through the detailed route and the ECO's repair sessions byte for byte equal to those that the release's database was
-built from, all but one intermediate; it was stopped there, 5 h 25 min in ([runs/clean_1.rst](runs/clean_1.rst)). The mutant for review finding R2 and
-five others still survive (doc/verification.rst). Figures that involve the SRAMs rest on their typical-only views
-and are estimates.
+`make signoff THREADS=8` from a clean checkout of commit 199672e in an empty build folder, run as one command
+(run clean_2, [runs/clean_2.rst](runs/clean_2.rst)), rebuilt the whole chain with the ECO in 4 h 21 min and gave
+SIGNOFF PASS with 29 checks passed; the reset check and the own checks passed, `runs/signoff.csv` was renewed to the
+same figures, and its final database is byte for byte the release's (SHA-256 `bc9ad8b7…c007f`). Run signoff_9
+([runs/signoff_9.rst](runs/signoff_9.rst)) then judged the bench of commit f9d0dca, which adds a marker check and two
+directed cases, on that database: SIGNOFF PASS, 30 checks passed, 27 of 30 mutants and 18 of 20 in control. The
+table's figures name their runs; clean_2 repeated every figure of signoff_8 on the same database.
+
+Open: five mutants survive, the one for review finding R2 among them, each with its reason in the verification notes
+(Surviving mutants and known weaknesses). The R2 mutant stood against two directed cases, at the recheck and at the
+first lookup of a frame: no lookup that the ports bound comes soon enough after a snoop that is still queued.
+Figures that involve the SRAMs rest on their typical-only views and are estimates. The command's DRC ran on 92 of
+the die's 460 windows (other `--seed` draws not run), and the clock switch on the timed netlist was not simulated at
+TT.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
@@ -63,7 +69,7 @@ and are estimates.
 | Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_8 |
 | Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 109,985 placed cells after the trees and the repair at global route (6,142 of them hold buffers) | signoff_8; signoff_6; grt_4 |
 | Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_8, goals |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | signoff_8, mutants |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | signoff_9, mutants (17 of 20 in signoff_8 and clean_2, with the bench before) |
 | Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_8, coverage |
 | No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x` on the RTL, beside signoff_8 |
 | Scan shift through every chain | | 16 of 16 chains | `make scan-shift` on signoff_8's database |
@@ -98,4 +104,7 @@ must be installed. rumur (Debian package) is needed only for `make model`.
 `build/` holds every generated file and is not committed. `make ci` took 33 minutes on a clean clone of commit 5bfdc84 with an empty HOME,
 most of it in the flow through placement. From an empty build folder (run grt_4, 8 threads), synthesis to placement
 took 35 minutes, the tree stages 53, the global route 14 and its repair 26; the detailed route (route_5, 14 threads)
-took 3 h 12 min at up to 37.7 GB. The whole sign-off run took 34 minutes on 12 threads (signoff_3), and 72 minutes on 8 threads beside the views check and a route test (signoff_5).
+took 3 h 12 min at up to 37.7 GB. The whole sign-off run took 34 minutes on 12 threads (signoff_3), and 72 minutes on 8 threads beside the views check and a route test (signoff_5). On the faster machine of run clean_2, the whole `make signoff THREADS=8` took 4 h 21 min from an empty build
+folder: 40 minutes to the global route's repair, 1 h 8 min for the detailed route, 1 h 10 min for the ECO's route,
+49 minutes for the sign-off run and 34 minutes for the rest. On the machine of runs route_6 and signoff_8 the
+same target takes about 10 h 20 min, longer than one working session.
