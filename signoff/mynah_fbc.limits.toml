@@ -14,7 +14,8 @@ top_layer = "M7"
 # gray pointer buses and every other crossing
 max_delay_ns = 0.6
 
-# clocks by mode
+# clocks by mode; CAPTURE is the stuck-at capture of the scan test (tclk at every root, scan_en low), optional
+# because release 1.0 has no such mode and the capture ECO adds it
 [[timing.clock]]
 name = ["cdclk_a"]
 modes = ["FUNC_HI", "FUNC_LO"]
@@ -57,6 +58,13 @@ modes = ["SHIFT"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
+[[timing.clock]]
+name = ["tclk", "pln_clk"]
+modes = ["CAPTURE"]
+optional = true
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 # port budgets by interface and mode
 [[timing.port]]
 name = ["fab_*"]
@@ -91,6 +99,13 @@ output_ns = [0.0, 0.560]
 [[timing.port]]
 name = ["*"]
 modes = ["SHIFT"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["CAPTURE"]
+optional = true
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
