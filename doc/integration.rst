@@ -37,7 +37,8 @@ Plane and driver
   16,384 B; the driver pads the stride of a line that is not a multiple of 128 B (6,784 B for 1,680 pixels).
 * The compressed buffer holds 16 slots of 512 B per line, 8 KB a line, so 20 MB for 2,560 lines, aligned to 512 B.
   The block writes only there.
-* Configuration written between two frame starts is taken together at the next frame start. A change of base,
+* Configuration acknowledged at least 25 ns before a frame start is taken together at it (interface
+  specification, Register port). A change of base,
   stride, width, height or compressed-buffer base costs one table sweep (256 core cycles) before that frame.
 * Between frames the block waits until every segment and table update of the previous frame is done. At the
   workload's size this takes 62 ns with a 40 ns fabric and 222 ns with a 200 ns fabric.

@@ -60,6 +60,7 @@ whole unit to idle:
   before the next frame starts;
 * the registers keep their values unless ``reg_rst_n`` itself is asserted, so after a core or fabric reset the
   unit starts a new frame at line 0 if CTRL.ENABLE is still set;
+* the four counters (FRAME_COUNT, COMPRESSED_COUNT, RAW_COUNT and SNOOP_COUNT) clear;
 * CTRL.CLK_SEL is cleared only when all three resets are asserted together, so a partial reset never moves the core
   to a PLL that may be stopped;
 * read requests issued before a core or register reset complete on the fabric; their returns are accepted and
@@ -172,11 +173,19 @@ A new request may start only after ``reg_ack`` has fallen. ``reg_rdata`` changes
      - SNOOP_COUNT (read only)
      - snoops accepted at the port
 
-Every register resets to 0. A write of CTRL, PLANE_* or CBUF_* takes effect at the next frame start, never inside a
-frame, so a page flip (new base) is shown from the next frame on. Writes that land between two frame starts are
-seen together. Setting ENABLE starts the first frame; clearing it stops scanout at the end of the frame in progress.
-A counter read takes a snapshot in the counting domain and waits for it, so it completes only while that domain's
-clock runs. A counter read that overlaps a reset of its domain returns an unspecified value.
+Every register resets to 0. Registers read back the value last written, also before the frame start that takes
+it. A write of CTRL.ENABLE, PLANE_* or CBUF_* takes effect at the next frame start, never inside a frame, so a page
+flip (new base) is shown from the next frame on. A write of CTRL.CLK_SEL starts the clock switch at once, inside a
+frame or with ENABLE clear. Setting ENABLE starts the first frame; clearing it stops scanout at the end of the frame
+in progress.
+
+A frame starts, and takes the registers, once every segment of the previous frame has been delivered and every
+update of it written. The register port sends a copy of the registers to the core after each write, so writes
+acknowledged at least 25 ns before a frame start are taken together at it; a write acknowledged later is taken at
+that frame start or at the next one.
+
+A counter read takes a snapshot in the counting domain and waits for it. A counter read that overlaps a reset of its
+domain completes during the reset or soon after it, with an unspecified value.
 
 Plane output
 ------------
@@ -262,14 +271,15 @@ Memory fabric
 All fabric ports are synchronous to ``fclk`` and use valid/ready: a source holds valid and its data until the
 transfer.
 
-Read requests fetch 128 B. Request n is issued with tag n mod 32, and a tag is issued again only after all four
-beats of its previous use have been passed to the core. The return of a tag is four beats of 32 B. Beats of one tag
+Read requests fetch 128 B. Request n is issued with tag n mod 32, where n counts from 0 after a reset of any domain,
+and a tag is issued again only after all four beats of its previous use have been passed to the core. The return of a tag is four beats of 32 B. Beats of one tag
 and of different tags may return in any order and interleave. The unit never holds more than 32 requests
-outstanding, and ``fab_rd_rsp_ready`` is high except while ``fab_rst_n`` is asserted.
+outstanding, and ``fab_rd_rsp_ready`` is high except while ``fab_rst_n`` is asserted and for three ``fclk`` cycles
+after its release.
 
 Writes come in bursts of one to four beats at consecutive addresses inside one 128 B-aligned block, with the
 address on every beat and ``fab_wr_req_last`` on the last. The fabric returns one acknowledgment per burst, in burst
-order. ``fab_wr_ack_ready`` is high except while ``fab_rst_n`` is asserted. The unit writes only to compressed slots.
+order. ``fab_wr_ack_ready`` is high except while ``fab_rst_n`` is asserted and for three ``fclk`` cycles after its release. The unit writes only to compressed slots.
 A burst that a core or register reset cuts short is ended with one more beat at the next address, which repeats the
 data and carries ``fab_wr_req_last``. That slot is swept to INVALID before it can be read. No more than 255 bursts
 are left unacknowledged at any time.
@@ -365,7 +375,8 @@ Snoop marks take the table first, and queued snoops for one line merge into one 
 update is served at least once in every 8 cycles. Accesses to one table word are serialized, and each write is
 forwarded to a later read of that word, so no update overwrites a mark and no mark is lost.
 
-The table is swept before the first frame after ENABLE is set, after a reset of any domain, and at every frame start
+The table is swept before the first frame after scanout has stopped (a write of ENABLE = 1 while scanout runs causes
+no sweep), after a reset of any domain, and at every frame start
 at which base, stride, width, height or cbuf differ from the previous frame's. Before that sweep the unit hands the
 new base, stride and height to the snoop mapper and waits until the mapper uses them, so that every snoop that can
 matter to the new frame is mapped with the new values.
