@@ -24,7 +24,8 @@ request.
      - What it adds
    * - ``workload``
      - 2048 x 6 plane, a compressing frame and refetch frames with the plane always ready; prints the throughput
-       figures over lines 1 to 5 of frames 1 and 3
+       figures over lines 1 to 5 of frames 1 and 3. Then a 256 x 24 plane with reads returned in order after a fixed
+       40 ns, whose first expanding frame must reach 800 pixels per lane per 1000 core cycles
    * - ``snoop_refetch``
      - snoops during refetch, a snoop on the line above between its fetch and the lookup below (R1), the lookahead
        case on a 256-pixel plane (S1), and a one-line plane whose slot acknowledgment is held past the next frame start

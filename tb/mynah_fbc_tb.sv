@@ -804,6 +804,45 @@ module mynah_fbc_tb;
     $display("FIGURE compress_px_per_kcycle %0.1f", compress);
     $display("FIGURE expand_px_per_kcycle %0.1f", expand);
     $display("FIGURE lanes %0d", fbc_pkg::LANES);
+    expand_narrow_plane();
+  endtask
+
+  // A 256-pixel plane has one segment a line, so every recheck waits for the line just before. The fabric answers
+  // in order after a fixed 40 ns, well inside what 32 tags carry at full rate, so the figure is the unit's own.
+  task automatic expand_narrow_plane();
+    int k;
+    int frame;
+    int compressed;
+    int raw;
+    longint cycles;
+    real rate;
+    k = case_config("tests/cases/expand");
+    compressed = planes[case_config("tests/cases/workload")].compressed + planes[k].compressed;
+    raw = planes[case_config("tests/cases/workload")].raw + planes[k].raw;
+    u_fabric.static_config = k;
+    u_fabric.latency_min = 32;
+    u_fabric.latency_max = 32;
+    u_fabric.beat_spread = 0;
+    u_fabric.in_order = 1;
+    frame = u_sink.frames_started + 2;
+    start(k, 0);
+    for (int f = 0; f < 2; f++) begin
+      u_sink.expect_frame(k, 2 * k + 1);
+      wait_frames(1);
+    end
+    stop();
+    check_counters(u_sink.frames_done, compressed, raw, snoops_accepted);
+
+    // the second frame, the first to expand
+    cycles = u_sink.line_last_cycle[frame * 4096 + planes[k].height - 1] - u_sink.line_first_cycle[frame * 4096]
+             + 1;
+    rate = 1000.0 * real'(planes[k].width * planes[k].height) / real'(cycles) / real'(fbc_pkg::LANES);
+    $display("expansion of the 256-pixel plane: %0d core cycles for %0d lines", cycles, planes[k].height);
+    $display("FIGURE expand256_px_per_lane_kcycle %0.1f", rate);
+    if (rate < 800.0) begin
+      fail($sformatf("expansion of a 256-pixel plane at %0.1f pixels per lane per 1000 core cycles (%0d cycles for %0d lines), under the 800.0 required",
+                     rate, cycles, planes[k].height));
+    end
   endtask
 
   task automatic run_snoop_refetch();
@@ -1617,6 +1656,7 @@ module mynah_fbc_tb;
       "uncompressible": folders = '{"tests/cases/uncompressible"};
       "page_flip": folders = '{"tests/cases/flip"};
       "odd_widths": folders = '{"tests/cases/odd_widths"};
+      "workload": folders = '{"tests/cases/workload", "tests/cases/expand"};
       default: folders = '{"tests/cases/workload"};
     endcase
     foreach (folders[i]) begin

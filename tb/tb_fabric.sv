@@ -28,6 +28,7 @@ module tb_fabric (
   int latency_min = 20;
   int latency_max = 200;
   int beat_spread = 12;
+  bit in_order = 0;
   int request_ready_percent = 100;
   int write_ready_percent = 100;
   int ack_delay_min = 2;
@@ -65,6 +66,7 @@ module tb_fabric (
   logic [255:0] tag_data [32][4];
   longint beat_due [32][4];
   bit beat_sent [32][4];
+  longint tag_sequence [32];
   int previous_tag = -1;
   longint cycle = 0;
   int requests = 0;
@@ -123,6 +125,7 @@ module tb_fabric (
         beat_due[t][b] = 0;
         beat_sent[t][b] = 0;
       end
+      tag_sequence[t] = 0;
     end
   end
 
@@ -147,8 +150,35 @@ module tb_fabric (
     return !(block_pending.exists(block) && block_pending[block] > 0);
   endfunction
 
+  // in order: the oldest beat not yet returned, or nothing until it is due
+  function automatic void pick_oldest_beat(bit any_time);
+    int oldest;
+    oldest = -1;
+    for (int t = 0; t < 32; t++) begin
+      if (tag_busy[t] && (oldest < 0 || tag_sequence[t] < tag_sequence[oldest])) begin
+        oldest = t;
+      end
+    end
+    offering = 0;
+    if (oldest < 0) begin
+      return;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (!beat_sent[oldest][b]) begin
+        offer_tag = oldest;
+        offer_beat = b;
+        offering = beat_eligible(oldest, b, any_time);
+        return;
+      end
+    end
+  endfunction
+
   function automatic void pick_beat(bit any_time);
     int seen;
+    if (in_order) begin
+      pick_oldest_beat(any_time);
+      return;
+    end
     seen = 0;
     for (int t = 0; t < 32; t++) begin
       for (int b = 0; b < 4; b++) begin
@@ -362,6 +392,7 @@ module tb_fabric (
         previous_tag = tag;
         tag_busy[tag] = 1;
         tag_address[tag] = request_address;
+        tag_sequence[tag] = longint'(requests);
         due = cycle + longint'(random_range(latency_min, latency_max));
         if (hold_armed && (request_address == hold_address || request_address == hold_alternate)) begin
           due = cycle + longint'(random_range(hold_latency, hold_latency + 20));

@@ -44,6 +44,11 @@ def gradient(x, line, seed):
     return m.make_pixel([0xFF, (x + 2 * line + seed) % 256, (2 * x + line) % 256, (255 - x + 3 * line) % 256])
 
 
+def smooth(x, line, seed):
+    """Channels of 0 to 3 that step by at most 3 from line to line, so no residual is wider than 3 bits."""
+    return m.make_pixel([0xFF, (x // 16 + line + seed) % 4, (x // 32 + 2 * line) % 4, (x // 8 + seed) % 4])
+
+
 def flat(x, line, seed):
     return 0xFF000000 | (0x40 + seed) << 16 | 0x80 << 8 | 0x20
 
@@ -69,6 +74,7 @@ def edge(x, line, seed):
 KINDS = {
     "dark": dark,
     "gradient": gradient,
+    "smooth": smooth,
     "flat": flat,
     "fit": lambda x, line, seed: near_limit(x, line, seed, 4),
     "over": lambda x, line, seed: near_limit(x, line, seed, 12),
@@ -389,8 +395,29 @@ def odd_widths():
     return case
 
 
+def expand():
+    case = Case("expand")
+    plane = m.Plane(base=0x4_0000_0000, stride=1024, width=256, height=24, cbuf=0x4_1000_0000)
+    case.plane(plane)
+    lines = make_lines(256, 24, lambda line, segment: "smooth", 8)
+    case.place(plane, lines)
+    case.region(plane.base, plane.height * plane.stride)
+    case.freeze()
+
+    # workload: one frame that compresses every segment, then frames that expand every segment
+    above = [0] * 256
+    for pixels in lines:
+        encoded = m.encode_segment(pixels, above)
+        assert encoded.fits and max(m.bit_length(m.zigzag((m.channel(p, c) - m.channel(a, c)) % 256))
+                                    for p, a in zip(pixels, above) for c in range(4)) <= 3
+        above = pixels
+    results = case.scenario(0, [{}, {}, {}])
+    assert [r.kinds for r in results] == [["raw"] * 24, ["slot"] * 24, ["slot"] * 24]
+    return case
+
+
 def main():
-    for build in (workload, narrow, tall, uncompressible, flip, odd_widths):
+    for build in (workload, narrow, tall, uncompressible, flip, odd_widths, expand):
         case = build()
         case.write()
 
