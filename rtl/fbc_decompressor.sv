@@ -3,6 +3,7 @@ module fbc_decompressor
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic flush,
   input  logic scan_en,
   input  logic in_valid,
   output logic in_ready,
@@ -100,7 +101,7 @@ module fbc_decompressor
   assign write_next = ring_write ? write_step : write_beat;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       in_index <= '0;
       write_beat <= '0;
       keep <= 1'b0;
@@ -279,7 +280,7 @@ module fbc_decompressor
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       h1_valid <= 1'b0;
       h2_valid <= 1'b0;
       h3_valid <= 1'b0;
@@ -307,7 +308,7 @@ module fbc_decompressor
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       stream_position <= '0;
       stream_rounded <= '0;
       end_pending <= 1'b0;
@@ -342,7 +343,7 @@ module fbc_decompressor
   assign read_row_end = read_entry == row_count[read_row];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       read_row <= '0;
       read_entry <= '0;
       row_busy <= '0;
@@ -421,7 +422,7 @@ module fbc_decompressor
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       a_valid <= 1'b0;
       b_valid <= 1'b0;
     end else begin
@@ -481,7 +482,7 @@ module fbc_decompressor
   assign head_load = (!head_valid || extract) && queue_count != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
@@ -529,7 +530,7 @@ module fbc_decompressor
   assign extract = head_valid && head_loaded && x_advance;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       head_valid <= 1'b0;
       floor_beat <= '0;
     end else begin
@@ -673,7 +674,7 @@ module fbc_decompressor
   assign x_advance = !out_valid || (out_ready && out_part == 2'(PARTS - 1));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || flush) begin
       x1_valid <= 1'b0;
       x2_valid <= 1'b0;
       out_valid <= 1'b0;

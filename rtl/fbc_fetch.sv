@@ -49,6 +49,7 @@ module fbc_fetch
   output logic dec_out_ready,
   input  logic [LANES*32-1:0] dec_out_resid,
   input  logic dec_out_last,
+  output logic dec_flush,
   output logic cmp_valid,
   input  logic cmp_ready,
   output logic [LANES*32-1:0] cmp_pixels,
@@ -591,7 +592,11 @@ module fbc_fetch
   // rb_ready leaves a flop because it drives the return buffer's macro read enable. It is the ready that the
   // beat side would raise combinationally in the next cycle, with the raw queue and the slot queue standing in
   // for the pixel side and the decompressor.
+  // A slot below line 0 streams into the decompressor before its recheck has passed, so that the table round
+  // trip and the decoder's start overlap the segment above. Only its last beat waits for the pass, which keeps
+  // the beat pointer on an unchecked slot, and the pixel side forms no pixel of it until the pass.
   logic       beat_accept;
+  logic       next_last;
   logic [3:0] beat_pointer_next;
   logic [4:0] beat_count_next;
   logic [3:0] segment_write_next;
@@ -666,6 +671,7 @@ module fbc_fetch
                                                                      : beat_pointer != segment_write));
   assign next_compressed = beat_advance ? following_compressed : current_compressed;
   assign next_top = beat_advance ? following_top : current_top;
+  assign next_last = !beat_advance && beat_count_next == 5'd15;
 
   // A passed recheck marks its own entry, which may be the one after the beat pointer. The mark is cleared
   // when the beat pointer leaves the entry, so an entry pushed in this cycle is never seen as checked.
@@ -688,9 +694,9 @@ module fbc_fetch
       beat_pointer <= '0;
     end else begin
       beat_accept <= draining_next
-                  || (next_valid && !rewind_next && (next_compressed ? !slot_full_next && (next_top || next_checked)
+                  || (next_valid && !rewind_next && (next_compressed ? !slot_full_next && (next_top || next_checked || !next_last)
                                                                      : !raw_full_next));
-      beat_count <= beat_count_next;
+      beat_count <= queue_reset ? '0 : beat_count_next;
       beat_pointer <= beat_pointer_next;
     end
   end
@@ -797,7 +803,7 @@ module fbc_fetch
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || decoder_flush) begin
       slot_write <= 1'b0;
       slot_read <= 1'b0;
       slot_queued <= '0;
@@ -845,7 +851,7 @@ module fbc_fetch
   assign pixels_behind = beat_pointer - pixel_pointer;
   assign above_delivered = pixels_behind <= frame_last_segment;
   assign head_wanted = beat_segment_valid && beat_compressed && !beat_top && !recheck_ok
-                    && beat_count == '0 && control != CONTROL_REWIND && recheck_ready;
+                    && control != CONTROL_REWIND && recheck_ready;
 
   // The segment after the beat pointer is rechecked while the one at the pointer still streams, so that a
   // compressed segment behind a raw one meets no table round trip. A failed early recheck changes nothing
@@ -860,8 +866,23 @@ module fbc_fetch
   assign recheck_segment = follow_wanted ? segment_number[following_index] : beat_segment;
   assign rewind_start = tbl_rsp_valid && response_is_recheck && tbl_rsp_state != SEG_COMPRESSED && recheck_head;
   assign rewind_done = control == CONTROL_REWIND && requests_outstanding == 0 && lookups_pending == 0
-                    && !tbl_lk_valid && beat_address_settled && beat_slot_settled;
+                    && !tbl_lk_valid && beat_address_settled && beat_slot_settled
+                    && (beat_count == '0 || pixel_pointer == beat_pointer);
   assign queue_reset = rewind_done;
+
+  // A rewound slot that had taken beats is dropped from the slot queue and the decompressor together, once the
+  // pixel side has taken every segment before it, because the decompressor streams one slot after the other.
+  logic decoder_flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decoder_flush <= 1'b0;
+    end else begin
+      decoder_flush <= rewind_done && beat_count != '0;
+    end
+  end
+
+  assign dec_flush = decoder_flush;
 
   // Both conditions only ever turn true for one segment at the beat pointer, so the flag is registered. It is
   // cleared for the cycle after the pointer moves or while no segment is there, because it was formed from the
@@ -969,6 +990,7 @@ module fbc_fetch
   logic         pixel_slot_settled;
   logic         pixel_end;
   logic         raw_ready;
+  logic         pixel_checked;
   logic         take;
 
   assign pixel_index = pixel_pointer[2:0];
@@ -983,7 +1005,9 @@ module fbc_fetch
   // a segment to compress starts only with its slot address settled and a free update entry
   assign take_ready = stage_free && pixel_segment_valid && (pixel_top || above_valid)
                    && (!pixel_compress || pixel_group != '0 || (credit && pixel_slot_settled));
-  assign dec_out_ready = take_ready && pixel_compressed;
+  // no pixel of a slot below line 0 before its recheck has passed
+  assign pixel_checked = pixel_top || pixel_pointer != beat_pointer || segment_checked[beat_index];
+  assign dec_out_ready = take_ready && pixel_compressed && pixel_checked;
   assign raw_ready = take_ready && !pixel_compressed && raw_queued != '0;
   assign raw_pop = raw_ready && (pixel_group[0] || pixel_group_last);
   assign take = (dec_out_ready && dec_out_valid) || raw_ready;

@@ -245,6 +245,7 @@ module mynah_fbc
   logic                  dec_out_ready;
   logic [LANES*32-1:0]   dec_out_resid;
   logic                  dec_out_last;
+  logic                  dec_flush;
 
   // compressor
   logic                  cmp_valid;
@@ -345,6 +346,7 @@ module mynah_fbc
     .dec_out_ready    (dec_out_ready),
     .dec_out_resid    (dec_out_resid),
     .dec_out_last     (dec_out_last),
+    .dec_flush        (dec_flush),
     .cmp_valid        (cmp_valid),
     .cmp_ready        (cmp_ready),
     .cmp_pixels       (cmp_pixels),
@@ -373,6 +375,7 @@ module mynah_fbc
   fbc_decompressor u_decompressor (
     .clk        (core_clk),
     .rst_n      (core_all_rst_n),
+    .flush      (dec_flush),
     .scan_en    (scan_en),
     .in_valid   (dec_in_valid),
     .in_ready   (dec_in_ready),
