@@ -187,3 +187,33 @@ and the plan before detailed routing, with the figures of the tree stage's trial
      - medium
      - Rewritten (plan, Clocking and Flow).
      - this review
+
+Recheck overlap review
+----------------------
+
+The fetch sequencer's change for expansion throughput (slot beats below line 0 taken into the decompressor before
+the recheck passes, all but the last; no pixel formed before the pass; a failed recheck clears the slot queue and the
+decompressor once the segments before it are delivered) was reviewed against the interface specification (Frame
+sequencing) by working cases through the RTL and simulating probes in a copy of it: failed rechecks with 3 to 15
+beats taken, the early recheck handed over to the head, rewind draining of a partly taken request, the flush with
+trailing beats and header rows of earlier segments, frame end, resets and scan. No case formed a pixel from an
+unchecked slot, lost or repeated a group, or stalled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A 256-pixel compressed plane still takes about 73 core cycles a line, not 64: the recheck issue (2 cycles),
+       the table round trip (7) and the pass flag (1) stay in series, because with one segment a line the recheck
+       may only be issued once the line above is delivered.
+     - medium
+     - None in this release. The stated 80% is met (88%); the round trip cannot be hidden under the recheck rule.
+       Issuing the recheck from the last group of the line above and taking the pass in the same cycle would save
+       about two cycles a line.
+     - bench ``workload`` (expansion of a 256-pixel plane, 800 pixels per lane per 1000 core cycles or more)

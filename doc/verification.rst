@@ -103,6 +103,17 @@ three random starts. The case adds 6 us of simulated time and about 0.45 s to ``
 Run signoff_9, the whole sign-off run on this bench and the final database of run clean_2, repeated these figures
 and passed gatesim, 24 of 24, on the synthesized and the final netlist.
 
+Run mutants_6 (2026-12-24, commit 8acfe3b) is ``signoff run --only lock,design,bench,coverage,mutants`` on the
+fetch sequencer that takes slot beats before the recheck passes, with the bench that measures the expansion of a
+256-pixel plane in ``workload``. The twelve runs pass, coverage is 99.2% of lines and 98.7% of branches, and 27 of
+30 mutants over all modules and 18 of 20 in control logic are caught, with the same five survivors as run mutants_5.
+The 256-pixel plane expands at 881.2 pixels per lane per 1000 core cycles (1743 core cycles for 24 lines), against
+752.2 (2042 cycles) on the RTL before, which fails the case. ``snoop_stream`` rises from 3733.3 to 3761.8 pixels per
+1000 core cycles, and the workload's figures are unchanged. A failed recheck now clears the slots that it had begun
+to take: probes in a copy of the RTL counted ten such flushes in ``snoop_refetch``, ``snoop_fifo`` and
+``page_flip``, with 3 to 15 beats taken, and every run passed. The twelve runs took 64 s of simulation beside a
+layout run.
+
 The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
 checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the
 first reset. With that, ``signoff run --only gatesim`` passed all 24 runs (the twelve runs on the synthesized and on
@@ -284,7 +295,7 @@ estimates. The pulse widths at the root do not involve the SRAMs.
 Surviving mutants and known weaknesses
 --------------------------------------
 
-Run mutants_5 leaves three of the 30 mutants drawn over all modules and two of the 20 drawn in control logic. The
+Run mutants_6 leaves three of the 30 mutants drawn over all modules and two of the 20 drawn in control logic. The
 table gives the reason that no run catches each survivor, followed by the known weaknesses of the bench.
 
 .. list-table::
@@ -334,6 +345,8 @@ table gives the reason that no run catches each survivor, followed by the known 
    * - throughput at widths whose last segment is one group (1284, 1292 pixels)
      - about 96 to 97% of four pixels a cycle, because such a slot is still 16 beats
    * - expansion of 256-pixel planes
-     - about 80% of four pixels a cycle, because the recheck waits for the segment just before
+     - 881.2 pixels per lane per 1000 core cycles in the ``workload`` run (about 73 cycles a line), because with one
+       segment a line the recheck is issued only once the line above is delivered, and its table round trip stays
+       in series with the line (design review, E1)
    * - LANES = 2
      - the compressor and decompressor support it; the fetch sequencer and line history do not
