@@ -379,3 +379,6 @@ Other runs
   is byte for byte release 1.0's.
 * :doc:`signoff_9 <signoff_9>`: the whole sign-off run with the bench of f9d0dca on clean_2's database: SIGNOFF PASS,
   30 checks passed, 27 of 30 mutants and 18 of 20 in control.
+* :doc:`expand_1 <expand_1>` and mutants_6: the expansion of a 256-pixel plane measured in ``workload`` (752.2 pixels
+  per lane per 1000 core cycles before, 881.2 after the fetch sequencer takes slot beats before the recheck passes);
+  27 of 30 mutants and 18 of 20 in control.
