@@ -327,16 +327,16 @@ core's M5 straps, because the pass-through crosses them on M5 and M7.
 Bump pitch. The requirements and the architecture give no package plan, only that the engine's supply lands on the M8
 and M9 straps. The plan assumes a flip-chip area array of copper-pillar bumps at a 50 um pitch, a common fine pitch,
 with VDD and VSS alternating in a checkerboard and a 25 um landing pad under each bump. The pitch is bounded by the
-grid. The kit gives M8 and M9 no resistance. The sign-off drop analysis takes 0.01 kOhm/um on both, which is 0.40 ohm
-a square at the kit's 0.04 um width (``signoff help closing``, asap7). The power grid stage sets 8.4e-3 and 8.9e-3
-kOhm/um (0.336 and 0.356 ohm a square) with ``set_layer_rc`` only because the grid check that it runs
-(``check_power_grid``) stops without them (PSM-0021), and no figure rests on them. The figures here use the sign-off
-value. On the first grid, with 16.2 um top straps, the straps of one net spread current like a sheet of 0.40 x 16.2 /
-1.6 = 4.05 ohm a square in their own direction, and in parallel with M5 to M7 the grid was about 2.6 ohm a square each
-way. The table below was derived at that figure. At the present 8.1 um pitch the sheet is 2.03 ohm a square and the
-grid about 1.6, so the drops below scale by about 0.6 and the conclusion stands. A bump that feeds a disc of radius R
-through feed points of effective radius r drops I x 2.6 x (ln(R/r) - 0.5) / 2 pi, which grows with the square of the
-pitch. At the estimated 51 mW (below) the block draws 73 mA from each rail at 0.70 V.
+grid. The kit gives M8 and M9 no resistance. The sign-off drop analysis sets every layer's sheet resistance itself and
+takes M7's 0.401 ohm a square for M8 and M9 too (its drop script, read in run expand_2). The power grid stage sets
+8.4e-3 and 8.9e-3 kOhm/um (0.336 and 0.356 ohm a square at the kit's 0.04 um width) with ``set_layer_rc`` only because
+the grid check that it runs (``check_power_grid``) stops without them (PSM-0021), and no figure rests on them. The
+figures here use the sign-off value. On the first grid, with 16.2 um top straps, the straps of one net spread current
+like a sheet of 0.401 x 16.2 / 1.6 = 4.06 ohm a square in their own direction, and in parallel with M5 to M7 the grid
+was about 2.6 ohm a square each way. The table below was derived at that figure. At the present 8.1 um pitch the sheet
+is 2.03 ohm a square and the grid about 1.6, so the drops below scale by about 0.6 and the conclusion stands. A bump
+that feeds a disc of radius R through feed points of effective radius r drops I x 2.6 x (ln(R/r) - 0.5) / 2 pi, which
+grows with the square of the pitch. At the estimated 51 mW (below) the block draws 73 mA from each rail at 0.70 V.
 
 .. list-table::
    :header-rows: 1
