@@ -382,3 +382,7 @@ Other runs
 * :doc:`expand_1 <expand_1>` and mutants_6: the expansion of a 256-pixel plane measured in ``workload`` (752.2 pixels
   per lane per 1000 core cycles before, 881.2 after the fetch sequencer takes slot beats before the recheck passes);
   27 of 30 mutants and 18 of 20 in control.
+* :doc:`expand_2 <expand_2>`: the layout of main's RTL from an empty build folder (commit e6593b3, the flow of
+  release 1.0), to the final database in 4 h 19 min; the sign-off run fails setup by 66.9 ps at SS on a
+  ``fab_wr_req_ready`` path behind a hold buffer of the ECO's SHIFT session, and slew on three pins of a tie-cell
+  net; the rest that ran passes.

@@ -22,7 +22,19 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-Release 1.0 (tag `v1.0`, [doc/release.rst](doc/release.rst)) is the database of run signoff_8, judged by
+Main is not signed off. Since commit 8acfe3b the fetch sequencer takes a slot's beats into the decompressor before the
+slot's recheck has passed, so that a 256-pixel plane expands at 881.2 pixels per lane per 1000 core cycles against
+752.2 in release 1.0 and the 800 that the verification notes state (run [expand_1](runs/expand_1.rst); the `workload`
+run fails below 800). The layout of that RTL, `make final` from an empty build folder (run
+[expand_2](runs/expand_2.rst)), routes with no violation. The sign-off run on it, from commit 897d54e, fails setup by
+66.9 ps at FUNC_HI and FUNC_LO SS on 36 endpoints, behind a hold buffer that the ECO's SHIFT session put on the
+`fab_wr_req_ready` input, and slew on three reset-synchronizer pins of one tie cell's 272-pin net. Its other checks
+that ran passed, gatesim on the new netlist (24 of 24), equivalence, DRC, LVS and the drop among them. The causes and
+the next fixes are in the run record. Until that layout is signed off, the committed views are release 1.0's, and
+`make signoff` on main does not pass.
+
+Release 1.0 (tag `v1.0`, [doc/release.rst](doc/release.rst)) remains the signed-off design, built from its tag. It
+is the database of run signoff_8, judged by
 `signoff run --release` in run release_1: **SIGNOFF PASS** for mynah_fbc, 30 checks passed, pending list empty,
 nothing left unrun; frozen, antenna, levels and faults had nothing to judge (the command's reasons are in
 [runs/release_1.rst](runs/release_1.rst)). The release run also found the committed views in [views/](views/README.rst)
@@ -51,6 +63,8 @@ Figures that involve the SRAMs rest on their typical-only views and are estimate
 the die's 460 windows (other `--seed` draws not run), and the clock switch on the timed netlist was not simulated at
 TT.
 
+The table gives release 1.0's figures, except where a row names main.
+
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
 | Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst +10.1 ps (FUNC_HI SS) | signoff_8 and release_1, slack |
@@ -65,11 +79,12 @@ TT.
 | Power, workload at 1.0 GHz | | 98.17 mW at SS on the workload run; an estimate (the SRAMs' power rests on their Liberty and the specification's figures) | signoff_8, power |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit in any mode or corner (19 of 19 items); the ECO buffers a load over 60 um from its driver half-way along its branch (run eco_7) | signoff_8, electrical |
 | Routing | no violation | 0 violations, 773,314 um of wire, 1,034,754 vias after the ECO's full route; routing, DRC (windows drawn by the command) and LVS checks pass | eco_7, signoff_8 |
+| Expansion of a 256-pixel plane | 800 pixels per lane per 1000 core cycles (80% stated in the verification notes) | 881.2 on main's RTL (752.2 in 1.0) | bench workload, expand_1 |
 | Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_8 |
 | Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_8 |
 | Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 109,985 placed cells after the trees and the repair at global route (6,142 of them hold buffers) | signoff_8; signoff_6; grt_4 |
 | Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_8, goals |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | signoff_9, mutants (17 of 20 in signoff_8 and clean_2, with the bench before) |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | signoff_9, mutants (17 of 20 in signoff_8 and clean_2, with the bench before); the same on main's RTL and bench (mutants_6) |
 | Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_8, coverage |
 | No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x` on the RTL, beside signoff_8 |
 | Scan shift through every chain | | 16 of 16 chains | `make scan-shift` on signoff_8's database |
