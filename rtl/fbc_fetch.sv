@@ -629,6 +629,7 @@ module fbc_fetch
   logic       raw_pop;
   logic       slot_push;
   logic       slot_pop;
+  logic       decoder_flush;
 
   assign rb_ready = beat_accept;
   assign beat_transfer = rb_valid && rb_ready && !draining;
@@ -872,8 +873,6 @@ module fbc_fetch
 
   // A rewound slot that had taken beats is dropped from the slot queue and the decompressor together, once the
   // pixel side has taken every segment before it, because the decompressor streams one slot after the other.
-  logic decoder_flush;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decoder_flush <= 1'b0;
