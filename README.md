@@ -31,7 +31,8 @@ run fails below 800). The layout of that RTL, `make final` from an empty build f
 `fab_wr_req_ready` input, and slew on three reset-synchronizer pins of one tie cell's 272-pin net. Its other checks
 that ran passed, gatesim on the new netlist (24 of 24), equivalence, DRC, LVS and the drop among them. The causes and
 the next fixes are in the run record. Until that layout is signed off, the committed views are release 1.0's, and
-`make signoff` on main does not pass.
+`make signoff` on main does not pass. A build of main starts again from synthesis, because commit 0a7df5a moved one
+declaration in the fetch sequencer after run expand_2.
 
 Release 1.0 (tag `v1.0`, [doc/release.rst](doc/release.rst)) remains the signed-off design, built from its tag. It
 is the database of run signoff_8, judged by
