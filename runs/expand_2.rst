@@ -129,7 +129,7 @@ Sign-off
 
 ``signoff run signoff/mynah_fbc.toml -j 12 --out build/signoff_expand`` from a checkout of main at commit
 897d54e on the same build folder, without ``make views`` (so ``rebuilt`` had no built views to compare),
-started at 21:56 beside ``make final-checks``. The checks that had ended by landing time::
+started at 21:56 beside ``make final-checks`` and ended at 23:09 (4,174 s to its last check)::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
@@ -155,6 +155,16 @@ started at 21:56 beside ``make final-checks``. The checks that had ended by land
     FAIL  electrical   10 of 19 items passed, 1691 s
     FAIL  slack        58 of 60 items passed, 1697 s
     PASS  corners      14 of 14 items passed, 1697 s
+    PASS  constrained  26 of 26 items passed, 3684 s
+    PASS  clocks       27 of 27 items passed, 3684 s
+    PASS  exceptions   3 of 3 items passed, 3684 s
+    PASS  sdc          36 of 36 items passed, 3686 s
+    PASS  routing      5 of 5 items passed, 4174 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       19 of 21 items passed, 0 s
+    SIGNOFF FAIL mynah_fbc (not signed off): 26 passed; failed: slack, electrical, rebuilt, record; not applicable: frozen, antenna, levels, faults
 
 Besides the setup miss above, ``electrical`` fails on three pins at every mode and corner::
 
@@ -166,7 +176,10 @@ synchronizers of every domain. The ECO leaves tie-cell nets out of its slew repa
 mends it after placement. The fix belongs before the trees: one tie cell for each load or each small group of
 loads, placed beside them.
 
-Every other check that ran passed, among them gatesim (24 of 24 on the synthesized and the final netlist, with the
+``rebuilt`` fails because no views were built, and ``record`` because setup moved by more than 2% of the period and
+the new figure ``bench_expand256_px_per_lane_kcycle`` is not in ``runs/signoff.csv`` (no ``--record`` run was made
+for a failing database). Figures: 86,782 synthesized cells, die 43,517 um2, 771,560 um of wire, power 97.68 mW (an
+estimate, from the SRAMs' typical-only views), worst hold +8.0 ps. Every other check passed, among them gatesim (24 of 24 on the synthesized and the final netlist, with the
 256-pixel case), equiv, rtl, crossings, DRC, LVS, the grid and the drop.
 
 After this run, commit 0a7df5a moved the declaration of ``decoder_flush`` ahead of its first use, because Icarus

@@ -26,13 +26,14 @@ Main is not signed off. Since commit 8acfe3b the fetch sequencer takes a slot's 
 slot's recheck has passed, so that a 256-pixel plane expands at 881.2 pixels per lane per 1000 core cycles against
 752.2 in release 1.0 and the 800 that the verification notes state (run [expand_1](runs/expand_1.rst); the `workload`
 run fails below 800). The layout of that RTL, `make final` from an empty build folder (run
-[expand_2](runs/expand_2.rst)), routes with no violation. The sign-off run on it, from commit 897d54e, fails setup by
-66.9 ps at FUNC_HI and FUNC_LO SS on 36 endpoints, behind a hold buffer that the ECO's SHIFT session put on the
-`fab_wr_req_ready` input, and slew on three reset-synchronizer pins of one tie cell's 272-pin net. Its other checks
-that ran passed, gatesim on the new netlist (24 of 24), equivalence, DRC, LVS and the drop among them. The causes and
-the next fixes are in the run record. Until that layout is signed off, the committed views are release 1.0's, and
-`make signoff` on main does not pass. A build of main starts again from synthesis, because commit 0a7df5a moved one
-declaration in the fetch sequencer after run expand_2.
+[expand_2](runs/expand_2.rst)), routes with no violation. The sign-off run on it, from commit 897d54e, gives SIGNOFF
+FAIL (26 passed): it fails setup by 66.9 ps at FUNC_HI and FUNC_LO SS on 36 endpoints, behind a hold buffer that the
+ECO's SHIFT session put on the `fab_wr_req_ready` input, and slew on three reset-synchronizer pins of one tie cell's
+272-pin net; rebuilt and record fail too, since no views were built and the figures moved. The other checks passed,
+gatesim on the new netlist (24 of 24), equivalence, DRC, LVS and the drop among them. The causes and the next fixes
+are in the run record. Until that layout is signed off, the committed views are release 1.0's, and `make signoff` on
+main does not pass. A build of main starts again from synthesis, because commit 0a7df5a moved one declaration in the
+fetch sequencer after run expand_2.
 
 Release 1.0 (tag `v1.0`, [doc/release.rst](doc/release.rst)) remains the signed-off design, built from its tag. It
 is the database of run signoff_8, judged by
