@@ -182,7 +182,7 @@ for a failing database). Figures: 86,782 synthesized cells, die 43,517 um2, 771,
 estimate, from the SRAMs' typical-only views), worst hold +8.0 ps. Every other check passed, among them gatesim (24 of 24 on the synthesized and the final netlist, with the
 256-pixel case), equiv, rtl, crossings, DRC, LVS, the grid and the drop.
 
-After this run, commit 0a7df5a moved the declaration of ``decoder_flush`` ahead of its first use, because Icarus
+After this run, commit ff13600 moved the declaration of ``decoder_flush`` ahead of its first use, because Icarus
 (the four-state reset check) refused the use before the declaration that Verilator and Yosys accepted. The RTL
 text of this run therefore differs from main's, and a build of main starts again from synthesis; the moved
 declaration was not synthesized again here.

@@ -32,7 +32,7 @@ ECO's SHIFT session put on the `fab_wr_req_ready` input, and slew on three reset
 272-pin net; rebuilt and record fail too, since no views were built and the figures moved. The other checks passed,
 gatesim on the new netlist (24 of 24), equivalence, DRC, LVS and the drop among them. The causes and the next fixes
 are in the run record. Until that layout is signed off, the committed views are release 1.0's, and `make signoff` on
-main does not pass. A build of main starts again from synthesis, because commit 0a7df5a moved one declaration in the
+main does not pass. A build of main starts again from synthesis, because commit ff13600 moved one declaration in the
 fetch sequencer after run expand_2.
 
 Release 1.0 (tag `v1.0`, [doc/release.rst](doc/release.rst)) remains the signed-off design, built from its tag. It
