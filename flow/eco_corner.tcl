@@ -49,6 +49,91 @@ if {$mode eq "functional"} {
   # the two views (route_3 against signoff_3).
 }
 
+# Tie nets: synthesis leaves one tie cell of each kind, and in run expand_2 the TIEHIx1 drove 256 tied SRAM inputs
+# and 15 register pins over up to 199 um, and the sign-off found three reset-synchronizer pins beside it at 0.94 to
+# 1.09 ns of slew (limit 0.32 ns): the wire to the SRAMs loads the weak driver. The ECO's slew repair leaves tie nets
+# alone. So the first session moves the standard-cell loads of a tie net that also ties macro pins, and those more
+# than tie_reach_um from their tie cell on any other, to tie cells of their own, one of the same kind for the loads
+# in each square of that side, at their centre; the macros' tied inputs stay on the old cell. This comes before the parasitics,
+# with the old nets' wires taken off, so that the extraction skips them and the placement estimate stands; the new
+# cells count as added (legalized, and their nets routed), as do the old nets.
+set tie_reach_um 20.0
+set tie_nets {}
+set tie_insts {}
+proc split_ties {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set step [expr {int($::tie_reach_um * $dbu)}]
+  set made 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {![$term isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lassign [$term getAvgXY] - driver_x driver_y
+      set macro_loads 0
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          incr macro_loads
+        }
+      }
+      set bins [dict create]
+      foreach load [$net getITerms] {
+        if {$load eq $term || [$load isOutputSignal] || [[[$load getInst] getMaster] isBlock]} {
+          continue
+        }
+        lassign [$load getAvgXY] - x y
+        if {$macro_loads == 0 && abs($x - $driver_x) + abs($y - $driver_y) <= $step} {
+          continue
+        }
+        dict lappend bins "[expr {$x / $step}] [expr {$y / $step}]" $load
+      }
+      if {[dict size $bins] == 0} {
+        continue
+      }
+      lappend ::tie_nets $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set output [[$term getMTerm] getName]
+      dict for {bin loads} $bins {
+        set index 0
+        while {[$block findInst eco_tie_$index] ne "NULL" || [$block findNet eco_tie_net_$index] ne "NULL"} {
+          incr index
+        }
+        set tie [odb::dbInst_create $block $master eco_tie_$index]
+        set tied [odb::dbNet_create $block eco_tie_net_$index]
+        $tied setSigType SIGNAL
+        [$tie findITerm $output] connect $tied
+        set x 0
+        set y 0
+        foreach load $loads {
+          lassign [$load getAvgXY] - px py
+          set x [expr {$x + $px}]
+          set y [expr {$y + $py}]
+          $load disconnect
+          $load connect $tied
+        }
+        $tie setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+        $tie setPlacementStatus PLACED
+        lappend ::tie_insts $tie
+        incr made
+        puts $::report "eco: $::mode $::corner tie: [$tie getName] ([$master getName]) for [llength $loads] loads of [$net getName]"
+      }
+    }
+  }
+  global_connect
+  return $made
+}
+if {$mode eq "functional" && $corner eq "ff"} {
+  puts $report "eco: $mode $corner tie cells added: [split_ties]"
+}
+
 # The constraints come before the parasitics, as in the stage timing (flow/report_timing.tcl), whose functional
 # figures equal the sign-off's (route_3 against signoff_3: hold at FF -8.1 ps in both): the SDC's port budgets
 # choose their reference registers (at_mean_arrival) from the arrivals at that point, and reading the parasitics
@@ -87,6 +172,9 @@ set before [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+}
+foreach inst $tie_insts {
+  dict unset before [$inst getName]
 }
 
 # No global routing in this session; the routed database's guides stay, since the detailed route of the changed nets
@@ -128,6 +216,44 @@ proc hold_repair {} {
     }
     repair_timing -hold -setup_margin 5 -hold_margin $::hold_margin -max_utilization 75 -verbose
   }
+}
+# The SHIFT sessions see no functional path, and their hold repair judges its buffers' cost against SHIFT's setup
+# slack (several ns): in run expand_2 the SHIFT FF session mended 774 port-fed hold misses (-39.9 ps) with delay
+# cells on the ports' nets, and a 104 ps HB4 at SS behind fab_wr_req_ready left FUNC_HI and FUNC_LO 66.9 ps short of
+# setup on 36 endpoints at sign-off. So the functional SS session writes the setup slack at every net's driver, and
+# the SHIFT sessions leave untouched each net under the guard below: a delay cell sized for 48 ps of hold at FF (the
+# worst miss and SHIFT's margin) is up to 2.5 times slower at SS (HB4xp67: 42 ps at FF, 104 ps at SS in expand_2's
+# sign-off), so the repair puts its cells on the branches of a short path that have the setup slack to carry them.
+set guard_ps 130.0
+set guard_file $out/scratch/eco_functional_setup.txt
+set guarded {}
+if {$mode eq "shift"} {
+  if {![file exists $guard_file]} {
+    error "eco_corner: no functional setup slacks in $guard_file (the functional SS session writes them)"
+  }
+  set guard [dict create]
+  set stream [open $guard_file]
+  while {[gets $stream line] >= 0} {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "eco_corner: cannot parse '$line' in $guard_file"
+    }
+    dict set guard [lindex $line 0] [lindex $line 1]
+  }
+  close $stream
+  if {[dict size $guard] == 0} {
+    error "eco_corner: $guard_file is empty"
+  }
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    if {[dict exists $guard $name] && [dict get $guard $name] < $guard_ps} {
+      lappend guarded $net
+    }
+  }
+  if {[llength $guarded] > 0} {
+    set_dont_touch $guarded
+  }
+  puts $::report [format "eco: %s %s nets under %.0f ps of functional setup slack at SS, left untouched: %d of %d" \
+    $mode $corner $guard_ps [llength $guarded] [dict size $guard]]
 }
 hold_repair
 if {$mode eq "shift"} {
@@ -334,6 +460,38 @@ slew_repair
 global_connect
 puts $report [slack_line "after repair"]
 puts $report "eco: $mode $corner pins over the limit less $slew_margin ps after sizing, tied SRAM inputs among them: [sta::max_slew_violation_count]"
+if {[llength $guarded] > 0} {
+  unset_dont_touch $guarded
+}
+# the functional SS session's setup slack at each net's driver (an input port's at the port), in ps, for the guard
+# of the SHIFT sessions (above)
+if {$mode eq "functional" && $corner eq "ss"} {
+  set stream [open $guard_file.tmp w]
+  set written 0
+  foreach pin [concat [get_pins -of_objects [get_cells *] -filter "direction == output"] \
+      [get_ports -filter "direction == input"]] {
+    if {[sta::object_type $pin] eq "Port"} {
+      set net [get_nets -quiet [get_full_name $pin]]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {$net eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || ![string is double -strict $slack]} {
+      set slack 1e9
+    }
+    puts $stream "[list [get_full_name $net]] $slack"
+    incr written
+  }
+  close $stream
+  if {$written == 0} {
+    error "eco_corner: no driver slacks to write"
+  }
+  file rename -force $guard_file.tmp $guard_file
+  puts $report "eco: $mode $corner setup slack of $written nets written for the SHIFT sessions' guard"
+}
 
 
 # only new and resized cells move in legalization
@@ -374,6 +532,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $tie_nets {
+  dict set touched [$net getName] $net
 }
 set removed 0
 dict for {name entry} $before {

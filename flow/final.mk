@@ -69,10 +69,13 @@ release-views:
 
 # Timing ECO on the routed database, one corner a session as the sign-off times them, in the functional modes and
 # in SHIFT: hold at FF, then slew, setup and hold at SS (setup last, so that it takes back what the fast corner's
-# hold buffers cost); each session repairs on extracted parasitics and global-routes again only the nets it touched;
-# then the detailed route of those nets
+# hold buffers cost); the first session also gives tie cells to the standard-cell loads of the tie nets, and the
+# SHIFT sessions leave the nets under a functional setup guard alone; each session repairs on extracted parasitics
+# and marks the nets it touched for routing; then the detailed route of those nets
 ECO_RUN = env MODE=$(1) CORNER=$(2) INPUT=$(3) OUTPUT=$(4) $(OPENROAD_RUN) flow/eco_corner.tcl
 ECO_INPUTS := flow/setup.tcl flow/floorplan_settings.tcl flow/eco_corner.tcl flow/eco_skew.tcl
+# the functional SS session's setup slack at every net, which the SHIFT sessions' hold repair leaves alone under a guard
+ECO_GUARD := $(FLOW_OUT)/scratch/eco_functional_setup.txt
 # The route after the sessions: by default the whole block again from the guides (flow/eco_route.tcl); ECO_ROUTE=held
 # routes only the changed nets and those over the edited cells, with every other net held (flow/eco_route_held.py,
 # tried on a small block only, run eco_route_held_1)
@@ -87,10 +90,10 @@ eco: route
 	  constraints/functional.sdc -- $(call ECO_RUN,functional,ff,5_route,5_eco_func_ff)
 	$(STAGE) eco_functional_ss $(FLOW_OUT)/5_eco_func.odb $(FLOW_OUT)/5_eco_func_ff.odb $(ECO_INPUTS) flow/mynah_fbc.sdc \
 	  constraints/functional.sdc -- $(call ECO_RUN,functional,ss,5_eco_func_ff,5_eco_func)
-	$(STAGE) eco_shift_ff $(FLOW_OUT)/5_eco_shift_ff.odb $(FLOW_OUT)/5_eco_func.odb $(ECO_INPUTS) constraints/shift.sdc -- \
-	  $(call ECO_RUN,shift,ff,5_eco_func,5_eco_shift_ff)
-	$(STAGE) eco_shift_ss $(FLOW_OUT)/5_eco_shift.odb $(FLOW_OUT)/5_eco_shift_ff.odb $(ECO_INPUTS) constraints/shift.sdc -- \
-	  $(call ECO_RUN,shift,ss,5_eco_shift_ff,5_eco_shift)
+	$(STAGE) eco_shift_ff $(FLOW_OUT)/5_eco_shift_ff.odb $(FLOW_OUT)/5_eco_func.odb $(ECO_GUARD) $(ECO_INPUTS) \
+	  constraints/shift.sdc -- $(call ECO_RUN,shift,ff,5_eco_func,5_eco_shift_ff)
+	$(STAGE) eco_shift_ss $(FLOW_OUT)/5_eco_shift.odb $(FLOW_OUT)/5_eco_shift_ff.odb $(ECO_GUARD) $(ECO_INPUTS) \
+	  constraints/shift.sdc -- $(call ECO_RUN,shift,ss,5_eco_shift_ff,5_eco_shift)
 	$(if $(filter held,$(ECO_ROUTE)),$(ECO_ROUTE_HELD),$(ECO_ROUTE_FULL))
 	cat $(FLOW_OUT)/reports/5_eco_func_ff.txt $(FLOW_OUT)/reports/5_eco_func.txt $(FLOW_OUT)/reports/5_eco_shift_ff.txt \
 	  $(FLOW_OUT)/reports/5_eco_shift.txt
