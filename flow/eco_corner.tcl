@@ -65,6 +65,7 @@ proc split_ties {} {
   set dbu [$block getDefUnits]
   set step [expr {int($::tie_reach_um * $dbu)}]
   set made 0
+  set empty {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match TIE* [$master getName]]} {
@@ -125,7 +126,17 @@ proc split_ties {} {
         incr made
         puts $::report "eco: $::mode $::corner tie: [$tie getName] ([$master getName]) for [llength $loads] loads of [$net getName]"
       }
+      # a tie cell left with no load goes, with its net: the router stops on a pin that no guide reaches (DRT-0222)
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+        lappend empty $inst $net
+      }
     }
+  }
+  foreach {inst net} $empty {
+    puts $::report "eco: $::mode $::corner tie: [$inst getName] ([[$inst getMaster] getName]) left with no load, removed"
+    set ::tie_nets [lsearch -all -inline -not -exact $::tie_nets $net]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
   }
   global_connect
   return $made
