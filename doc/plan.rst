@@ -467,7 +467,14 @@ global route (runs grt_3 and eco_3). Detailed routing follows the guides. The EC
 chain to the GDS, in four sessions of one corner each, as the sign-off times each corner alone: the functional modes
 at FF (slew, hold, slew), then at SS (slew, setup, hold, setup again, so that the slow corner takes back what the
 fast corner's hold buffers cost, slew), then SHIFT at FF and at SS (hold, with an 8 ps margin, since the sign-off times the
-registers behind held clock gates and its SHIFT figures differed from the stage timing's by up to 6 ps). With two
+registers behind held clock gates and its SHIFT figures differed from the stage timing's by up to 6 ps). The SHIFT
+sessions see no functional path, and a delay cell sized for SHIFT's hold at FF is up to 2.5 times slower at SS
+(HB4xp67: 42 ps and 104 ps in run expand_2, where one on ``fab_wr_req_ready`` broke functional setup by 66.9 ps): so
+the functional session at SS writes the setup slack at every net's driver, and the SHIFT sessions set ``dont_touch``
+on each net under 130 ps of it, which leaves their hold repair the branches of a short path that can carry a delay
+cell. The first session moves the standard-cell loads of a tie net that also ties SRAM pins to tie cells of their
+own, one for the loads in each 20 um square (run expand_2: one TIEHIx1 drove 256 SRAM pins and 15 register pins,
+three of them at up to 1.09 ns of slew), since the slew repair leaves tie nets alone. With two
 corners loaded, the port budgets' reference registers are those nearest the mean at both corners together, and the
 repair at global route left a 1.9 ps hold miss at FF that a session of one corner shows. Each session reads the
 constraints before the parasitics, as the stage timing does (its functional figures equal the sign-off's), extracts
