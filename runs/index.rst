@@ -338,6 +338,27 @@ estimate. Hold, overflow and DRC count are not measured before the clock tree an
      - 0
      - 0 (routing, drc)
      - SLVT 7.02%
+   * - :doc:`expand_3 <expand_3>`
+     - 0d7b23c on expand_2's database (stages through the detailed route kept by content hash)
+     - ECO with the SHIFT sessions' functional setup guard and split tie nets, full route from the guides,
+       threshold swaps
+     - +6.2 (FUNC_HI SS, stage timing of the final database)
+     - 0
+     - +20.4 (SS)
+     - met everywhere; worst +8.0 at FF; SHIFT FF -40.0 before the ECO, 709 delay cells
+     - 0 (1,418 nets)
+     - 0 violations after 6 passes (30,753 after the first), 1 h 14 min
+     - 5 tie cells added and 1 removed; 12 cells swapped to another threshold; no slew violation
+   * - :doc:`signoff_10 <signoff_10>`
+     - dbd0fe8, final database of expand_3
+     - whole sign-off run with ``--record`` (SIGNOFF PASS, 29 passed), views, own checks
+     - +6.2; setup met at every corner
+     - 0
+     - +18.3
+     - met everywhere; worst +8.0
+     - 0
+     - 0 (routing, drc)
+     - SLVT 6.71%
 
 The three worst paths of every failing setup and hold group of runs signoff_2 and signoff_3, by mode and corner, are
 in ``runs/signoff_2_paths.txt`` and ``runs/signoff_3_paths.txt``, with the clock arrivals at launch and capture and the cells of each data path. The files
@@ -386,3 +407,8 @@ Other runs
   release 1.0), to the final database in 4 h 19 min; the sign-off run fails setup by 66.9 ps at SS on a
   ``fab_wr_req_ready`` path behind a hold buffer of the ECO's SHIFT session, and slew on three pins of a tie-cell
   net; the rest that ran passes.
+* :doc:`expand_3 <expand_3>`: the ECO again on expand_2's routed database, with the SHIFT sessions' hold repair kept
+  off nets under 130 ps of functional setup slack and the tie nets' register loads on tie cells of their own; the
+  SHIFT port hold miss traced to the trees (-44.9 ps at FF there, against -1.4 ps in release 1.0).
+* :doc:`signoff_10 <signoff_10>`, views_check_7 and clock_switch_sdf_7: the whole sign-off run with ``--record`` on
+  expand_3's database: SIGNOFF PASS, 29 checks passed; the own checks, the views read-back and the clock switch pass.
