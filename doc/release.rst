@@ -1,12 +1,210 @@
+Releases
+========
+
+Each release is a tag whose files rebuild its database and views (``make signoff``), with the figures that the
+sign-off runs named below measured on it. The newest comes first.
+
+Release 1.0.1
+-------------
+
+Version 1.0.1 of Mynah-FBC is release 1.0 with the fetch sequencer's recheck overlap, which expands a plane of 256
+pixels a line at 881.2 pixels per lane per 1000 core cycles against 752.2 in 1.0, laid out again from the routed
+database by the ECO (run expand_3), signed off in run signoff_10 and judged by ``signoff run --release`` in run
+release_2. The number keeps 1.1 for the release that adds the CAPTURE mode.
+
+What 1.0.1 is
+~~~~~~~~~~~~~
+
+- **Source**: the commit tagged ``v1.0.1``, the commit that adds these notes. Its RTL, constraints and flow scripts
+  are those of commit 0d7b23c, from which run expand_3 built the database; the commits between add only the plan's
+  ECO paragraph, the committed views and run records and documents, so every stage's input hash is the same.
+- **Changes from 1.0**:
+
+  - RTL: the fetch sequencer (``fbc_fetch``) takes a slot's beats, all but the last, into the decompressor before
+    the slot's recheck has passed, and forms no pixel until it has; a failed recheck that had taken beats clears the
+    slot queue and the decompressor (``fbc_decompressor`` gained a flush input). The recheck rule of the interface
+    specification (Frame sequencing) is kept. Run expand_1.
+  - Bench: the ``workload`` run gained a 256 x 24 plane with a fixed 40 ns in-order fabric; it prints the expansion
+    figure and fails below 800, and ``signoff/mynah_fbc.toml`` holds it as a goal.
+  - Interface specification and integration notes: the port behaviour corrected in eight places (CTRL.CLK_SEL at
+    the write, the fabric readies after ``fab_rst_n``, read-back values, tags and counters after resets, ENABLE
+    during scanout, the frame start at the ports, counter reads during a reset); the plan's drop figures rest on
+    the sign-off's 0.401 ohm a square for M8 and M9.
+  - Flow: the ECO's SHIFT sessions leave alone the nets under 130 ps of functional setup slack at SS, and its first
+    session gives the standard-cell loads of tie nets that also tie SRAM pins tie cells of their own (plan, Routing
+    and ECO; run expand_3).
+
+- **Database**: ``build/flow/6_final.odb`` of ``make final`` of commit 0d7b23c (run expand_3), SHA-256 below. Its
+  stages through the detailed route are those of run expand_2, which built them from an empty build folder with
+  release 1.0's flow scripts: synthesis of the release's RTL gave a netlist that differs only in Yosys's source line
+  attributes, and the floorplan stage a database byte for byte equal, so the later stages kept theirs by content
+  hash. The ECO, its full route from the guides, the threshold swaps, the fill and the GDS ran in expand_3.
+  190.512 um by 228.42 um (43,517 um2), 102,732 standard cells and 13 SRAM macros.
+- **Views**: the abstract, the six timing models, the three SDC files and the netlist are committed in ``views/``;
+  run release_2 found them equal to the ones that ``make views`` built (rebuilt, 11 of 11). The GDS and the SPEF
+  files are built by ``make views`` and not committed.
+
+SHA-256 sums of the views and the database of 1.0.1, as built in run expand_3::
+
+    a5b35804f249d6644635fd84d8a52a39557a98aea25ca8077e0e2eaa16f89058  mynah_fbc.gds
+    30b0c9a638b85dda0112ca1b63815c8b270e10f109d1f0f9b6fa5b22ab811756  mynah_fbc_ss.spef
+    9a237a6043775fce993e63df5a36437a9aa49fcd8c06aff0da332eb490c04e74  mynah_fbc_tt.spef
+    be139246d05aaa0f48db259ed953b6e2006d1927e38d95851f37128ef93e8d75  mynah_fbc_ff.spef
+    f33a2c4297bee1da8d08fa7efdbe7d96726433d63c84eff0d838555518acfb25  mynah_fbc.lef
+    098b981a0eb55ae9af1323854559a937a3809bef70970fdbecd27641bade9c61  mynah_fbc_func_hi_ss.lib
+    896673faa2201047061f23cbf9b0ba104436c4d1a34628084809f5291d01c83f  mynah_fbc_func_hi_tt.lib
+    2c848a07c04558e9101733bdbf66aab5f76933c04e9a2b04d3bf09e5c8ff8a33  mynah_fbc_func_hi_ff.lib
+    900880a8189839b37df4a766e95e1d3c9bf244da5dc526c4fc7598444e60261e  mynah_fbc_func_lo_ss.lib
+    7ae1272ad2926963553f8e1e2d15aad3e6ff0faa88c6f40734edccdcf50851ff  mynah_fbc_func_lo_tt.lib
+    208236a5a640781e0120431a08467d6cb43aecf4543bda43edb7e0962aabd699  mynah_fbc_func_lo_ff.lib
+    d64c3bad0a5e0e5525475996483abbf45ef2ca614ab368da4b33c2f89e564643  mynah_fbc_func_hi.sdc
+    2cac0809620152904abf510070ff6fb092be0f03f310e0fc84db7e6ea8e98444  mynah_fbc_func_lo.sdc
+    14b71be54cbc9aad82284eaea80e1530d4cee464f013507f2e99c72d35d15e68  mynah_fbc_shift.sdc
+    ceec81f30bf4959393d68f4591c110b5c8eb3bf398f4b3185fe8ec87fff7fc14  mynah_fbc.v
+    2de1e66c225c60aeaad190f479c080a0bbd727d2693906d8faf0a4a9a37bdae0  6_final.odb
+
+Figures
+~~~~~~~
+
+From run signoff_10 (``runs/signoff_10.rst``), run release_2 (``runs/release_2.rst``) and the own checks, on the
+same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - 1.0.1
+     - 1.0
+   * - Setup, SS, TT and FF, FUNC_HI, FUNC_LO and SHIFT
+     - no negative slack
+     - met everywhere; worst +6.2 ps (FUNC_HI SS)
+     - worst +10.1 ps (FUNC_HI SS)
+   * - Hold, SS, TT and FF, all three modes
+     - no negative slack
+     - met everywhere; worst +8.0 ps (FF, every mode)
+     - worst +7.6 ps (SHIFT FF)
+   * - Slew
+     - 320 ps
+     - no pin over; worst 313 ps at SS
+     - no pin over
+   * - Core tree from either PLL pin (own check)
+     - 400 ps insertion, 80 ps skew
+     - 376.7 / 70.6 ps (FUNC_HI), 377.0 / 70.6 ps (FUNC_LO)
+     - 369.6 / 61.0 ps, 370.4 / 61.0 ps
+   * - ``fclk`` tree (own check)
+     - 350 ps, 80 ps
+     - 328.5 / 55.0 ps
+     - 308.5 / 69.8 ps
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 54.0 ps
+     - 45.3 ps
+   * - Gray pointer buses (own check)
+     - 600 ps a bit, 250 ps spread
+     - 315.4 ps, 111.7 ps
+     - 347.8 ps, 114.1 ps
+   * - Static IR drop
+     - 3% a rail
+     - VDD 2.18%, VSS 2.23% (14.1 mV)
+     - VDD 2.12%, VSS 2.23% (14.0 mV)
+   * - SLVT share (own check)
+     - 35% of cells
+     - 6.71%
+     - 7.02%
+   * - Power, workload at 1.0 GHz
+     - none
+     - 97.68 mW, an estimate (77.28 mW of it the SRAMs)
+     - 98.17 mW
+   * - Routing, DRC, LVS
+     - no violation
+     - 0 router violations, 771,594 um of wire, 1,042,418 vias; DRC on 92 of 460 windows drawn by the command, LVS
+       by tracing the metal to the cells' pins
+     - 773,314 um, 1,034,754 vias
+   * - Die
+     - 43,554 um2
+     - 190.512 um by 228.42 um, 43,517 um2
+     - 190.62 um by 228.42 um, 43,541 um2
+   * - Expansion of a 256-pixel plane
+     - 800 pixels a lane per 1000 core cycles
+     - 881.2
+     - 752.2 (not measured at 1.0's sign-off; run expand_1 on 1.0's RTL)
+   * - Compression and expansion throughput
+     - 980 pixels a lane per 1000 core cycles
+     - 991.9 and 991.1
+     - 991.9 and 991.1
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 27 of 30, 18 of 20
+     - 27 of 30, 17 of 20
+   * - Coverage
+     - 90% of lines and of branches
+     - 99.2%, 98.7%
+     - 99.2%, 98.7%
+   * - Gate-level runs, scan shift, reset check
+     - all pass
+     - 24 of 24; 16 of 16 chains (own check); 20 of 20 (own check)
+     - the same
+   * - Views read back (own check)
+     - 5 ps or 2% an arc
+     - 4,092 arcs in each of six modes and corners, none out of tolerance; worst -5.5 ps, an estimate
+       (views_check_7)
+     - worst -5.5 ps (views_check_6)
+   * - Clock switch on the timed netlist (own check)
+     - no pulse under 450 ps, pixels matched
+     - shortest pulse 482 ps (SS), 493 ps (FF); four frames matched (clock_switch_sdf_7)
+     - the same (clock_switch_sdf_6)
+
+Figures that involve the SRAM macros (the power, the setup and hold of paths through them, and the timing models'
+arcs through them) rest on the SRAMs' typical-only timing views and are estimates.
+
+What was run
+~~~~~~~~~~~~
+
+- Run expand_2: ``make final`` of commit e6593b3 (the RTL of 1.0.1 but for the place of one declaration, the flow of
+  1.0) from an empty build folder; its stages through the detailed route are 1.0.1's.
+- Run expand_3: ``make final`` of commit 0d7b23c on that folder: synthesis and the floorplan again (equal results),
+  the ECO's sessions, its full route, the threshold swaps, the fill and the GDS; then ``make views`` and ``make
+  release-views``.
+- Run signoff_10: ``signoff run signoff/mynah_fbc.toml -j 12 --record`` (SIGNOFF PASS, 29 checks passed, pending
+  list empty), which wrote ``runs/signoff.csv``.
+- Run release_2: ``signoff run signoff/mynah_fbc.toml -j 12 --release`` on the same database and views, with the
+  committed ``views/`` compared with the built ones and the figures compared with ``runs/signoff.csv``.
+- The own checks on the same database: ``make final-checks`` (stage timing at SS, TT and FF in all three modes, the
+  trees, the Gray buses, the SLVT share, the scan shift through all 16 chains), ``make reset-x``, the views read
+  back in both functional modes at SS, TT and FF (views_check_7) and the clock switch during refetch on the final
+  netlist with SDF delays at SS and FF (clock_switch_sdf_7), in run signoff_10's record.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- ``make signoff`` from a clean checkout of the tag as one command. The stages were built from an empty folder in
+  run expand_2 and completed in run expand_3 on the same folder; a build from a clean checkout reruns every stage
+  and was not made for 1.0.1 (about 4 h 20 min on this machine, plus the sign-off run).
+- The clock switch on the timed netlist at TT, other DRC window draws, the flow's own ``make lvs`` (which fails as
+  installed; the command's ``lvs`` check stands for it), and antenna rules (the kit has none).
+
+Open items
+~~~~~~~~~~
+
+- Five mutants survive (27 of 30, 18 of 20 in control), with the reasons in the verification notes (Surviving
+  mutants and known weaknesses).
+- A 256-pixel plane expands at 881.2, over the stated 800 but below four pixels a cycle: the recheck's round trip
+  stays in series with each line, 73 cycles a line against 64 (review finding E1).
+- The trees leave port-fed SHIFT hold at FF 44.9 ps short (1.0: 1.4 ps); the ECO meets it with 709 delay cells on
+  nets with the functional setup slack to carry them, rather than the trees (run expand_3).
+- LANES = 2 and 3 are not implemented in the fetch sequencer and the line history; 1.0.1 is LANES = 4.
+- Figures resting on the typical-only SRAM views are estimates, as above.
+
 Release 1.0
-===========
+-----------
 
 Version 1.0 of Mynah-FBC is the block as routed, extracted and signed off in run signoff_8 and judged again by
-``signoff run --release`` in run release_1. This page says what the release is, what was run for it and what was
+``signoff run --release`` in run release_1. This section says what the release is, what was run for it and what was
 not, and what stays open.
 
 What 1.0 is
------------
+~~~~~~~~~~~
 
 - **Source**: the commit tagged ``v1.0``. Its RTL, constraints and flow scripts are those of commit 2de66f5, from
   which run signoff_8 built the database; the commits between the two add only the committed views, their copy
@@ -42,7 +240,7 @@ SHA-256 sums of the views and the database of 1.0, as built in run signoff_8 and
     bc9ad8b7e728498e8d0a0d34c9683fd9594f0c5f9d6ea92c1deb1613178c007f  6_final.odb
 
 Figures
--------
+~~~~~~~
 
 From run signoff_8 (``runs/signoff_8.rst``) and run release_1 (``runs/release_1.rst``), on the same database.
 
@@ -110,7 +308,7 @@ Figures that involve the SRAM macros (the power, the setup and hold of paths thr
 arcs through them) rest on the SRAMs' typical-only timing views and are estimates.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 - Run signoff_8: ``make signoff THREADS=8`` of commit 2de66f5 on route_6's build folder: the ECO (run eco_7), the
   final database, the GDS and the views, ``signoff run signoff/mynah_fbc.toml -j 8 --record`` (SIGNOFF PASS, 28
@@ -125,7 +323,7 @@ What was run
   clock_switch_sdf_6, verification notes).
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - ``make signoff`` from a clean checkout as one command, before the release. Run clean_1 started it from a clean
   checkout of commit a897120 and was stopped after 5 h 25 min, once the ECO's repair sessions had ended, with every
@@ -139,7 +337,7 @@ What was not run
 - Antenna rules: the kit has none, and the command's ``antenna`` check has nothing to judge.
 
 Open items
-----------
+~~~~~~~~~~
 
 - Six mutants survive the bench of 1.0 (27 of 30 over all modules, 17 of 20 in control, against bars of 26 and
   14). The bench of commit f9d0dca catches one more in control (run signoff_9, on the same database), and five

@@ -112,7 +112,8 @@ The 256-pixel plane expands at 881.2 pixels per lane per 1000 core cycles (1743 
 1000 core cycles, and the workload's figures are unchanged. A failed recheck now clears the slots that it had begun
 to take: probes in a copy of the RTL counted ten such flushes in ``snoop_refetch``, ``snoop_fifo`` and
 ``page_flip``, with 3 to 15 beats taken, and every run passed. The twelve runs took 64 s of simulation beside a
-layout run.
+layout run. Run signoff_10, the whole sign-off run on the final database of run expand_3 (release 1.0.1), repeated
+these figures and passed gatesim, 24 of 24, on the synthesized and the final netlist.
 
 The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
 checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the

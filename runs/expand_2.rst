@@ -79,7 +79,9 @@ route, over so many ports, when the same stage of release 1.0 stood at -20.3 ps 
 fix is in the ECO: hold repair in the SHIFT sessions must keep the functional setup at SS (a delay cell only where
 the functional slack at SS allows it, as the threshold-swap stage already guards its swaps), or the SHIFT port
 hold must be met at the trees, where release 1.0 met it. The database was not rerouted in this session, because an
-ECO route takes 1 h 20 min here.
+ECO route takes 1 h 20 min here. (Run expand_3 found the fall at the trees, not in the route: -44.9 ps in the one-corner stage
+timing of ``5_cts_plane_ss``, where the repair at global route, with both corners loaded, read +2.5 ps; the ECO of
+expand_3 took the first of the two fixes.)
 
 Own checks on the final database
 --------------------------------

@@ -412,3 +412,6 @@ Other runs
   SHIFT port hold miss traced to the trees (-44.9 ps at FF there, against -1.4 ps in release 1.0).
 * :doc:`signoff_10 <signoff_10>`, views_check_7 and clock_switch_sdf_7: the whole sign-off run with ``--record`` on
   expand_3's database: SIGNOFF PASS, 29 checks passed; the own checks, the views read-back and the clock switch pass.
+* :doc:`release_2 <release_2>`: ``signoff run --release`` on the database and views of run expand_3: SIGNOFF PASS,
+  30 checks passed, the committed views equal to the built ones, the figures within 2% of ``runs/signoff.csv``
+  (release 1.0.1, doc/release.rst).

@@ -7,7 +7,7 @@ and CPU writes invalidate the segments they touch. The block is written in Syste
 with OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages, for FUNC_HI (cdclk_a, 1.0 GHz),
 FUNC_LO (cdclk_b, 625 MHz) and SHIFT (tclk) on one database.
 
-![Units and SRAM macros of the routed layout, the final database of run signoff_8](doc/images/units.png)
+![Units and SRAM macros of the routed layout, the final database of run expand_3 (release 1.0.1)](doc/images/units.png)
 
 The picture colours the standard cells by unit and labels the SRAMs by function. The database is flat, so a cell
 without a unit in its name takes the unit of the net it drives or of most of its neighbours, and the borders between
@@ -22,74 +22,69 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-Main is not signed off. Since commit 8acfe3b the fetch sequencer takes a slot's beats into the decompressor before the
-slot's recheck has passed, so that a 256-pixel plane expands at 881.2 pixels per lane per 1000 core cycles against
-752.2 in release 1.0 and the 800 that the verification notes state (run [expand_1](runs/expand_1.rst); the `workload`
-run fails below 800). The layout of that RTL, `make final` from an empty build folder (run
-[expand_2](runs/expand_2.rst)), routes with no violation. The sign-off run on it, from commit 897d54e, gives SIGNOFF
-FAIL (26 passed): it fails setup by 66.9 ps at FUNC_HI and FUNC_LO SS on 36 endpoints, behind a hold buffer that the
-ECO's SHIFT session put on the `fab_wr_req_ready` input, and slew on three reset-synchronizer pins of one tie cell's
-272-pin net; rebuilt and record fail too, since no views were built and the figures moved. The other checks passed,
-gatesim on the new netlist (24 of 24), equivalence, DRC, LVS and the drop among them. The causes and the next fixes
-are in the run record. Until that layout is signed off, the committed views are release 1.0's, and `make signoff` on
-main does not pass. A build of main starts again from synthesis, because commit ff13600 moved one declaration in the
-fetch sequencer after run expand_2.
+Release 1.0.1 (tag `v1.0.1`, [doc/release.rst](doc/release.rst)) is the signed-off design, and main's RTL,
+constraints and flow are its own. It is release 1.0 with the fetch sequencer's recheck overlap: a slot's beats enter
+the decompressor before the slot's recheck has passed, so that a plane of 256 pixels a line expands at 881.2 pixels
+per lane per 1000 core cycles against 752.2 in 1.0 and the 800 that the verification notes state (run
+[expand_1](runs/expand_1.rst); the `workload` run fails below 800). The database is that of run
+[expand_3](runs/expand_3.rst), `make final` of commit 0d7b23c: its stages through the detailed route are those that
+run [expand_2](runs/expand_2.rst) built from an empty build folder, and its ECO ran again with the SHIFT sessions'
+hold repair kept off the nets under 130 ps of functional setup slack and the tie nets' register loads on tie cells of
+their own, the two causes of expand_2's failed sign-off. Run [signoff_10](runs/signoff_10.rst) (`signoff run
+--record`, commit dbd0fe8) gave **SIGNOFF PASS** for mynah_fbc with 29 checks passed; frozen, antenna, levels and
+faults had nothing to judge, and record was written, not compared. Setup and hold are met at SS, TT and FF in
+FUNC_HI, FUNC_LO and SHIFT on the sign-off's extraction (worst setup +6.2 ps at FUNC_HI SS, worst hold +8.0 ps at
+FF), and no pin is over its slew limit. Run [release_2](runs/release_2.rst) (`signoff run --release`, the release
+bars) then gave **SIGNOFF PASS** with 30 checks passed, nothing left unrun and the pending list empty: the committed
+views in [views/](views/README.rst) equal the ones that `make views` built (rebuilt, 11 of 11), and the figures lie
+within 2% of `runs/signoff.csv` (record, 22 of 22). The own checks on the same database pass (table below),
+and so do the views read-back in both functional modes at SS, TT and FF (views_check_7) and the clock switch on the
+timed netlist at SS and FF (clock_switch_sdf_7), both in run signoff_10's record.
 
-Release 1.0 (tag `v1.0`, [doc/release.rst](doc/release.rst)) remains the signed-off design, built from its tag. It
-is the database of run signoff_8, judged by
-`signoff run --release` in run release_1: **SIGNOFF PASS** for mynah_fbc, 30 checks passed, pending list empty,
-nothing left unrun; frozen, antenna, levels and faults had nothing to judge (the command's reasons are in
-[runs/release_1.rst](runs/release_1.rst)). The release run also found the committed views in [views/](views/README.rst)
-equal to the ones that `make views` built (rebuilt, 11 of 11) and its figures within 2% of `runs/signoff.csv`
-(record, 21 of 21).
+Release 1.0 (tag `v1.0`) is the database of run signoff_8, judged by `signoff run --release` in run
+[release_1](runs/release_1.rst), and builds from its tag; its figures are in the release notes.
 
-The database comes from `make signoff THREADS=8` of commit 2de66f5 on the build folder of run route_6, with the ECO
-of run eco_7 routed (records in [runs/signoff_8.rst](runs/signoff_8.rst) and [runs/eco_7.rst](runs/eco_7.rst)),
-which gave SIGNOFF PASS with 28 checks passed. Setup and hold are met at SS, TT and FF in FUNC_HI, FUNC_LO and SHIFT
-on the sign-off's extraction (worst setup +10.1 ps at FUNC_HI SS, worst hold +7.6 ps at SHIFT FF). The own checks
-on the same database pass (table below), and so do the views read-back in both functional modes at SS, TT and FF
-(views_check_6) and the clock switch on the timed netlist at SS and FF (clock_switch_sdf_6).
-
-`make signoff THREADS=8` from a clean checkout of commit 199672e in an empty build folder, run as one command
-(run clean_2, [runs/clean_2.rst](runs/clean_2.rst)), rebuilt the whole chain with the ECO in 4 h 21 min and gave
-SIGNOFF PASS with 29 checks passed; the reset check and the own checks passed, `runs/signoff.csv` was renewed to the
-same figures, and its final database is byte for byte the release's (SHA-256 `bc9ad8b7…c007f`). Run signoff_9
-([runs/signoff_9.rst](runs/signoff_9.rst)) then judged the bench of commit f9d0dca, which adds a marker check and two
-directed cases, on that database: SIGNOFF PASS, 30 checks passed, 27 of 30 mutants and 18 of 20 in control. The
-table's figures name their runs; clean_2 repeated every figure of signoff_8 on the same database.
+`make signoff THREADS=8` rebuilds everything from the committed files. Of 1.0.1 it was not run as one command from
+a clean checkout: the stages through the detailed route were built from an empty folder in run expand_2 (from
+commit e6593b3, whose RTL differs from 1.0.1's only in where one declaration stands; the netlists differ only in
+Yosys's line attributes and the floorplan databases are byte for byte equal), and the rest in run expand_3 on that
+folder. For release 1.0, run [clean_2](runs/clean_2.rst) did run it from a clean checkout (4 h 21 min, SIGNOFF PASS,
+the final database byte for byte the release's).
 
 Open: five mutants survive, the one for review finding R2 among them, each with its reason in the verification notes
-(Surviving mutants and known weaknesses). The R2 mutant stood against two directed cases, at the recheck and at the
-first lookup of a frame: no lookup that the ports bound comes soon enough after a snoop that is still queued.
-Figures that involve the SRAMs rest on their typical-only views and are estimates. The command's DRC ran on 92 of
-the die's 460 windows (other `--seed` draws not run), and the clock switch on the timed netlist was not simulated at
-TT.
+(Surviving mutants and known weaknesses). A 256-pixel plane still expands below four pixels a cycle (73 cycles a
+line against 64), because the recheck's round trip stays in series with each line (review finding E1). The trees
+leave the `tclk` arrivals at FF spread so that port-fed SHIFT hold misses by 44.9 ps after them (-1.4 ps in 1.0);
+the ECO meets it with 709 delay cells on nets that have the functional setup slack to carry them, not at the trees
+(run expand_3). Figures that involve the SRAMs rest on their typical-only views and are estimates. The command's DRC
+ran on 92 of the die's 460 windows (other `--seed` draws not run), and the clock switch on the timed netlist was not
+simulated at TT.
 
-The table gives release 1.0's figures, except where a row names main.
+The table gives release 1.0.1's figures, from run signoff_10 (commit dbd0fe8), repeated by release_2, and the own checks on the same database.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst +10.1 ps (FUNC_HI SS) | signoff_8 and release_1, slack |
-| Hold, SS, TT and FF | no negative slack | met at SS, TT and FF in all three modes; worst +7.6 ps (SHIFT FF, output hold at `reg_rdata[31]`) | signoff_8 and release_1, slack |
-| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 369.6 ps and 61.0 ps (FUNC_HI), 370.4 ps and 61.0 ps (FUNC_LO) | `make final-clocks` on signoff_8's database |
-| fclk tree | insertion 350 ps, skew 80 ps | 308.5 ps and 69.8 ps | `make final-clocks` on signoff_8's database |
-| Clock-pin slew at TT | 60 ps | 45.3 ps | signoff_8, clocks |
-| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 347.8 ps, worst spread 114.1 ps (both modes) | `make final-gray` on signoff_8's database |
-| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner; shortest pulses 482 ps (SS) and 493 ps (FF) through 18 switches on the timed netlist | signoff_8, slack; clock_switch_sdf_6 |
-| SLVT share | at most 35% of cells | 7.02% of standard cells (7,199 of 102,490) | `make final-slvt` on signoff_8's database |
-| Static IR drop | 3% per rail | VDD 2.12% (13.4 mV), VSS 2.23% (14.0 mV), fed at a 50 um bump array (plan, Power) | signoff_8, ir |
-| Power, workload at 1.0 GHz | | 98.17 mW at SS on the workload run; an estimate (the SRAMs' power rests on their Liberty and the specification's figures) | signoff_8, power |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit in any mode or corner (19 of 19 items); the ECO buffers a load over 60 um from its driver half-way along its branch (run eco_7) | signoff_8, electrical |
-| Routing | no violation | 0 violations, 773,314 um of wire, 1,034,754 vias after the ECO's full route; routing, DRC (windows drawn by the command) and LVS checks pass | eco_7, signoff_8 |
-| Expansion of a 256-pixel plane | 800 pixels per lane per 1000 core cycles (80% stated in the verification notes) | 881.2 on main's RTL (752.2 in 1.0) | bench workload, expand_1 |
-| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | bench workload, signoff_8 |
-| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | bench workload, signoff_8 |
-| Size | about 50,000 cells at LANES 2 to 4 | 87,055 cells synthesized, 80,620 logic cells, 19,838 registers; 109,985 placed cells after the trees and the repair at global route (6,142 of them hold buffers) | signoff_8; signoff_6; grt_4 |
-| Outline | die at most 43,554 um2 | 190.62 um by 228.42 um, 43,541 um2 | signoff_8, goals |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | signoff_9, mutants (17 of 20 in signoff_8 and clean_2, with the bench before); the same on main's RTL and bench (mutants_6) |
-| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_8, coverage |
-| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x` on the RTL, beside signoff_8 |
-| Scan shift through every chain | | 16 of 16 chains | `make scan-shift` on signoff_8's database |
+| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst +6.2 ps (FUNC_HI SS), +18.3 ps (FUNC_LO SS) | signoff_10, slack |
+| Hold, SS, TT and FF | no negative slack | met at SS, TT and FF in all three modes; worst +8.0 ps (FF, every mode) | signoff_10, slack |
+| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 376.7 ps and 70.6 ps (FUNC_HI), 377.0 ps and 70.6 ps (FUNC_LO) | `make final-clocks`, signoff_10 |
+| fclk tree | insertion 350 ps, skew 80 ps | 328.5 ps and 55.0 ps | `make final-clocks`, signoff_10 |
+| Clock-pin slew at TT | 60 ps | 54.0 ps | signoff_10, clocks |
+| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 315.4 ps, worst spread 111.7 ps (both modes) | `make final-gray`, signoff_10 |
+| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner; shortest pulses 482 ps (SS) and 493 ps (FF) through 18 switches on the timed netlist | signoff_10, slack; clock_switch_sdf_7 |
+| SLVT share | at most 35% of cells | 6.71% of standard cells (6,893 of 102,732) | `make final-slvt`, signoff_10 |
+| Static IR drop | 3% per rail | VDD 2.18% (13.7 mV), VSS 2.23% (14.1 mV), fed at a 50 um bump array (plan, Power) | signoff_10, ir |
+| Power, workload at 1.0 GHz | | 97.68 mW at SS on the workload run; an estimate (77.28 mW of it the SRAMs' figure from their Liberty and the specification) | signoff_10, power |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit in any mode or corner (19 of 19 items; worst 313 ps at SS against 320 ps) | signoff_10, electrical |
+| Routing | no violation | 0 violations, 771,594 um of wire, 1,042,418 vias after the ECO's full route; routing, DRC (windows drawn by the command) and LVS checks pass | expand_3, signoff_10 |
+| Expansion of a 256-pixel plane | 800 pixels per lane per 1000 core cycles (80% stated in the verification notes) | 881.2 (752.2 in 1.0) | signoff_10, goals (bench workload) |
+| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | signoff_10, goals |
+| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | signoff_10, goals |
+| Size | about 50,000 cells at LANES 2 to 4 | 86,782 cells synthesized, 80,370 logic cells, 19,839 registers; 102,732 standard cells placed in the final database | signoff_10, size |
+| Outline | die at most 43,554 um2 | 190.512 um by 228.42 um, 43,517 um2 | signoff_10, goals |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | signoff_10, mutants |
+| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_10, coverage |
+| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x`, beside signoff_10 |
+| Scan shift through every chain | | 16 of 16 chains | `make scan-shift`, signoff_10 |
 
 LANES stays 4. The fetch sequencer and line history are written for four pixels a cycle only (LANES = 2 and 3 are
 not implemented there), and narrowing the compressor and decompressor to LANES = 2 would leave an estimated 80,303
@@ -124,4 +119,6 @@ took 35 minutes, the tree stages 53, the global route 14 and its repair 26; the 
 took 3 h 12 min at up to 37.7 GB. The whole sign-off run took 34 minutes on 12 threads (signoff_3), and 72 minutes on 8 threads beside the views check and a route test (signoff_5). On the faster machine of run clean_2, the whole `make signoff THREADS=8` took 4 h 21 min from an empty build
 folder: 40 minutes to the global route's repair, 1 h 8 min for the detailed route, 1 h 10 min for the ECO's route,
 49 minutes for the sign-off run and 34 minutes for the rest. On the machine of runs route_6 and signoff_8 the
-same target takes about 10 h 20 min, longer than one working session.
+same target takes about 10 h 20 min, longer than one working session. On the machine of runs expand_2 and expand_3, the chain from an empty build
+folder to the final database took 4 h 19 min (two detailed routes of about 1 h 15 min each), `make views` 16
+minutes, and the sign-off run 57 minutes on 12 threads beside the own checks (signoff_10).
