@@ -22,7 +22,7 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-Release 1.0.1 (tag `v1.0.1`, [doc/release.rst](doc/release.rst)) is the signed-off design, and main's RTL,
+Release 1.0.1 (tag `v1.0.1` on commit 6a1b33c, [doc/release.rst](doc/release.rst)) is the signed-off design, and main's RTL,
 constraints and flow are its own. It is release 1.0 with the fetch sequencer's recheck overlap: a slot's beats enter
 the decompressor before the slot's recheck has passed, so that a plane of 256 pixels a line expands at 881.2 pixels
 per lane per 1000 core cycles against 752.2 in 1.0 and the 800 that the verification notes state (run
@@ -41,7 +41,7 @@ within 2% of `runs/signoff.csv` (record, 22 of 22). The own checks on the same d
 and so do the views read-back in both functional modes at SS, TT and FF (views_check_7) and the clock switch on the
 timed netlist at SS and FF (clock_switch_sdf_7), both in run signoff_10's record.
 
-Release 1.0 (tag `v1.0`) is the database of run signoff_8, judged by `signoff run --release` in run
+Release 1.0 (tag `v1.0` on commit 7c28200) is the database of run signoff_8, judged by `signoff run --release` in run
 [release_1](runs/release_1.rst), and builds from its tag; its figures are in the release notes.
 
 `make signoff THREADS=8` rebuilds everything from the committed files. Of 1.0.1 it was not run as one command from
