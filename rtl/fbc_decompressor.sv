@@ -8,7 +8,8 @@ module fbc_decompressor
   input  logic in_valid,
   output logic in_ready,
   input  logic [255:0] in_data,
-  input  logic in_first,
+  input  logic [3:0] in_index,
+  input  logic in_last,
   input  logic [6:0] in_groups,
   output logic out_valid,
   input  logic out_ready,
@@ -20,41 +21,39 @@ module fbc_decompressor
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
 
+  // A fifth header row lets a full segment write all four of its rows while a partial segment before it, which
+  // holds one row until its last group is read, still streams. Rows are taken in turn across segments.
+  localparam int ROWS = 5;
+
   // residual beats are numbered across segments in the order they are kept and group offsets
   // are nibbles on that numbering, so one segment's stream follows the previous one without a
   // gap; beat positions compare modulo 64
 
-  // input position within the slot
-  logic [3:0] in_index;
-  logic [6:0] segment_groups;
-  logic [3:0] rows_used;
-  logic [6:0] groups_now;
+  // input beat: a header of the slot's group rows, or a residual beat
   logic [1:0] in_row;
   logic       in_header;
   logic       in_accept;
   logic       header_write;
   logic       ring_write;
   logic [6:0] row_remaining;
-  logic       in_row_used;
   logic       in_row_last;
   logic [3:0] in_row_count;
+  logic [2:0] write_row;
 
   assign in_header = in_index[3:2] == 2'd0;
   assign in_row = in_index[1:0];
-  assign groups_now = in_first ? in_groups : segment_groups;
-  assign row_remaining = groups_now - {1'b0, in_row, 4'b0};
-  assign in_row_used = in_index == 4'd0 || rows_used[in_row];
+  assign row_remaining = in_groups - {1'b0, in_row, 4'b0};
   assign in_row_last = row_remaining <= 7'd16;
   assign in_row_count = in_row_last ? 4'(row_remaining - 7'd1) : 4'hf;
 
   // table rows, one a header beat
-  logic [3:0]               row_busy;
-  logic [3:0]               row_ready;
-  logic [3:0]               row_last;
-  logic [3:0][3:0]          row_count;
-  logic [3:0][255:0]        table_width;
-  logic [3:0][15:0][9:0]    table_prefix;
-  logic [3:0][11:0]         row_base;
+  logic [ROWS-1:0]            row_busy;
+  logic [ROWS-1:0]            row_ready;
+  logic [ROWS-1:0]            row_last;
+  logic [ROWS-1:0][3:0]       row_count;
+  logic [ROWS-1:0][255:0]     table_width;
+  logic [ROWS-1:0][15:0][9:0] table_prefix;
+  logic [ROWS-1:0][11:0]      row_base;
 
   // residual window, four beats
   logic [3:0][255:0] ring;
@@ -85,30 +84,32 @@ module fbc_decompressor
   assign fill_step_released = write_step - head_release;
   assign fill_case = {ring_write, extract};
 
+  // A residual beat below the end of the rows summed so far is kept before the last row is summed. A beat past
+  // that end, and the slot's last beat, wait until the end is known, so that the flag never outlives its slot.
   always_comb begin
     if (in_header) begin
-      in_ready = rst_n && (!in_row_used || !row_busy[in_row]);
+      in_ready = rst_n && !row_busy[write_row];
     end else begin
-      in_ready = rst_n && end_known && (!keep || ring_free);
+      in_ready = rst_n && (end_known || (keep && !in_last)) && (!keep || ring_free);
     end
   end
 
   assign in_accept = in_valid && in_ready;
 
-  assign header_write = in_accept && in_header && in_row_used;
+  assign header_write = in_accept && in_header;
   assign ring_write = in_accept && !in_header && keep;
 
   assign write_next = ring_write ? write_step : write_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
-      in_index <= '0;
+      write_row <= '0;
       write_beat <= '0;
       keep <= 1'b0;
       ring_free <= 1'b1;
     end else begin
-      if (in_accept) begin
-        in_index <= in_index + 4'd1;
+      if (header_write) begin
+        write_row <= write_row == 3'(ROWS - 1) ? '0 : write_row + 3'd1;
       end
       write_beat <= write_next;
       keep <= ring_write ? end_beat_next != write_step : end_beat_next != write_beat;
@@ -121,16 +122,7 @@ module fbc_decompressor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_accept && in_first) begin
-      segment_groups <= in_groups;
-      for (int r = 0; r < 4; r++) begin
-        rows_used[r] <= in_groups > 7'(16 * r);
-      end
-    end
-  end
-
-  for (genvar r = 0; r < 4; r++) begin : g_row
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic         width_clk;
     logic [255:0] width;
     logic [3:0]   count;
@@ -138,7 +130,7 @@ module fbc_decompressor
 
     fbc_clock_gate u_width_gate (
       .clk         (clk),
-      .enable      (header_write && in_row == 2'(r)),
+      .enable      (header_write && write_row == 3'(r)),
       .test_enable (scan_en),
       .gated_clk   (width_clk)
     );
@@ -181,7 +173,8 @@ module fbc_decompressor
   end
 
   logic [15:0][5:0] h1_size;
-  logic [1:0]       h1_row;
+  logic [2:0]       h1_row;
+  logic             h1_first;
   logic             h1_valid;
   logic             h1_clk;
 
@@ -194,7 +187,8 @@ module fbc_decompressor
 
   always_ff @(posedge h1_clk) begin
     h1_size <= beat_size;
-    h1_row <= in_row;
+    h1_row <= write_row;
+    h1_first <= in_row == 2'd0;
   end
 
   // inclusive prefix sums within the row: sums within each group of four, then the
@@ -217,7 +211,8 @@ module fbc_decompressor
   end
 
   logic [15:0][9:0] h2_partial;
-  logic [1:0]       h2_row;
+  logic [2:0]       h2_row;
+  logic             h2_first;
   logic             h2_valid;
   logic             h2_clk;
 
@@ -231,6 +226,7 @@ module fbc_decompressor
   always_ff @(posedge h2_clk) begin
     h2_partial <= quad_sum;
     h2_row <= h1_row;
+    h2_first <= h1_first;
   end
 
   logic [15:0][9:0] row_prefix;
@@ -250,13 +246,13 @@ module fbc_decompressor
     end
   end
 
-  for (genvar r = 0; r < 4; r++) begin : g_prefix
+  for (genvar r = 0; r < ROWS; r++) begin : g_prefix
     logic             prefix_clk;
     logic [15:0][9:0] prefix;
 
     fbc_clock_gate u_prefix_gate (
       .clk         (clk),
-      .enable      (h2_valid && h2_row == 2'(r)),
+      .enable      (h2_valid && h2_row == 3'(r)),
       .test_enable (scan_en),
       .gated_clk   (prefix_clk)
     );
@@ -269,13 +265,15 @@ module fbc_decompressor
   end
 
   logic [9:0] h3_total;
-  logic [1:0] h3_row;
+  logic [2:0] h3_row;
+  logic       h3_first;
   logic       h3_valid;
 
   always_ff @(posedge clk) begin
     if (h2_valid) begin
       h3_total <= row_prefix[15];
       h3_row <= h2_row;
+      h3_first <= h2_first;
     end
   end
 
@@ -292,14 +290,16 @@ module fbc_decompressor
   end
 
   // row bases on the running stream position; a segment starts on a beat boundary
+  // The rounded position trails the position by a cycle. A slot's first row is summed at least six cycles after
+  // the last row of the slot before, because that slot's last beat waits for its end.
   logic [11:0] h3_base;
   logic        end_pending;
   logic        segment_done;
 
-  assign h3_base = (h3_row == 2'd0) ? stream_rounded : stream_position;
+  assign h3_base = h3_first ? stream_rounded : stream_position;
   assign rounded_next = (stream_position[5:0] == 6'd0) ? stream_position : {stream_position[11:6] + 6'd1, 6'd0};
   assign end_beat_next = rounded_next[11:6];
-  assign segment_done = in_accept && in_index == 4'hf;
+  assign segment_done = in_accept && in_last;
 
   always_ff @(posedge clk) begin
     if (h3_valid) begin
@@ -328,7 +328,7 @@ module fbc_decompressor
   end
 
   // group stream: table read, offsets, queue, head entry
-  logic [1:0]  read_row;
+  logic [2:0]  read_row;
   logic [3:0]  read_entry;
   logic        read_issue;
   logic        read_row_end;
@@ -352,20 +352,20 @@ module fbc_decompressor
       if (read_issue) begin
         if (read_row_end) begin
           read_entry <= '0;
-          read_row <= row_last[read_row] ? 2'd0 : read_row + 2'd1;
+          read_row <= read_row == 3'(ROWS - 1) ? '0 : read_row + 3'd1;
         end else begin
           read_entry <= read_entry + 4'd1;
         end
       end
-      for (int r = 0; r < 4; r++) begin
-        if (header_write && in_row == 2'(r)) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (header_write && write_row == 3'(r)) begin
           row_busy[r] <= 1'b1;
-        end else if (read_issue && read_row_end && read_row == 2'(r)) begin
+        end else if (read_issue && read_row_end && read_row == 3'(r)) begin
           row_busy[r] <= 1'b0;
         end
-        if (h3_valid && h3_row == 2'(r)) begin
+        if (h3_valid && h3_row == 3'(r)) begin
           row_ready[r] <= 1'b1;
-        end else if (read_issue && read_row_end && read_row == 2'(r)) begin
+        end else if (read_issue && read_row_end && read_row == 3'(r)) begin
           row_ready[r] <= 1'b0;
         end
       end

@@ -43,7 +43,8 @@ module fbc_fetch
   output logic dec_in_valid,
   input  logic dec_in_ready,
   output logic [255:0] dec_in_data,
-  output logic dec_in_first,
+  output logic [3:0] dec_in_index,
+  output logic dec_in_last,
   output logic [6:0] dec_in_groups,
   input  logic dec_out_valid,
   output logic dec_out_ready,
@@ -768,14 +769,29 @@ module fbc_fetch
     end
   end
 
-  // slot queue: rechecked slot beats on their way to the decompressor
+  // slot queue: slot beats on their way to the decompressor
+  // Of a partial segment's slot only the header beats of its groups and the residual beats that its groups can
+  // fill at eight bits a field go on. The rest can hold no field of it, and dropping them here lets the
+  // decompressor start the next slot while the short segment's pixels still go out.
   logic [1:0][255:0] slot_data;
-  logic [1:0]   slot_first;
+  logic [1:0][3:0]   slot_index;
+  logic [1:0]   slot_last;
   logic [1:0][6:0]   slot_groups;
   logic         slot_write;
   logic         slot_read;
+  logic         beat_needed;
+  logic         beat_final;
 
-  assign slot_push = beat_transfer && beat_compressed;
+  always_comb begin
+    if (beat_count[3:2] == 2'd0) begin
+      beat_needed = beat_count[1:0] == 2'd0 || beat_groups > {1'b0, beat_count[1:0], 4'b0000};
+    end else begin
+      beat_needed = 7'({beat_count[3:0] - 4'd4, 1'b0}) < beat_groups;
+    end
+  end
+
+  assign beat_final = beat_groups >= 7'd24 ? beat_count == 5'd15 : beat_count == 5'(7'd3 + ((beat_groups + 7'd1) >> 1));
+  assign slot_push = beat_transfer && beat_compressed && beat_needed;
   assign slot_pop = dec_in_valid && dec_in_ready;
 
   for (genvar i = 0; i < 2; i++) begin : g_slot
@@ -789,17 +805,20 @@ module fbc_fetch
     );
 
     logic [255:0] entry_data;
-    logic         entry_first;
+    logic [3:0]   entry_index;
+    logic         entry_last;
     logic [6:0]   entry_groups;
 
     always_ff @(posedge entry_clk) begin
       entry_data <= rb_data;
-      entry_first <= beat_count == '0;
+      entry_index <= beat_count[3:0];
+      entry_last <= beat_final;
       entry_groups <= beat_groups;
     end
 
     assign slot_data[i] = entry_data;
-    assign slot_first[i] = entry_first;
+    assign slot_index[i] = entry_index;
+    assign slot_last[i] = entry_last;
     assign slot_groups[i] = entry_groups;
   end
 
@@ -821,7 +840,8 @@ module fbc_fetch
 
   assign dec_in_valid = slot_queued != '0;
   assign dec_in_data = slot_data[slot_read];
-  assign dec_in_first = slot_first[slot_read];
+  assign dec_in_index = slot_index[slot_read];
+  assign dec_in_last = slot_last[slot_read];
   assign dec_in_groups = slot_groups[slot_read];
 
   // Cycles since the last beat of each column left the return buffer. The ages are packed and written from one
@@ -843,14 +863,17 @@ module fbc_fetch
   // recheck of a compressed segment below line 0, once the same column of the line above is out
   logic [3:0] pixels_behind;
   logic       above_delivered;
+  logic       pixel_end;
   logic       recheck_ready;
   logic [3:0] following_behind;
   logic       following_delivered;
   logic       following_valid;
   logic       follow_ready;
 
+  // the segment above counts as delivered from the cycle after the pixel side takes its last group
   assign pixels_behind = beat_pointer - pixel_pointer;
-  assign above_delivered = pixels_behind <= frame_last_segment;
+  assign above_delivered = pixels_behind <= frame_last_segment
+                        || (pixel_end && pixels_behind == frame_last_segment + 4'd1);
   assign head_wanted = beat_segment_valid && beat_compressed && !beat_top && !recheck_ok
                     && control != CONTROL_REWIND && recheck_ready;
 
@@ -859,7 +882,8 @@ module fbc_fetch
   // and is made again when the segment reaches the pointer, which is where a rewind starts. With one segment
   // a line the segment above is the one still streaming, so the early recheck is not made.
   assign following_behind = following_pointer - pixel_pointer;
-  assign following_delivered = following_behind <= frame_last_segment;
+  assign following_delivered = following_behind <= frame_last_segment
+                            || (pixel_end && following_behind == frame_last_segment + 4'd1);
   assign following_valid = beat_segment_valid && following_pointer != segment_write;
   assign follow_wanted = follow_ready && !recheck_issued && control != CONTROL_REWIND;
   assign recheck_wanted = head_wanted || follow_wanted;
@@ -987,7 +1011,6 @@ module fbc_fetch
   logic         take_ready;
   logic [39:9]  pixel_slot;
   logic         pixel_slot_settled;
-  logic         pixel_end;
   logic         raw_ready;
   logic         pixel_checked;
   logic         take;

@@ -239,7 +239,8 @@ module mynah_fbc
   logic                  dec_in_valid;
   logic                  dec_in_ready;
   logic [255:0]          dec_in_data;
-  logic                  dec_in_first;
+  logic [3:0]            dec_in_index;
+  logic                  dec_in_last;
   logic [6:0]            dec_in_groups;
   logic                  dec_out_valid;
   logic                  dec_out_ready;
@@ -340,7 +341,8 @@ module mynah_fbc
     .dec_in_valid     (dec_in_valid),
     .dec_in_ready     (dec_in_ready),
     .dec_in_data      (dec_in_data),
-    .dec_in_first     (dec_in_first),
+    .dec_in_index     (dec_in_index),
+    .dec_in_last      (dec_in_last),
     .dec_in_groups    (dec_in_groups),
     .dec_out_valid    (dec_out_valid),
     .dec_out_ready    (dec_out_ready),
@@ -380,7 +382,8 @@ module mynah_fbc
     .in_valid   (dec_in_valid),
     .in_ready   (dec_in_ready),
     .in_data    (dec_in_data),
-    .in_first   (dec_in_first),
+    .in_index   (dec_in_index),
+    .in_last    (dec_in_last),
     .in_groups  (dec_in_groups),
     .out_valid  (dec_out_valid),
     .out_ready  (dec_out_ready),
