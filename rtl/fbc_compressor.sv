@@ -31,8 +31,8 @@ module fbc_compressor
   localparam int INFO_DEPTH = 4;
   localparam int CLOSE_DEPTH = 2;
 
-  // header writes trail the packer by three stages, so the next segment's
-  // first header lands after the closing segment's first header beat is read
+  // header writes trail the packer by three stages, so a segment that follows a full one
+  // writes its first row after the closing segment's first header beat is read
   localparam int HEADER_DELAY = 3;
 
   logic advance;
@@ -365,7 +365,7 @@ module fbc_compressor
   end
 
   // segment tags, counted modulo four, tell the output which segment a queued beat belongs
-  // to; a full close queue stops the packer, so fewer than four segments have beats queued
+  // to; no segment closes into a full close queue, so at most three segments have beats queued
   logic [1:0] merge_tag;
   logic [1:0] segment_tag;
 
@@ -576,7 +576,7 @@ module fbc_compressor
   logic delay_advance;
 
   logic [HEADER_DELAY:1][15:0] delay_header;
-  logic [HEADER_DELAY:1][5:0]  delay_index;
+  logic [HEADER_DELAY:1][3:0]  delay_column;
   logic [HEADER_DELAY:1]       delay_last;
   logic [HEADER_DELAY:1]       delay_discard;
   logic [HEADER_DELAY:1]       delay_valid;
@@ -591,12 +591,12 @@ module fbc_compressor
 
   always_ff @(posedge delay_clk) begin
     delay_header[1] <= s5_header;
-    delay_index[1] <= s5_index;
+    delay_column[1] <= s5_index[3:0];
     delay_last[1] <= s5_last;
     delay_discard[1] <= !end_fit;
     for (int k = 2; k <= HEADER_DELAY; k++) begin
       delay_header[k] <= delay_header[k-1];
-      delay_index[k] <= delay_index[k-1];
+      delay_column[k] <= delay_column[k-1];
       delay_last[k] <= delay_last[k-1];
       delay_discard[k] <= delay_discard[k-1];
     end
@@ -610,19 +610,30 @@ module fbc_compressor
     end
   end
 
-  // header store, 16 bits a group
+  // header store, four rows of 16 groups
   logic [63:0][15:0] header_store;
-  logic [5:0]        write_index;
+  logic [3:0]        write_column;
   logic [1:0]        write_row;
+  logic              write_row_end;
   logic              header_write;
   logic [3:0]        row_full;
   logic [3:0]        row_clear;
   logic              write_blocked;
 
-  assign write_index = delay_index[HEADER_DELAY];
-  assign write_row = write_index[5:4];
+  assign write_column = delay_column[HEADER_DELAY];
+  assign write_row_end = write_column == 4'hf || delay_last[HEADER_DELAY];
   assign write_blocked = delay_valid[HEADER_DELAY] && row_full[write_row];
   assign header_write = delay_advance && delay_valid[HEADER_DELAY];
+
+  // rows are used as a ring: a segment starts in the row after the previous segment's last
+  // row, so the segment after a short one writes rows whose headers have already left
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_row <= '0;
+    end else if (header_write && write_row_end) begin
+      write_row <= write_row + 2'd1;
+    end
+  end
 
   for (genvar g = 0; g < 64; g++) begin : g_header
     logic        entry_clk;
@@ -630,7 +641,7 @@ module fbc_compressor
 
     fbc_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (header_write && write_index == 6'(g)),
+      .enable      (header_write && {write_row, write_column} == 6'(g)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -648,8 +659,7 @@ module fbc_compressor
       row_full <= '0;
     end else begin
       for (int r = 0; r < 4; r++) begin
-        if (header_write && write_row == 2'(r) && (write_index[3:0] == 4'hf || delay_last[HEADER_DELAY])
-            && !delay_discard[HEADER_DELAY]) begin
+        if (header_write && write_row == 2'(r) && write_row_end && !delay_discard[HEADER_DELAY]) begin
           row_full[r] <= 1'b1;
         end else if (row_clear[r]) begin
           row_full[r] <= 1'b0;
@@ -659,7 +669,10 @@ module fbc_compressor
   end
 
   assign delay_advance = !write_blocked;
-  assign advance = delay_advance && queue_count < 3'(QUEUE_DEPTH) && close_count < 2'(CLOSE_DEPTH);
+
+  // only a segment about to close waits for a close entry, so a short segment that waits
+  // for its header burst does not hold up the groups behind it
+  assign advance = delay_advance && queue_count < 3'(QUEUE_DEPTH) && !(closing && close_count == 2'(CLOSE_DEPTH));
 
   // output register
   logic         out_valid;
@@ -670,6 +683,7 @@ module fbc_compressor
   logic         out_free;
   logic [1:0]   out_tag;
   logic [1:0]   header_row;
+  logic [1:0]   read_row;
 
   assign out_free = !out_valid || wr_ready;
 
@@ -677,6 +691,8 @@ module fbc_compressor
   logic [2:0] head_bursts;
   logic [6:0] head_groups;
   logic [3:0] head_kept;
+  logic [1:0] head_rows;
+  logic [3:0] head_kept_rows;
   logic       head_ours;
   logic       close_ready;
   logic [3:0] row_used;
@@ -690,20 +706,23 @@ module fbc_compressor
   assign head_bursts = close_entry_bursts[close_read];
   assign head_groups = close_entry_groups[close_read];
   assign head_kept = close_entry_kept[close_read];
+  assign head_rows = 2'((head_groups + 7'd15) >> 4);
   assign head_ours = queue_count != '0 && queue_tag[queue_read] == out_tag;
   assign close_ready = close_count != '0 && !head_ours;
 
   for (genvar r = 0; r < 4; r++) begin : g_used
     assign row_used[r] = head_groups > 7'(16 * r);
+    assign head_kept_rows[r] = head_kept[2'(r) - read_row];
   end
 
   assign load_queue = out_free && head_ours;
-  assign load_header = out_free && close_ready && head_fit && (!row_used[header_row] || row_full[header_row]);
+  assign load_header = out_free && close_ready && head_fit && (!row_used[header_row] || row_full[read_row]);
   assign header_done = load_header && header_row == 2'd3;
 
   // data select for the output register, equal to load_header whenever a load happens
   assign header_select = close_ready && head_fit;
-  assign drop_close = out_free && close_ready && !head_fit && !(out_valid && out_close) && (row_full & head_kept) == head_kept;
+  assign drop_close = out_free && close_ready && !head_fit && !(out_valid && out_close)
+                   && (row_full & head_kept_rows) == head_kept_rows;
   assign queue_pop = load_queue;
   assign close_pop = header_done || drop_close;
   assign info_pop = close_pop;
@@ -711,10 +730,10 @@ module fbc_compressor
   always_comb begin
     row_clear = '0;
     if (load_header) begin
-      row_clear[header_row] = row_used[header_row];
+      row_clear[read_row] = row_used[header_row];
     end
     if (drop_close) begin
-      row_clear = head_kept;
+      row_clear = head_kept_rows;
     end
   end
 
@@ -723,7 +742,7 @@ module fbc_compressor
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      header_beat[16*j +: 16] = ({1'b0, header_row, 4'(j)} < head_groups) ? header_store[{header_row, 4'(j)}] : 16'd0;
+      header_beat[16*j +: 16] = ({1'b0, header_row, 4'(j)} < head_groups) ? header_store[{read_row, 4'(j)}] : 16'd0;
     end
   end
 
@@ -754,6 +773,7 @@ module fbc_compressor
       out_close <= 1'b0;
       out_tag <= '0;
       header_row <= '0;
+      read_row <= '0;
     end else begin
       if (load_queue || load_header) begin
         out_valid <= 1'b1;
@@ -764,6 +784,11 @@ module fbc_compressor
       end
       if (load_header) begin
         header_row <= header_row + 2'd1;
+      end
+      if (load_header && row_used[header_row]) begin
+        read_row <= read_row + 2'd1;
+      end else if (drop_close) begin
+        read_row <= read_row + head_rows;
       end
       if (close_pop) begin
         out_tag <= out_tag + 2'd1;
