@@ -55,7 +55,12 @@ request.
    * - ``odd_widths``
      - 1680 pixels at a stride of 6784 B (R7), and widths of 1284, 1400 and 1292 pixels, whose word counts mod 4 are
        1, 2 and 3 (S6), then a fabric reset while the plane is stopped two beats before a line end of the
-       1292-pixel plane
+       1292-pixel plane. Last come planes of 264, 288, 520 and 260 pixels, whose last segments hold 2, 8, 2 and 1
+       groups. They are 24 lines high (10 for 520 pixels), with a stride of 4 x width rounded up to 128 B. The plane
+       and the fabric are always ready, reads return in order 40 ns after the request, and bursts are acknowledged
+       40 ns after their last beat. Each plane is first shown from an unwritten buffer, and a new base then gives a
+       second compressing frame and an expanding frame. Both must match the model and reach 980 pixels per lane per
+       1000 core cycles from their first beat to their last, or 960 where the last segment is one group
    * - ``registers``
      - the four-phase protocol, reserved bits, unmapped addresses, a register write against a frame start, and a
        scan-mode segment on ``tclk``

@@ -1486,6 +1486,7 @@ module mynah_fbc_tb;
       check_counters(u_sink.frames_done, compressed, raw, snoops_accepted);
     end
     reset_with_line_end_queued(first + 3);
+    short_tail_rates();
   endtask
 
   // The plane queue's storage takes no reset, and a reset returns its head to entry 0. The plane is stopped two
@@ -1519,6 +1520,125 @@ module mynah_fbc_tb;
     wait_frames(1);
     stop();
     check_counters(u_sink.frames_since_reset, -1, -1, -1);
+  endtask
+
+  // base of the first frame of every short-tail plane, where memory holds only zeros
+  localparam logic [39:0] BLANK_BASE = 40'h1_6000_0000;
+
+  // pixels per lane per 1000 core cycles, from the first beat of a frame to its last
+  function automatic real lane_rate(int frame, int index);
+    longint cycles;
+    cycles = u_sink.line_last_cycle[frame * 4096 + planes[index].height - 1] - u_sink.line_first_cycle[frame * 4096]
+             + 1;
+    return 1000.0 * real'(planes[index].width * planes[index].height) / real'(cycles) / real'(fbc_pkg::LANES);
+  endfunction
+
+  // A register write inside a frame is taken at its end only if acknowledged 25 ns before it, and a line takes
+  // longer than that.
+  function automatic void check_frame_left(int index, string what);
+    if (!u_sink.in_frame || u_sink.lines_done >= planes[index].height - 1) begin
+      fail($sformatf("%s written too late in frame %0d to be taken at its end", what, u_sink.frames_started));
+    end
+  endfunction
+
+  // Planes whose lines end in a short segment must reach the full rate, or 960 where that segment is one group.
+  // Reads return in order after 32 fclk (40 ns), bursts are acknowledged 32 fclk after their last beat, and every
+  // ready stays high. Each plane is written with ENABLE set and first shown from a blank buffer, so that the sink
+  // can tell the two buffers apart. A new base then sweeps the table, and the second compressing frame and the
+  // expanding frame after it are measured.
+  task automatic short_tail_rates();
+    int first;
+    int blank;
+    int frame;
+    int compressed;
+    int raw;
+    int checked;
+    int width;
+    int measured[$];
+    string direction;
+    real rate;
+    real required;
+    logic [31:0] value;
+    plane_t plane;
+    first = case_config("tests/cases/short_tail");
+    u_sink.ready_percent = 100;
+    u_fabric.request_ready_percent = 100;
+    u_fabric.write_ready_percent = 100;
+    u_fabric.latency_min = 32;
+    u_fabric.latency_max = 32;
+    u_fabric.beat_spread = 0;
+    u_fabric.in_order = 1;
+    u_fabric.ack_delay_min = 32;
+    u_fabric.ack_delay_max = 32;
+    read_register(COMPRESSED_COUNT, value);
+    compressed = int'(value);
+    read_register(RAW_COUNT, value);
+    raw = int'(value);
+    checked = u_sink.expected_frames_checked;
+
+    for (int k = first; k < first + 4; k++) begin
+      plane = planes[k];
+      plane.base = BLANK_BASE;
+      blank = planes.size();
+      planes.push_back(plane);
+
+      // every segment fits, in the blank frame as in the measured one
+      compressed += 2 * planes[k].compressed;
+
+      // the blank buffer, from the next frame start
+      u_fabric.static_config = -1;
+      frame = u_sink.frames_started + 1;
+      if (k == first) begin
+        start(blank, 0);
+      end else begin
+        u_sink.config_change(blank);
+        program_plane(blank);
+        check_frame_left(k - 1, "the next plane");
+      end
+
+      // the new base, compressed again
+      wait_started(frame);
+      u_sink.config_change(k);
+      write_register(PLANE_BASE_LO, planes[k].base[31:0]);
+      check_frame_left(blank, "the new base");
+      u_sink.expect_frame(k, 2 * k + 1);
+      wait_started(frame + 1);
+      u_fabric.static_config = k;
+
+      // then expanded
+      wait_started(frame + 2);
+      if (u_sink.committed != k) begin
+        fail($sformatf("frame %0d was not taken from the new base of the %0d-pixel plane", frame + 1,
+                       planes[k].width));
+      end
+      u_sink.expect_frame(k, 2 * k + 1);
+      measured.push_back(frame + 1);
+    end
+
+    // ENABLE cleared inside the last expanding frame, so scanout ends with it
+    write_register(CTRL, {30'b0, clock_b, 1'b0});
+    check_frame_left(first + 3, "ENABLE = 0");
+    wait_frames(1);
+    u_fabric.static_config = -1;
+    check_counters(u_sink.frames_since_reset, compressed, raw, -1);
+    if (u_sink.expected_frames_checked - checked != 8) begin
+      fail($sformatf("%0d short-tail frames compared with the model, 8 expected",
+                     u_sink.expected_frames_checked - checked));
+    end
+
+    foreach (measured[i]) begin
+      width = planes[first + i].width;
+      required = width % 256 == 4 ? 960.0 : 980.0;
+      for (int expanding = 0; expanding < 2; expanding++) begin
+        direction = expanding ? "expand" : "compress";
+        rate = lane_rate(measured[i] + expanding, first + i);
+        $display("FIGURE short_tail_%0d_%s_px_per_lane_kcycle %0.1f", width, direction, rate);
+        if (rate < required) begin
+          fail($sformatf("%s frame of the %0d-pixel plane, %0d pixels in the last segment, at %0.1f pixels per lane per 1000 core cycles, under the %0.1f required",
+                         direction, width, width % 256, rate, required));
+        end
+      end
+    end
   endtask
 
   task automatic run_registers();
@@ -1655,7 +1775,7 @@ module mynah_fbc_tb;
       "snoop_fifo", "snoop_stream": folders = '{"tests/cases/tall"};
       "uncompressible": folders = '{"tests/cases/uncompressible"};
       "page_flip": folders = '{"tests/cases/flip"};
-      "odd_widths": folders = '{"tests/cases/odd_widths"};
+      "odd_widths": folders = '{"tests/cases/odd_widths", "tests/cases/short_tail"};
       "workload": folders = '{"tests/cases/workload", "tests/cases/expand"};
       default: folders = '{"tests/cases/workload"};
     endcase

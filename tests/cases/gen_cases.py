@@ -35,6 +35,9 @@ STREAM_WRITES = 37 * 16 * 14
 # lines of the deep plane in the tall case
 DEEP_LINES = 646
 
+# odd_widths run: last segments of 2 groups, 8 groups, 2 groups after two whole segments, and 1 group
+SHORT_TAIL_WIDTHS = [264, 288, 520, 260]
+
 
 def dark(x, line, seed):
     return m.make_pixel([0xFF, (x // 64 + line + seed) % 8, (x // 32 + 2 * line) % 8, (x // 40 + seed) % 8])
@@ -395,6 +398,30 @@ def odd_widths():
     return case
 
 
+def short_tail():
+    case = Case("short_tail")
+    base = 0x1_4000_0000
+    cbuf = 0x2_4000_0000
+    start = base
+    for seed, width in enumerate(SHORT_TAIL_WIDTHS):
+        height = 24 if width <= 512 else 10
+        stride = (4 * width + 127) // 128 * 128
+        plane = m.Plane(base=start, stride=stride, width=width, height=height, cbuf=cbuf)
+        case.plane(plane)
+        lines = make_lines(width, height, lambda line, segment: "smooth", 20 + seed)
+        case.place(plane, lines, padding_seed=300 * seed)
+        start += height * stride
+    case.region(base, start - base)
+    case.freeze()
+
+    # one frame that compresses every segment, then one that expands every segment
+    for k, plane in enumerate(case.planes):
+        count = plane.height * plane.segments()
+        results = case.scenario(k, [{}, {}])
+        assert [r.kinds for r in results] == [["raw"] * count, ["slot"] * count]
+    return case
+
+
 def expand():
     case = Case("expand")
     plane = m.Plane(base=0x4_0000_0000, stride=1024, width=256, height=24, cbuf=0x4_1000_0000)
@@ -417,7 +444,7 @@ def expand():
 
 
 def main():
-    for build in (workload, narrow, tall, uncompressible, flip, odd_widths, expand):
+    for build in (workload, narrow, tall, uncompressible, flip, odd_widths, expand, short_tail):
         case = build()
         case.write()
 
