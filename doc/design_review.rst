@@ -217,3 +217,55 @@ unchecked slot, lost or repeated a group, or stalled.
        Issuing the recheck from the last group of the line above and taking the pass in the same cycle would save
        about two cycles a line.
      - bench ``workload`` (expansion of a 256-pixel plane, 800 pixels per lane per 1000 core cycles or more)
+
+Short segment review
+--------------------
+
+The change that passes to the decompressor only the slot beats that can hold data of their segment, each with its
+index and a last flag, adds a fifth header row taken in turn across segments, keeps residual beats below the end of
+the rows summed so far, and forms the recheck's ready flag from the pixel side's take, was reviewed against the
+interface specification (Compressed format, Segment table, Frame sequencing). Cases were worked through the RTL, and
+probes were simulated in a copy of the top-level testbench with monitors on ``fbc_fetch`` and ``fbc_decompressor``.
+Planes of 260, 264, 320, 324, 336, 516, 520, 580 and 772 pixels, with 256 and 512 as controls, were expanded with a
+random and with a fixed in-order fabric. Their content gave segments of zero bits, rows that end exactly on a beat,
+segments of exactly 3072 bits and partial segments at eight bits a field. Rechecks of slots of 1, 2, 16, 17 and 20
+groups, and of full slots after a partial one, were made to fail with part of the slot taken, and with every needed
+beat of a 1- or 2-group slot in the decompressor and beat 15 held. No probe formed a pixel before its recheck had
+passed, issued a recheck before the segment above was delivered or within 16 cycles of its last beat, lost, repeated
+or misdecoded a group, or stalled. A slot's first row was summed at least 14 cycles after the row before it and
+never from a stale rounded position. No flush found rows of two segments, because a flush waits until every earlier
+segment is delivered. No probe reached a failed recheck of a 16- to 20-group slot with all its needed beats taken,
+since the decompressor takes no further residual beat while the full segment before it is going out. Nothing failed,
+and the table lists the weaknesses that were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - No testbench run fails the recheck of a partial segment. The runs that write the plane use full segments,
+       and the odd-width run writes nothing, so the rewind and flush of a short slot are not exercised.
+     - medium
+     - None in the RTL. A run is needed that writes a 260- to 336-pixel plane at the lookup of its partial segment
+       and at the recheck of the full segment before it.
+     - none in the testbench
+   * - S2
+     - A slot's first row takes its base from the rounded position, which is one cycle late. This is safe only
+       because the last passed beat of every slot is a residual beat that waits for the end, which gives at least
+       six cycles. Nothing checks that rule.
+     - low
+     - None needed. The return stream adds the slot's remaining beats at one a cycle, so the spacing was never
+       below 14 cycles.
+     - the probes above
+   * - S3
+     - With 16 segments a line, the delivered term compares with ``frame_last_segment + 1`` in four bits, which
+       wraps to 0.
+     - low
+     - None needed. With eight or more segments a line the segment above is always delivered, because the segment
+       queue holds eight. This was reasoned through and not simulated.
+     - none
