@@ -209,14 +209,18 @@ unchecked slot, lost or repeated a group, or stalled.
      - Fix
      - Covered by
    * - E1
-     - A 256-pixel compressed plane still takes about 73 core cycles a line, not 64: the recheck issue (2 cycles),
-       the table round trip (7) and the pass flag (1) stay in series, because with one segment a line the recheck
-       may only be issued once the line above is delivered.
+     - A 256-pixel compressed plane takes about 72 core cycles a line, not 64: the recheck issue (1 cycle), the
+       table round trip (7) and the pass flag (1) stay in series, because with one segment a line the recheck may
+       only be issued once the line above is delivered. Planes of 257 to 283 pixels keep the same chain, covered
+       only by the groups of their short last segment, and expand under 980 pixels per lane per 1000 core cycles.
      - medium
-     - None in this release. The stated 80% is met (88%); the round trip cannot be hidden under the recheck rule.
-       Issuing the recheck from the last group of the line above and taking the pass in the same cycle would save
-       about two cycles a line.
-     - bench ``workload`` (expansion of a 256-pixel plane, 800 pixels per lane per 1000 core cycles or more)
+     - The recheck issues in the cycle after the last group of the segment above is taken (commit a8e9a0b),
+       which gives 893.0 against 881.2 before. The stated 80% is met; the round trip cannot be hidden under the
+       recheck rule, and the 980 of planes 257 to 283 pixels wide is not met. Taking the pass in the cycle it
+       arrives would save one more cycle a line. It is not made, because it would put the table's response on the
+       pixel side's take and the decompressor's output stage in one core cycle.
+     - bench ``workload`` (expansion of a 256-pixel plane, 800 pixels per lane per 1000 core cycles or more);
+       bench ``odd_widths`` (planes of 260 and 264 pixels, failing, on the pending list)
 
 Short segment review
 --------------------
@@ -247,14 +251,14 @@ and the table lists the weaknesses that were found.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - T1
      - No testbench run fails the recheck of a partial segment. The runs that write the plane use full segments,
        and the odd-width run writes nothing, so the rewind and flush of a short slot are not exercised.
      - medium
      - None in the RTL. A run is needed that writes a 260- to 336-pixel plane at the lookup of its partial segment
        and at the recheck of the full segment before it.
      - none in the testbench
-   * - S2
+   * - T2
      - A slot's first row takes its base from the rounded position, which is one cycle late. This is safe only
        because the last passed beat of every slot is a residual beat that waits for the end, which gives at least
        six cycles. Nothing checks that rule.
@@ -262,7 +266,7 @@ and the table lists the weaknesses that were found.
      - None needed. The return stream adds the slot's remaining beats at one a cycle, so the spacing was never
        below 14 cycles.
      - the probes above
-   * - S3
+   * - T3
      - With 16 segments a line, the delivered term compares with ``frame_last_segment + 1`` in four bits, which
        wraps to 0.
      - low

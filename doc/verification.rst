@@ -348,11 +348,14 @@ table gives the reason that no run catches each survivor, followed by the known 
        deeper queue would leave the case running without reaching that entry.
    * - an early recheck that fails but is taken as passed
      - the fetch sequencer's unit bench catches it; at the top level no run turns it into different pixels yet
-   * - throughput at widths whose last segment is one group (1284, 1292 pixels)
-     - about 96 to 97% of four pixels a cycle, because such a slot is still 16 beats
    * - expansion of 256-pixel planes
-     - 881.2 pixels per lane per 1000 core cycles in the ``workload`` run (about 73 cycles a line), because with one
+     - 893.0 pixels per lane per 1000 core cycles in the ``workload`` run (about 72 cycles a line), because with one
        segment a line the recheck is issued only once the line above is delivered, and its table round trip stays
        in series with the line (design review, E1)
+   * - expansion of planes 257 to 283 pixels wide (listed miss, ``odd_widths``)
+     - The same chain, covered only by the one to seven groups of the short last segment, gives 906.4 at 260 pixels
+       and 919.9 at 264 pixels against 960 and 980, so ``odd_widths`` fails and stands on the pending list. Planes of
+       272 to 284 pixels measured 946.6, 960.0, 973.3 and 986.7 (every fourth pixel from 272) in a copy of the bench
+       (run short_1)
    * - LANES = 2
      - the compressor and decompressor support it; the fetch sequencer and line history do not
