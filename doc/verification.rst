@@ -120,6 +120,16 @@ to take: probes in a copy of the RTL counted ten such flushes in ``snoop_refetch
 layout run. Run signoff_10, the whole sign-off run on the final database of run expand_3 (release 1.0.1), repeated
 these figures and passed gatesim, 24 of 24, on the synthesized and the final netlist.
 
+Run short_1 (2026-12-25, commit c0f01f4) is the bench with the short-segment planes of ``odd_widths`` on the
+compressor's header ring and the decompressor's partial slots. Eleven runs pass. ``odd_widths`` fails on the
+expansion of the 264- and 260-pixel planes (919.9 and 906.4 against 980 and 960), which the recheck rule keeps
+under the figure, and stands on the pending list. Its other six figures are 999.4 or more. ``workload`` expands at
+3986.0 pixels per 1000 core cycles (3964.4 before) and the 256-pixel plane at 893.0. Because ``odd_widths`` fails,
+``signoff run --only coverage,mutants`` cannot judge this bench, and both checks stand on the pending list. The same
+command on a copy of the bench whose ``odd_widths`` run does not fail on the two expansion figures under 284 pixels,
+which is not the sign-off and is not committed, gave 99.3% of lines, 98.6% of branches, and 27 of 30 mutants over
+all modules and 18 of 20 in control logic, with the same five survivors as run mutants_6 (run mutants_7).
+
 The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
 checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the
 first reset. With that, ``signoff run --only gatesim`` passed all 24 runs (the twelve runs on the synthesized and on
@@ -338,7 +348,7 @@ table gives the reason that no run catches each survivor, followed by the known 
        between the two results.
    * - the decompressor's input ready, which makes discarded residual beats wait for room in the residual window
        (``fbc_decompressor``)
-     - Only the cycle in which a discarded beat is taken changes. The ``workload`` run gives the same 3964.4 pixels
+     - Only the cycle in which a discarded beat is taken changes. The ``workload`` run gives the same 3986.0 pixels
        per 1000 cycles with it, and the specification states no other rate.
    * - ``pln_frame_start`` high while the plane queue is empty (the twin of the line-end mutant, not in the draw)
      - A copy of the RTL with that term stuck fails only from a start that leaves a frame start in entry 0 of the

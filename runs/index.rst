@@ -415,3 +415,7 @@ Other runs
 * :doc:`release_2 <release_2>`: ``signoff run --release`` on the database and views of run expand_3: SIGNOFF PASS,
   30 checks passed, the committed views equal to the built ones, the figures within 2% of ``runs/signoff.csv``
   (release 1.0.1, doc/release.rst).
+* :doc:`short_1 <short_1>`: throughput of planes whose lines end in a short segment, measured in ``odd_widths``; the
+  compressor's header ring and the decompressor's partial slots bring compression to 999.3 or more and expansion to
+  1000.0 from 284 pixels on; planes of 257 to 283 pixels still expand under 980 (264 pixels: 919.9), so the run
+  fails and stands on the pending list.
