@@ -29,7 +29,10 @@ request.
    * - ``snoop_refetch``
      - snoops during refetch, a snoop on the line above between its fetch and the lookup below (R1), the lookahead
        case on a 256-pixel plane (S1), and a one-line plane whose slot acknowledgment is held past the next frame start
-       (model finding M2)
+       (model finding M2). Then planes of 264 and 320 pixels, whose last segments hold 2 and 16 groups, have line L - 1
+       written after the lookup of the short segment (L, 1) and before the raw read of (L - 1, 1), once with the slot's
+       returns held back and once with them returned before the recheck (T1). Each time the fabric must see a raw read
+       of (L, 1) after its slot read, and the frame after must match the model
    * - ``snoop_fifo``
      - the snoop FIFO full with lookups of the snooped lines (R2), and one snoop per ``fclk`` into one table macro in
        FUNC_LO (S3). Two cases queue a snoop behind filler snoops (R2). At the first lookup of frame 1 the

@@ -708,12 +708,12 @@ module mynah_fbc_tb;
     end while ((status & (STATUS_A_ON | STATUS_B_ON)) != (use_b ? STATUS_B_ON : STATUS_A_ON));
   endtask
 
-  function automatic void strict_line(int index, int line);
+  function automatic void strict_line(int index, int line, int first_pixel = 0);
     plane_t plane;
     logic [39:0] address;
     plane = planes[index];
     address = line_address(plane, line);
-    for (int chunk = 0; chunk < (plane.width + 31) / 32; chunk++) begin
+    for (int chunk = first_pixel / 32; chunk < (plane.width + 31) / 32; chunk++) begin
       strict_after[address[39:7] + 33'(chunk)] = $realtime;
     end
   endfunction
@@ -943,6 +943,165 @@ module mynah_fbc_tb;
     end
     raw_expected_config = -1;
     check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
+
+    short_slot_rewinds();
+  endtask
+
+  // short-rewind planes: lines whose short slot is rewound, first with its beats held and then streamed
+  localparam int HELD_LINE = 4;
+  localparam int STREAMED_LINE = 8;
+
+  function automatic logic [39:0] short_raw(int k, int line);
+    return line_address(planes[k], line) + 40'd1024;
+  endfunction
+
+  function automatic logic [39:0] short_slot(int k, int line);
+    return planes[k].cbuf + 40'(8192 * line + 512);
+  endfunction
+
+  // the plane has taken pixel x of the line in the given frame, or a later one
+  function automatic bit plane_past(int frame, int line, int x);
+    return u_sink.frames_started > frame
+           || (u_sink.frames_started == frame && u_sink.in_frame
+               && (u_sink.line > line || (u_sink.line == line && u_sink.x > x)));
+  endfunction
+
+  // Segment 0 of every line is noise and never fits, so the short segment holds the only slot of a line. Lines
+  // L - 2 are written while the plane holds the last line of the compressing frame, so lines L - 2 and L - 1 are
+  // fetched raw in the next frame while line L still expands. There the raw read of (L - 1, 1) is held while the
+  // lookups run ahead, and line L - 1 is written and marked. A slot read of (L, 1) after that shows that its lookup
+  // came before the mark, so its recheck, which follows the delivery of (L - 1, 1), must fail and fetch (L, 1)
+  // again raw. Without the rewind (L, 1) would expand against the new pixels above it.
+  task automatic short_slot_rewinds();
+    int first;
+    int frame;
+    first = case_config("tests/cases/short_rewind");
+    for (int k = first; k < first + 2; k++) begin
+      if (k == first) begin
+        frame = u_sink.frames_started + 1;
+        start(k, 0);
+      end else begin
+        u_sink.config_change(k);
+        program_plane(k);
+        check_frame_left(k - 1, "the next short-rewind plane");
+        frame += 3;
+      end
+
+      // The plane stops inside the last line of the compressing frame, so that the next frame looks nothing up
+      // before the marks land. The wait lets the updates of the lines above land first.
+      wait_started(frame);
+      wait_line(planes[k].height - 1);
+      u_sink.hold = 1;
+      repeat (100) @(posedge fclk);
+      write_line(k, HELD_LINE - 2);
+      write_line(k, STREAMED_LINE - 2);
+      wait_snoops_taken();
+      #(mark_bound);
+      if (u_sink.frames_started != frame || u_sink.lines_done != planes[k].height - 1) begin
+        fail($sformatf("the writes of lines %0d and %0d were not taken inside the last line of the compressing frame",
+                       HELD_LINE - 2, STREAMED_LINE - 2));
+      end
+      hold_request(short_raw(k, HELD_LINE - 1));
+      u_sink.hold = 0;
+      held_short_rewind(k, frame + 1);
+      hold_request(short_raw(k, STREAMED_LINE - 1));
+      streamed_short_rewind(k, frame + 1);
+      raw_expected_config = -1;
+
+      // the frame after shows memory
+      wait_started(frame + 2);
+      u_sink.expect_frame(k, 2 * k + 1);
+    end
+    write_register(CTRL, {30'b0, clock_b, 1'b0});
+    check_frame_left(first + 1, "ENABLE = 0");
+    wait_frames(1);
+    check_counters(u_sink.frames_done, -1, -1, snoops_accepted);
+  endtask
+
+  // line L - 1 written and marked while the raw read of its short segment waits at the port
+  task automatic write_above_short(int k, int line);
+    wait_hold();
+    repeat (100) @(posedge fclk);
+    write_line(k, line - 1);
+    wait_snoops_taken();
+    #(mark_bound);
+    strict_line(k, line - 1, 256);
+  endtask
+
+  // the slot read of (L, 1) once the raw read above is released, after which (L, 1) is owed a raw fetch
+  task automatic expect_short_refetch(int k, int line, int frame);
+    u_fabric.watch_hit = 0;
+    release_request();
+    while (!u_fabric.watch_hit) begin
+      @(posedge fclk);
+      if (plane_past(frame, line, planes[k].width - 1)) begin
+        fail($sformatf("no slot read of line %0d segment 1 after the write above it, so no recheck was made to fail",
+                       line));
+        return;
+      end
+    end
+    raw_expected_config = k;
+    raw_expected[16 * line + 1] = 1;
+  endtask
+
+  // The slot's returns wait until the plane has taken segment 0 of line L, so the recheck fails before any beat
+  // of the slot is back.
+  task automatic held_short_rewind(int k, int frame);
+    logic [39:0] slot;
+    realtime limit;
+    slot = short_slot(k, HELD_LINE);
+    write_above_short(k, HELD_LINE);
+    u_fabric.return_hold_address = slot[39:7];
+    u_fabric.return_hold_blocks = 4;
+    u_fabric.return_hold_hit = 0;
+    u_fabric.return_hold_armed = 1;
+    u_fabric.watch_address = slot[39:7];
+    u_fabric.watch_blocks = 4;
+    expect_short_refetch(k, HELD_LINE, frame);
+
+    limit = $realtime + 20000.0;
+    while (!plane_past(frame, HELD_LINE, 255)) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("segment 0 of line %0d not delivered while the slot below it was held", HELD_LINE));
+        finish_run();
+      end
+    end
+    repeat (100) @(posedge fclk);
+    u_fabric.return_hold_armed = 0;
+    wait_raw_fetches($sformatf("line %0d segment 1 of the %0d-pixel plane was not fetched again raw after its held slot",
+                               HELD_LINE, planes[k].width));
+  endtask
+
+  // The raw read above is held back until every beat of the slot has returned, so the slot streams toward the
+  // decompressor as soon as the line above is delivered, and its recheck fails with beats taken.
+  task automatic streamed_short_rewind(int k, int frame);
+    logic [39:0] slot;
+    logic [39:0] above;
+    realtime limit;
+    slot = short_slot(k, STREAMED_LINE);
+    above = short_raw(k, STREAMED_LINE - 1);
+    write_above_short(k, STREAMED_LINE);
+    u_fabric.return_hold_address = above[39:7];
+    u_fabric.return_hold_blocks = (planes[k].width - 256 + 31) / 32;
+    u_fabric.return_hold_hit = 0;
+    u_fabric.return_hold_armed = 1;
+    u_fabric.watch_address = slot[39:7];
+    u_fabric.watch_blocks = 4;
+    u_fabric.watch_returned = 0;
+    expect_short_refetch(k, STREAMED_LINE, frame);
+
+    limit = $realtime + 20000.0;
+    while (u_fabric.watch_returned < 4) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("the slot of line %0d segment 1 did not return while the line above was held", STREAMED_LINE));
+        finish_run();
+      end
+    end
+    u_fabric.return_hold_armed = 0;
+    wait_raw_fetches($sformatf("line %0d segment 1 of the %0d-pixel plane was not fetched again raw after its streamed slot",
+                               STREAMED_LINE, planes[k].width));
   endtask
 
   // The first lookup of frame 1 comes after the update of the last line is written, so after the acknowledgment of
@@ -1771,7 +1930,7 @@ module mynah_fbc_tb;
 
     // every case a run uses is loaded once, before the resets end
     case (test)
-      "snoop_refetch": folders = '{"tests/cases/workload", "tests/cases/narrow"};
+      "snoop_refetch": folders = '{"tests/cases/workload", "tests/cases/narrow", "tests/cases/short_rewind"};
       "snoop_fifo", "snoop_stream": folders = '{"tests/cases/tall"};
       "uncompressible": folders = '{"tests/cases/uncompressible"};
       "page_flip": folders = '{"tests/cases/flip"};

@@ -50,9 +50,11 @@ module tb_fabric (
   bit return_hold_hit = 0;
   realtime return_hold_done = 0;
 
-  // set once a request for this block is taken
+  // set once a request for this block is taken, and the reads of the blocks from it that have fully returned
   logic [39:7] watch_address = '0;
   bit watch_hit = 0;
+  int watch_blocks = 1;
+  int watch_returned = 0;
 
   // the acknowledgment of the burst that starts at this address, and so every later one, waits while armed
   bit ack_hold_armed = 0;
@@ -423,6 +425,10 @@ module tb_fabric (
           if (tag_address[offer_tag] >= return_hold_address
               && tag_address[offer_tag] < return_hold_address + 33'(return_hold_blocks)) begin
             return_hold_done = $realtime;
+          end
+          if (tag_address[offer_tag] >= watch_address
+              && tag_address[offer_tag] < watch_address + 33'(watch_blocks)) begin
+            watch_returned++;
           end
         end
         offering = 0;

@@ -38,6 +38,11 @@ DEEP_LINES = 646
 # odd_widths run: last segments of 2 groups, 8 groups, 2 groups after two whole segments, and 1 group
 SHORT_TAIL_WIDTHS = [264, 288, 520, 260]
 
+# snoop_refetch run: last segments of 2 and 16 groups, and the lines whose short slot is rewound
+SHORT_REWIND_WIDTHS = [264, 320]
+SHORT_REWIND_LINES = [4, 8]
+SHORT_REWIND_HEIGHT = 10
+
 
 def dark(x, line, seed):
     return m.make_pixel([0xFF, (x // 64 + line + seed) % 8, (x // 32 + 2 * line) % 8, (x // 40 + seed) % 8])
@@ -135,14 +140,14 @@ class Case:
         memory = memory or self.memory
         self.finals[index] = [p for line in range(plane.height) for p in memory.line(plane, line)]
 
-    def scenario(self, index, frames):
+    def scenario(self, index, frames, lookahead=0):
         """Model frames of configuration index from a swept table, frames[f] holding the events of frame f.
 
         Returns the frame results; the final pixels and the RAW updates issued are kept for the case files.
         """
         scratch = m.Memory()
         scratch.words = dict(self.initial.words)
-        scanout = m.Scanout(scratch, self.planes[index])
+        scanout = m.Scanout(scratch, self.planes[index], lookahead)
         results = []
         for events in frames:
             results.append(scanout.run_frame(events))
@@ -422,6 +427,47 @@ def short_tail():
     return case
 
 
+def write_lines_event(plane, lines):
+    """An event that applies the bench's writes to whole lines, each with its snoops."""
+    def event(unit):
+        for line in lines:
+            address = plane.base + line * plane.stride
+            pixels = unit.memory.read_pixels(address, plane.width)
+            unit.write_and_snoop(address, [m.add_channels(p, WRITE_DELTA) for p in pixels])
+
+    return event
+
+
+def short_rewind():
+    case = Case("short_rewind")
+    base = 0x9_0000_0000
+    cbuf = 0x9_1000_0000
+    height = SHORT_REWIND_HEIGHT
+    start = base
+    for seed, width in enumerate(SHORT_REWIND_WIDTHS):
+        stride = (4 * width + 127) // 128 * 128
+        plane = m.Plane(base=start, stride=stride, width=width, height=height, cbuf=cbuf)
+        case.plane(plane)
+        lines = make_lines(width, height, lambda line, segment: "smooth" if segment else "noise", 30 + seed)
+        case.place(plane, lines, padding_seed=500 * seed)
+        start += height * stride
+    case.region(base, start - base)
+    case.freeze()
+
+    # Segment 0 never fits, so the short slot is the only slot of a line. Lines L - 2 are written before the last
+    # update of the compressing frame, so lines L - 1 are fetched raw in the next frame. There line L - 1 is written
+    # after the lookup of (L, 1) and before its short segment is read, and the recheck of (L, 1) must rewind it.
+    # The frame after that shows memory.
+    for k, plane in enumerate(case.planes):
+        compressing = {("update", height - 1, 1): write_lines_event(plane, [line - 2 for line in SHORT_REWIND_LINES])}
+        rewinding = {("read", line - 1, 1): write_lines_event(plane, [line - 1]) for line in SHORT_REWIND_LINES}
+        results = case.scenario(k, [compressing, rewinding, {}], lookahead=2)
+        assert results[0].kinds == ["raw"] * 2 * height
+        for line in SHORT_REWIND_LINES:
+            assert results[1].kinds[2 * line - 2:2 * line + 4] == ["raw"] * 5 + ["slot"]
+    return case
+
+
 def expand():
     case = Case("expand")
     plane = m.Plane(base=0x4_0000_0000, stride=1024, width=256, height=24, cbuf=0x4_1000_0000)
@@ -444,7 +490,7 @@ def expand():
 
 
 def main():
-    for build in (workload, narrow, tall, uncompressible, flip, odd_widths, expand, short_tail):
+    for build in (workload, narrow, tall, uncompressible, flip, odd_widths, expand, short_tail, short_rewind):
         case = build()
         case.write()
 
