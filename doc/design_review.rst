@@ -255,9 +255,11 @@ and the table lists the weaknesses that were found.
      - No testbench run fails the recheck of a partial segment. The runs that write the plane use full segments,
        and the odd-width run writes nothing, so the rewind and flush of a short slot are not exercised.
      - medium
-     - None in the RTL. A run is needed that writes a 260- to 336-pixel plane at the lookup of its partial segment
-       and at the recheck of the full segment before it.
-     - none in the testbench
+     - None in the RTL. ``snoop_refetch`` now fails the recheck of the 2- and 16-group segments of 264- and
+       320-pixel planes, once before any beat of the slot is back and once with the slot's needed beats in the
+       decompressor. The hold of a short slot's beat 15 until the pass is still not exercised, because the pass
+       comes before beat 15 returns.
+     - bench ``snoop_refetch`` (four rewinds of short slots, two with a decoder flush)
    * - T2
      - A slot's first row takes its base from the rounded position, which is one cycle late. This is safe only
        because the last passed beat of every slot is a residual beat that waits for the end, which gives at least

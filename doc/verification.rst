@@ -361,6 +361,10 @@ table gives the reason that no run catches each survivor, followed by the known 
        deeper queue would leave the case running without reaching that entry.
    * - an early recheck that fails but is taken as passed
      - the fetch sequencer's unit bench catches it; at the top level no run turns it into different pixels yet
+   * - the hold of a short slot's beat 15 at the return buffer until its recheck has passed (``fbc_fetch``)
+     - A copy of the RTL without the hold passes the short-slot rewinds of ``snoop_refetch``. In those rewinds of short slots in ``snoop_refetch`` the
+       recheck answers by beat 7 or 8 of the slot, so beat 15 never waits. A recheck held past the slot's 16 beats,
+       for example behind a queue of snoop marks, would be needed.
    * - expansion of 256-pixel planes
      - 893.0 pixels per lane per 1000 core cycles in the ``workload`` run (about 72 cycles a line), because with one
        segment a line the recheck is issued only once the line above is delivered, and its table round trip stays
