@@ -273,3 +273,57 @@ and the table lists the weaknesses that were found.
      - None needed. With eight or more segments a line the segment above is always delivered, because the segment
        queue holds eight. This was reasoned through and not simulated.
      - none
+
+Compressor header ring review
+-----------------------------
+
+The compressor change that takes the four header rows as a ring in segment order, with a write and a read row
+pointer, maps a dropped segment's kept rows to the rows that hold them, and lets the packer wait for a close entry
+only when a segment is about to close into a full close queue, was reviewed against the interface specification
+(Compressed format, Segment table, Memory fabric). Cases were worked through the RTL, and probes were simulated in a
+copy of the top-level testbench with a monitor on ``fbc_compressor``. The monitor checked every write beat against
+the segment at the head of the close queue, the residual beats in address order from slot + 128 up to the last beat
+with a field bit and ahead of the header burst, the results in input order with the model's fit and the bursts
+written, the read row of each segment against the row its headers were written from, and the number of segments with
+beats or close entries queued. Sixteen planes of 256 to 4,096 pixels, whose last segments hold 1, 2, 16, 17, 25, 33
+or 48 groups, were filled with segments that fit, fit at exactly 3072 bits, carry no residual bits, or do not fit
+with one, two or three rows kept. Every plane was compressed and expanded with an in-order fabric, with a random
+fabric, and with write ready held low for stretches of up to 2,400 ``fclk`` cycles. Every plane was also reset in the
+core domain at six points from 0.7 to 9 us after the start of its first frame. The probes met every pair of
+neighbouring segments that a plane can give, full or partial and fitting or not, over 500 dropped segments whose kept
+rows wrap round the ring, thousands of cycles in which a segment waited to close into a full close queue, and
+thousands more with three segments queued. No probe misplaced, lost or repeated a beat, read a header row other than
+the one written, reordered a result, queued a fourth segment, or stalled. The runs with core resets failed only on
+the bursts that a reset cut short, which the write path ends with one repeated beat as the specification allows. With
+the kept rows left unrotated, the testbench runs ``uncompressible`` and ``odd_widths`` stall in their first frame. In
+the twelve testbench runs the 260- and 264-pixel planes compress at 999.4 pixels per lane per 1000 core cycles, and
+only ``odd_widths`` fails, on the expansion rates already on the pending list. Nothing failed in the change, and the
+table lists the weaknesses that were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - No testbench run reaches the new wait, in which a segment is about to close into a full close queue and a
+       third segment has beats queued, so the guard that keeps the two-bit tags apart is not exercised. The wait
+       needs a full segment of at most three residual beats between short segments of one or two groups, with the
+       write port held off during the first short segment's header burst, because a full segment otherwise waits
+       for header rows before it closes.
+     - medium
+     - None in the RTL. A run is needed that compresses such a plane, for example 264 pixels wide with flat content,
+       under long write back-pressure.
+     - none in the testbench; the probes above
+   * - H2
+     - A core reset that cuts a slot burst short fails the testbench, because its slot checks reject the repeated
+       beat that ends the burst, although the interface specification (Memory fabric) allows it. The reset runs
+       therefore do not show what a reset inside a compressor burst does.
+     - low
+     - None in the RTL. The slot checks should accept one beat that repeats the beat before it at the next address
+       with the last flag, in the cycles after a core or register reset.
+     - none in the testbench
