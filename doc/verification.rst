@@ -46,7 +46,9 @@ request.
        first at table macro address 64
    * - ``uncompressible``
      - noise segments mixed with fitting ones, segments that only their last group takes past the 3072-bit limit, a
-       partial last segment, and a RAW update that meets a mark (finding M1)
+       partial last segment, and a RAW update that meets a mark (finding M1). Then a 264 x 10 plane is compressed
+       with the write port stopped for 400 ``fclk`` cycles on three header beats, so that each time a short segment
+       must wait to close while both close entries of the compressor are taken (H1), and is expanded
    * - ``page_flip``
      - a base change during refetch, then stride and height changes with writes that only the new values map (R4, S4)
    * - ``reset_core``, ``reset_fab``, ``reset_reg``

@@ -1421,6 +1421,53 @@ module mynah_fbc_tb;
     end
     raw_expected_config = -1;
     check_counters(u_sink.frames_done, -1, planes[k].raw + planes[wide].raw_issued, snoops_accepted);
+    close_wait_under_back_pressure();
+  endtask
+
+  // The compressor has two close entries. The write port stops on header beat i of (L - 1, 1), so the eight beats
+  // behind it fill the write path and the compressor's output stops on header beat i of (L, 1), which keeps the
+  // first entry. The full segment below closes into the second, and (L + 1, 1) must then wait to close. (L, 1)
+  // repeats the line above and writes one burst where (L + 1, 1) writes two, so an overwritten entry would leave an
+  // update waiting for an acknowledgment that never comes. The plane is always ready, so that the two groups of
+  // (L + 1, 1) close before its first header meets a full row, which would hold it back anyway.
+  task automatic close_wait_under_back_pressure();
+    int k;
+    int frame;
+    int compressed;
+    int raw;
+    logic [39:0] beat;
+    logic [31:0] value;
+    int lines[3] = '{3, 5, 7};
+    k = case_config("tests/cases/close_wait");
+    read_register(COMPRESSED_COUNT, value);
+    compressed = int'(value) + planes[k].compressed;
+    read_register(RAW_COUNT, value);
+    raw = int'(value) + planes[k].raw;
+
+    // the compressing frame, with a stop on header beats 0, 1 and 2
+    foreach (lines[i]) begin
+      beat = planes[k].cbuf + 40'(8192 * (lines[i] - 1) + 512 + 32 * i);
+      u_fabric.write_hold_beats.push_back(beat[39:5]);
+    end
+    u_fabric.write_hold_cycles = 400;
+    u_fabric.static_config = k;
+    u_sink.ready_percent = 100;
+    frame = u_sink.frames_started + 1;
+    start(k, 0);
+    u_sink.expect_frame(k, 2 * k);
+    wait_frames(1);
+    if (u_fabric.write_hold_beats.size() != 0) begin
+      fail($sformatf("%0d write port stops of the close-wait plane not reached in its compressing frame",
+                     u_fabric.write_hold_beats.size()));
+    end
+
+    // the expanding frame, with ENABLE cleared inside it
+    wait_started(frame + 1);
+    u_sink.expect_frame(k, 2 * k);
+    write_register(CTRL, {30'b0, clock_b, 1'b0});
+    check_frame_left(k, "ENABLE = 0");
+    wait_frames(1);
+    check_counters(u_sink.frames_done, compressed, raw, snoops_accepted);
   endtask
 
   task automatic run_page_flip();
@@ -1932,7 +1979,7 @@ module mynah_fbc_tb;
     case (test)
       "snoop_refetch": folders = '{"tests/cases/workload", "tests/cases/narrow", "tests/cases/short_rewind"};
       "snoop_fifo", "snoop_stream": folders = '{"tests/cases/tall"};
-      "uncompressible": folders = '{"tests/cases/uncompressible"};
+      "uncompressible": folders = '{"tests/cases/uncompressible", "tests/cases/close_wait"};
       "page_flip": folders = '{"tests/cases/flip"};
       "odd_widths": folders = '{"tests/cases/odd_widths", "tests/cases/short_tail"};
       "workload": folders = '{"tests/cases/workload", "tests/cases/expand"};

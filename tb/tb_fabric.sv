@@ -62,6 +62,11 @@ module tb_fabric (
   bit ack_hold_hit = 0;
   realtime ack_hold_done = 0;
 
+  // the write port stalls for write_hold_cycles once each of these beats is offered, in turn
+  logic [39:5] write_hold_beats[$];
+  int write_hold_cycles = 600;
+  int write_hold_left = 0;
+
   // outstanding reads
   bit tag_busy [32];
   logic [39:7] tag_address [32];
@@ -351,6 +356,14 @@ module tb_fabric (
     fab_rd_rsp_data = offering ? tag_data[offer_tag][offer_beat] : '0;
 
     fab_wr_req_ready = random_percent(write_ready_percent);
+    if (write_hold_left > 0) begin
+      fab_wr_req_ready = 0;
+      write_hold_left--;
+    end else if (write_hold_beats.size() > 0 && fab_wr_req_valid && fab_wr_req_addr == write_hold_beats[0]) begin
+      fab_wr_req_ready = 0;
+      write_hold_left = write_hold_cycles - 1;
+      void'(write_hold_beats.pop_front());
+    end
 
     if (!ack_offering && ack_due.size() > 0 && (ack_due[0] <= cycle || !fab_rst_n)
         && !(ack_hold_armed && ack_burst[0] == ack_hold_address)) begin

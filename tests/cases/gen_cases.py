@@ -43,6 +43,11 @@ SHORT_REWIND_WIDTHS = [264, 320]
 SHORT_REWIND_LINES = [4, 8]
 SHORT_REWIND_HEIGHT = 10
 
+# uncompressible run: lines whose short segment repeats the line above, so its slot is written as a header burst
+# alone, while the short segments around it carry residual bits
+CLOSE_WAIT_LINES = [3, 5, 7]
+CLOSE_WAIT_HEIGHT = 10
+
 
 def dark(x, line, seed):
     return m.make_pixel([0xFF, (x // 64 + line + seed) % 8, (x // 32 + 2 * line) % 8, (x // 40 + seed) % 8])
@@ -468,6 +473,44 @@ def short_rewind():
     return case
 
 
+def close_wait():
+    case = Case("close_wait")
+    width = 264
+    plane = m.Plane(base=0x55_4000_0000, stride=1152, width=width, height=CLOSE_WAIT_HEIGHT, cbuf=0x55_5000_0000)
+    case.plane(plane)
+
+    # one colour, with the blue of the first 64 pixels and of the short segment stepping from line to line
+    lines = []
+    step = 0
+    for line in range(plane.height):
+        if line > 0 and line not in CLOSE_WAIT_LINES:
+            step ^= 1
+        pixels = []
+        for x in range(width):
+            blue = 0x20
+            if x < 64:
+                blue += line % 2
+            elif x >= 256:
+                blue += 0x10 + step
+            pixels.append(m.make_pixel([0xFF, 0x40, 0x80, blue]))
+        lines.append(pixels)
+    case.place(plane, lines, padding_seed=700)
+    case.region(plane.base, plane.height * plane.stride)
+    case.freeze()
+
+    # from line 1 the full segment writes one residual beat, and the short segment one or, on the listed lines,
+    # none
+    for line in range(1, plane.height):
+        full = m.encode_segment(lines[line][:256], lines[line - 1][:256])
+        short = m.encode_segment(lines[line][256:], lines[line - 1][256:])
+        assert full.fits and len(full.written_beats()) == 5
+        assert len(short.written_beats()) == (4 if line in CLOSE_WAIT_LINES else 5)
+    results = case.scenario(0, [{}, {}])
+    assert results[0].kinds == ["raw"] * 2 * plane.height
+    assert results[1].kinds == ["raw"] + ["slot"] * (2 * plane.height - 1)
+    return case
+
+
 def expand():
     case = Case("expand")
     plane = m.Plane(base=0x4_0000_0000, stride=1024, width=256, height=24, cbuf=0x4_1000_0000)
@@ -490,7 +533,8 @@ def expand():
 
 
 def main():
-    for build in (workload, narrow, tall, uncompressible, flip, odd_widths, expand, short_tail, short_rewind):
+    for build in (workload, narrow, tall, uncompressible, flip, odd_widths, expand, short_tail, short_rewind,
+                  close_wait):
         case = build()
         case.write()
 
