@@ -54,7 +54,8 @@ request.
    * - ``reset_core``, ``reset_fab``, ``reset_reg``
      - each reset alone in mid-traffic, held 20 ns or more, with a register access, a snoop and plane ready raised
        across the release (R4, R5, R10, S2); ``reset_core`` also in FUNC_LO, ``reset_reg`` with cdclk_a stopped in
-       FUNC_LO (S5)
+       FUNC_LO (S5). ``reset_core`` also resets the core while the write port holds beat 1 of a header burst, and the
+       burst must end with exactly one beat that repeats that data at the next address with the last flag (H2)
    * - ``clock_switch``
      - CLK_SEL switched both ways during sustained refetch, no pixel lost or repeated at ``pln_clk`` (R6)
    * - ``odd_widths``

@@ -1552,6 +1552,7 @@ module mynah_fbc_tb;
       fail("no plane beat waiting before the core reset");
     end
     reset_alone(1, 0, 0, k, 1);
+    reset_inside_burst(k);
     wait_frames(3);
 
     // again in FUNC_LO, where the cdclk_b side of the mux must stop the core clock
@@ -1563,6 +1564,33 @@ module mynah_fbc_tb;
     wait_frames(1);
     stop();
     check_counters(u_sink.frames_since_reset, -1, -1, -1);
+  endtask
+
+  // The table was swept, so the frame after the reset compresses. The write port stops on beat 1 of the header
+  // burst of (2, 0), and a core reset then cuts that burst short.
+  task automatic reset_inside_burst(int k);
+    int cut;
+    realtime limit;
+    logic [39:0] beat;
+    beat = planes[k].cbuf + 40'(8192 * 2 + 32);
+    u_fabric.write_hold_beats.push_back(beat[39:5]);
+    u_fabric.write_hold_cycles = 200;
+    cut = u_fabric.cut_bursts;
+    limit = $realtime + 20000.0;
+    while (u_fabric.write_hold_beats.size() > 0) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("no write of header beat 0x%010h within 20 us of the core reset", beat));
+        finish_run();
+      end
+    end
+    reset_alone(1, 0, 0, k, 3);
+    wait (u_fabric.write_hold_left == 0);
+    repeat (20) @(posedge fclk);
+    if (u_fabric.cut_bursts != cut + 1) begin
+      fail($sformatf("%0d bursts ended with a repeated beat after a core reset inside a header burst, 1 expected",
+                     u_fabric.cut_bursts - cut));
+    end
   endtask
 
   task automatic run_reset_fab();

@@ -97,6 +97,7 @@ module tb_fabric (
   bit ack_headers[$];
   int ack_epoch[$];
   bit ack_offering = 0;
+  logic [255:0] burst_data = '0;
   bit in_reset = 0;
   int settled = 0;
 
@@ -104,6 +105,12 @@ module tb_fabric (
   int epoch = 0;
   bit other_in_reset = 0;
   bit frame_request_reported = 0;
+
+  // A core or register reset may cut the burst at the port short, and the unit then ends it with one beat at the
+  // next address that repeats the data and carries last. That beat is allowed from the reset until the first burst
+  // that starts after its release, and is not a slot write.
+  bit cut_allowed = 0;
+  int cut_bursts = 0;
 
   // transfers due at the coming rising edge
   bit request_transfer = 0;
@@ -327,12 +334,14 @@ module tb_fabric (
       ack_burst.delete();
       ack_headers.delete();
       ack_epoch.delete();
+      cut_allowed = 0;
       epoch++;
     end
     if (!other_rst_n) begin
       previous_tag = -1;
     end
     if (!other_rst_n && !other_in_reset) begin
+      cut_allowed = 1;
       epoch++;
     end
     other_in_reset = !other_rst_n;
@@ -452,7 +461,9 @@ module tb_fabric (
         slot_write_t record;
         logic [39:0] address;
         longint due;
+        bit filler;
         address = {write_address, 5'b0};
+        filler = cut_allowed && in_burst && write_address == burst_next && write_data == burst_data && write_last;
         if (!in_burst) begin
           if (!write_allowed(address)) begin
             fail($sformatf("write at 0x%010h outside every compressed buffer", address));
@@ -464,6 +475,9 @@ module tb_fabric (
           if (burst_headers && address[8:5] != 0) begin
             fail($sformatf("header burst starts at 0x%010h, not at its slot", address));
           end
+          if (!other_in_reset) begin
+            cut_allowed = 0;
+          end
         end else if (write_address != burst_next) begin
           fail($sformatf("burst beat at 0x%010h, expected 0x%010h", address, {burst_next, 5'b0}));
         end
@@ -472,12 +486,17 @@ module tb_fabric (
           fail($sformatf("burst at 0x%010h longer than four beats", address));
         end
         burst_next = write_address + 1;
+        burst_data = write_data;
         in_burst = !write_last;
         if (!write_last && burst_next[6:5] == 0) begin
           fail($sformatf("burst crosses the 128 B block at 0x%010h", address));
         end
+        if (filler) begin
+          cut_allowed = 0;
+          cut_bursts++;
+        end
         if (write_last) begin
-          if (burst_headers && burst_beats != 4) begin
+          if (burst_headers && burst_beats != 4 && !filler) begin
             fail($sformatf("header burst ending at 0x%010h has %0d beats", address, burst_beats));
           end
           due = cycle + longint'(random_range(ack_delay_min, ack_delay_max));
@@ -494,12 +513,14 @@ module tb_fabric (
           bursts++;
         end
         memory[write_address] = write_data;
-        record.beat = write_address;
-        record.data = write_data;
-        record.frame = frame_now;
-        slot_writes.push_back(record);
-        if (static_config >= 0) begin
-          check_static(address, write_data);
+        if (!filler) begin
+          record.beat = write_address;
+          record.data = write_data;
+          record.frame = frame_now;
+          slot_writes.push_back(record);
+          if (static_config >= 0) begin
+            check_static(address, write_data);
+          end
         end
       end
 
