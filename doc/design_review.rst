@@ -318,14 +318,15 @@ table lists the weaknesses that were found.
        write port held off during the first short segment's header burst, because a full segment otherwise waits
        for header rows before it closes.
      - medium
-     - None in the RTL. A run is needed that compresses such a plane, for example 264 pixels wide with flat content,
-       under long write back-pressure.
-     - none in the testbench; the probes above
+     - None in the RTL. ``uncompressible`` now compresses a flat 264-pixel plane whose short segments alternate
+       between one and two bursts and stops the write port on header beats 0, 1 and 2 of three short segments, which
+       reaches the wait three times. A copy of the RTL without the wait fails the run.
+     - bench ``uncompressible``
    * - H2
      - A core reset that cuts a slot burst short fails the testbench, because its slot checks reject the repeated
        beat that ends the burst, although the interface specification (Memory fabric) allows it. The reset runs
        therefore do not show what a reset inside a compressor burst does.
      - low
-     - None in the RTL. The slot checks should accept one beat that repeats the beat before it at the next address
-       with the last flag, in the cycles after a core or register reset.
-     - none in the testbench
+     - None in the RTL. The slot checks accept exactly one such beat after a core or register reset, and
+       ``reset_core`` now resets the core inside a header burst and requires it.
+     - bench ``reset_core``

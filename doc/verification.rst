@@ -368,6 +368,10 @@ table gives the reason that no run catches each survivor, followed by the known 
      - A copy of the RTL without the hold passes the short-slot rewinds of ``snoop_refetch``. In those rewinds of short slots in ``snoop_refetch`` the
        recheck answers by beat 7 or 8 of the slot, so beat 15 never waits. A recheck held past the slot's 16 beats,
        for example behind a queue of snoop marks, would be needed.
+   * - the close wait case of ``uncompressible`` (``fbc_compressor``)
+     - It reaches the wait because the write path holds eight beats behind a stopped port. With a deeper write path
+       the stops would still be reached but could miss the wait without failing. Only the burst count shows an
+       overwritten close entry, so an overwrite that lowers the count would go unseen.
    * - expansion of 256-pixel planes
      - 893.0 pixels per lane per 1000 core cycles in the ``workload`` run (about 72 cycles a line), because with one
        segment a line the recheck is issued only once the line above is delivered, and its table round trip stays
