@@ -134,7 +134,11 @@ under the figure, and stands on the pending list. Its other six figures are 999.
 ``signoff run --only coverage,mutants`` cannot judge this bench, and both checks stand on the pending list. The same
 command on a copy of the bench whose ``odd_widths`` run does not fail on the two expansion figures under 284 pixels,
 which is not the sign-off and is not committed, gave 99.3% of lines, 98.6% of branches, and 27 of 30 mutants over
-all modules and 18 of 20 in control logic, with the same five survivors as run mutants_6 (run mutants_7).
+all modules and 18 of 20 in control logic, with the same five survivors as run mutants_6 (run mutants_7). On the
+bench of commit 9f46584, which adds the rewinds of short slots to ``snoop_refetch``, the close wait to
+``uncompressible`` and a reset inside a header burst to ``reset_core`` (design review, T1, H1 and H2), the same copy
+gave 99.8% of lines, 99.3% of branches and again 27 of 30 and 18 of 20 with the same five survivors (run
+mutants_8). The twelve runs took 50 s of simulation there.
 
 The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
 checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the
