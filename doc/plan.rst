@@ -216,6 +216,12 @@ test, and is recorded in the run that follows it. One such change was made: comm
 binary, drops two constant bits of a per-segment register and writes one array from one process, because the rtl
 check of run signoff_1 could not pair 2,874 of its registers with the netlist (run rtl_1). Its first layout is run place_5.
 
+Since the short-segment RTL the floorplan no longer derives the outline from the synthesized area. It keeps the core
+of release 1.0.1, 188.352 um by 226.260 um inside a die of 190.512 um by 228.420 um (43,517 um2), because the chip
+has placed that outline and its pins, and a derived outline grows with every added cell: the netlist of run short_2
+(12,122 um2 of cells against 11,911 um2) gave a die of 43,933 um2, over the 43,554 um2 goal. The floorplan check
+still holds the outline to 52% utilization within two points and to the 1.2:1 aspect.
+
 Hierarchy. The block is implemented and signed off as one flat level with no hardened partition, so timing across a
 hierarchy of partitions does not arise, and no flat timing run of several levels is made.
 

@@ -23,7 +23,7 @@ proc instances_of {master} {
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
-# outline from the synthesized area
+# synthesized area against the outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -35,12 +35,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set site_width 0.054
 set row_height 0.270
-set core_height [expr {$row_height * round(sqrt($core_area * $aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.3f" $cell_area $macro_area \
+  $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set left $die_margin
 set bottom $die_margin

@@ -1,4 +1,8 @@
 # outline
+# The core stays that of release 1.0.1, because the chip has placed that outline and its pins. The utilization and
+# aspect are the targets that the outline was derived from and that the floorplan check holds it to.
+set core_width 188.352
+set core_height 226.260
 set utilization 0.52
 set aspect 1.2
 set die_margin 1.08
