@@ -419,3 +419,7 @@ Other runs
   compressor's header ring and the decompressor's partial slots bring compression to 999.3 or more and expansion to
   1000.0 from 284 pixels on; planes of 257 to 283 pixels still expand under 980 (264 pixels: 919.9), so the run
   fails and stands on the pending list.
+* :doc:`short_2 <short_2>`: the layout of the short-segment RTL from an empty build folder (commit c0f01f4), to the
+  final database in 3 h 39 min; the sign-off run fails on two clock pins at 61.7 ps at TT (60 ps) and on the die
+  area, 43,933 um2 against 43,554 um2, which the floorplan had derived from the larger netlist; setup, hold,
+  routing, DRC, LVS, electrical and IR pass.
