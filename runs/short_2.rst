@@ -100,3 +100,12 @@ this RTL. The views were not built, and the views read-back and the clock switch
 
 The runs/signoff.csv that ``--record`` wrote in the run's work tree was not committed. The committed record stays
 release 1.0.1's.
+
+The next run
+------------
+
+``make final THREADS=8`` of commit 73c9ff0 was started at 11:04 in a new build folder, with the synthesis kept by
+content. In the kept outline the floorplan reads 52.5% utilization, and placement gives 96,097 cells at 56.9% with
+FUNC_HI SS core setup at +9.0 ps and ``fclk`` at +35.7 ps. The floorplan check, its rejection of the faulty copy
+and ``signoff run --early`` pass on that placement. The run had reached the trees when the session ended, and it
+goes on, with a repair of the clock-pin slew, as run short_3.

@@ -42,7 +42,8 @@ its own) ended in SIGNOFF FAIL. Setup and hold are met at every corner in all th
 +8.0 ps), and routing, DRC, LVS, electrical and IR (2.70%) pass, but two clock pins reach 61.7 ps at TT against 60 ps
 and the die grew with the netlist to 43,933 um2 against the 43,554 um2 goal. From commit 73c9ff0 the floorplan keeps
 release 1.0.1's outline, so the layout must be run again from the floorplan, and the clock-pin slew still needs a
-repair after the trees.
+repair after the trees. That run has been placed (FUNC_HI SS core +9.0 ps at placement; the floorplan check and
+`signoff run --early` pass) and is not finished.
 
 Release 1.0.1 is release 1.0 with the fetch sequencer's recheck overlap: a slot's beats enter
 the decompressor before the slot's recheck has passed, so that a plane of 256 pixels a line expands at 881.2 pixels
