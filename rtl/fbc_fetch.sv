@@ -24,7 +24,9 @@ module fbc_fetch
   output logic [11:0] tbl_lk_line,
   output logic [3:0] tbl_lk_seg,
   output logic tbl_lk_claim,
+  output logic tbl_lk_watch,
   input  logic tbl_rsp_valid,
+  input  logic tbl_watch_ok,
   input  logic [1:0] tbl_rsp_state,
   output logic tbl_up_valid,
   input  logic tbl_up_ready,
@@ -271,6 +273,7 @@ module fbc_fetch
   logic       lookup_load;
   logic       walker_load;
   logic       recheck_load;
+  logic       watch_load;
   logic [2:0] lookups_pending;
   logic       response_is_recheck;
 
@@ -282,11 +285,11 @@ module fbc_fetch
       lookups_pending <= '0;
     end else begin
       if (lookup_load) begin
-        tbl_lk_valid <= walker_load || recheck_load;
+        tbl_lk_valid <= walker_load || recheck_load || watch_load;
       end
-      if ((walker_load || recheck_load) && !tbl_rsp_valid) begin
+      if ((walker_load || recheck_load || watch_load) && !tbl_rsp_valid) begin
         lookups_pending <= lookups_pending + 1'b1;
-      end else if (!(walker_load || recheck_load) && tbl_rsp_valid) begin
+      end else if (!(walker_load || recheck_load || watch_load) && tbl_rsp_valid) begin
         lookups_pending <= lookups_pending - 1'b1;
       end
     end
@@ -302,6 +305,8 @@ module fbc_fetch
   logic [3:0]  rewind_segment;
   logic [11:0] recheck_line;
   logic [3:0]  recheck_segment;
+  logic [11:0] watch_line;
+  logic [3:0]  watch_segment;
   logic        walker_restart;
   logic        walker_rewind;
 
@@ -348,6 +353,7 @@ module fbc_fetch
   logic        lookup_space;
   logic        lookup_take;
   logic        recheck_wanted;
+  logic        watch_wanted;
   logic        head_wanted;
   logic        follow_wanted;
   logic        recheck_issued;
@@ -355,7 +361,10 @@ module fbc_fetch
 
   assign lookup_space = 3'(lookup_write - lookup_read) < LOOKUP_DEPTH;
   assign recheck_load = lookup_load && recheck_wanted && !recheck_issued && lookups_pending == 0 && !tbl_lk_valid;
-  assign walker_load = lookup_load && control == CONTROL_RUN && !rewind_start && lookup_space && !recheck_wanted;
+  assign watch_load = lookup_load && watch_wanted && !recheck_wanted && !recheck_issued && lookups_pending == 0
+                   && !tbl_lk_valid;
+  assign walker_load = lookup_load && control == CONTROL_RUN && !rewind_start && lookup_space && !recheck_wanted
+                    && !watch_wanted;
   assign response_is_recheck = recheck_issued;
 
   always_ff @(posedge clk) begin
@@ -363,10 +372,17 @@ module fbc_fetch
       tbl_lk_line <= recheck_line;
       tbl_lk_seg <= recheck_segment;
       tbl_lk_claim <= 1'b0;
+      tbl_lk_watch <= 1'b0;
+    end else if (watch_load) begin
+      tbl_lk_line <= watch_line;
+      tbl_lk_seg <= watch_segment;
+      tbl_lk_claim <= 1'b0;
+      tbl_lk_watch <= 1'b1;
     end else if (walker_load) begin
       tbl_lk_line <= walker_line;
       tbl_lk_seg <= walker_segment;
       tbl_lk_claim <= 1'b1;
+      tbl_lk_watch <= 1'b0;
     end
   end
 
@@ -538,6 +554,7 @@ module fbc_fetch
   logic [SEGMENT_DEPTH-1:0] segment_top;
   logic [SEGMENT_DEPTH-1:0] segment_checked;
   logic [SEGMENT_DEPTH-1:0] segment_tried;
+  logic [SEGMENT_DEPTH-1:0] segment_watched;
   logic [3:0]  segment_write;
   logic [3:0]  beat_pointer;
   logic [3:0]  pixel_pointer;
@@ -617,6 +634,12 @@ module fbc_fetch
   logic [2:0] recheck_index;
   logic       recheck_head;
   logic       recheck_ok;
+  logic       recheck_watch;
+  logic       watch_valid;
+  logic [2:0] watch_index;
+  logic       watch_head;
+  logic       watch_due;
+  logic       watch_pass;
   logic       next_valid;
   logic       next_compressed;
   logic       next_top;
@@ -677,9 +700,10 @@ module fbc_fetch
 
   // A passed recheck marks its own entry, which may be the one after the beat pointer. The mark is cleared
   // when the beat pointer leaves the entry, so an entry pushed in this cycle is never seen as checked.
-  assign recheck_pass = tbl_rsp_valid && response_is_recheck && tbl_rsp_state == SEG_COMPRESSED;
-  assign current_checked = segment_checked[beat_index] || (recheck_pass && recheck_head);
-  assign following_checked = segment_checked[following_index] || (recheck_pass && !recheck_head);
+  assign recheck_pass = tbl_rsp_valid && response_is_recheck && !recheck_watch && tbl_rsp_state == SEG_COMPRESSED;
+  assign current_checked = segment_checked[beat_index] || (recheck_pass && recheck_head) || (watch_pass && watch_head);
+  assign following_checked = segment_checked[following_index] || (recheck_pass && !recheck_head)
+                          || (watch_pass && !watch_head);
   assign next_checked = beat_advance ? following_checked : current_checked;
 
   assign rewind_next = rewind_start || (control == CONTROL_REWIND && !rewind_done);
@@ -869,13 +893,21 @@ module fbc_fetch
   logic       following_delivered;
   logic       following_valid;
   logic       follow_ready;
+  logic       head_due;
+  logic       follow_due;
+  logic       watch_follow;
+  logic       watch_held;
+  logic       head_watch;
+  logic       follow_watch;
+  logic [2:0] watch_target;
 
   // the segment above counts as delivered from the cycle after the pixel side takes its last group
   assign pixels_behind = beat_pointer - pixel_pointer;
   assign above_delivered = pixels_behind <= frame_last_segment
                         || (pixel_end && pixels_behind == frame_last_segment + 4'd1);
-  assign head_wanted = beat_segment_valid && beat_compressed && !beat_top && !recheck_ok
-                    && control != CONTROL_REWIND && recheck_ready;
+  assign head_due = beat_segment_valid && beat_compressed && !beat_top && !recheck_ok
+                 && control != CONTROL_REWIND && recheck_ready;
+  assign head_wanted = head_due && !(watch_held && watch_head);
 
   // The segment after the beat pointer is rechecked while the one at the pointer still streams, so that a
   // compressed segment behind a raw one meets no table round trip. A failed early recheck changes nothing
@@ -885,11 +917,71 @@ module fbc_fetch
   assign following_delivered = following_behind <= frame_last_segment
                             || (pixel_end && following_behind == frame_last_segment + 4'd1);
   assign following_valid = beat_segment_valid && following_pointer != segment_write;
-  assign follow_wanted = follow_ready && !recheck_issued && control != CONTROL_REWIND;
+  assign follow_due = follow_ready && control != CONTROL_REWIND;
+  assign follow_wanted = follow_due && !recheck_issued && !(watch_held && watch_follow);
   assign recheck_wanted = head_wanted || follow_wanted;
   assign recheck_line = follow_wanted ? segment_line[following_index] : beat_line;
   assign recheck_segment = follow_wanted ? segment_number[following_index] : beat_segment;
-  assign rewind_start = tbl_rsp_valid && response_is_recheck && tbl_rsp_state != SEG_COMPRESSED && recheck_head;
+  assign rewind_start = tbl_rsp_valid && response_is_recheck && !recheck_watch && tbl_rsp_state != SEG_COMPRESSED
+                     && recheck_head;
+
+  // The table round trip of a recheck is taken out of series by a watched lookup, made while the segment above
+  // is still being delivered. The table then reports whether any mark, claim or update has written the word
+  // since, or a snoop of the line or the line above is queued. watch_ok speaks of the cycle before, so the pass
+  // waits for a cycle in which the recheck rule already held in the cycle before.
+  assign watch_head = watch_index == beat_index;
+  assign watch_follow = watch_index == following_index;
+  assign watch_held = watch_valid && tbl_watch_ok;
+  assign watch_pass = watch_due && watch_held && ((head_due && watch_head) || (follow_due && watch_follow))
+                   && !(recheck_issued && !recheck_watch && recheck_index == watch_index);
+
+  assign head_watch = beat_segment_valid && beat_compressed && !beat_top && !segment_checked[beat_index]
+                   && !segment_watched[beat_index] && {1'b0, pixels_behind} == {1'b0, frame_last_segment} + 5'd1
+                   && !pixel_end;
+  assign follow_watch = following_valid && segment_compressed[following_index] && !segment_top[following_index]
+                     && !segment_checked[following_index] && !segment_tried[following_index]
+                     && !segment_watched[following_index]
+                     && {1'b0, following_behind} == {1'b0, frame_last_segment} + 5'd1 && !pixel_end;
+  assign watch_wanted = !watch_valid && control != CONTROL_REWIND && (head_watch || follow_watch);
+  assign watch_target = head_watch ? beat_index : following_index;
+  assign watch_line = segment_line[watch_target];
+  assign watch_segment = segment_number[watch_target];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_due <= 1'b0;
+    end else begin
+      watch_due <= watch_valid && ((head_due && watch_head) || (follow_due && watch_follow));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || queue_reset) begin
+      watch_valid <= 1'b0;
+    end else if (tbl_rsp_valid && response_is_recheck && recheck_watch) begin
+      watch_valid <= tbl_rsp_state == SEG_COMPRESSED;
+    end else if (watch_pass || (recheck_load && (follow_wanted ? following_index : beat_index) == watch_index)
+                 || (beat_advance && watch_head)) begin
+      watch_valid <= 1'b0;
+    end
+    if (watch_load) begin
+      watch_index <= watch_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      segment_watched <= '0;
+    end else begin
+      for (int i = 0; i < SEGMENT_DEPTH; i++) begin
+        if (segment_push && segment_write[2:0] == 3'(i)) begin
+          segment_watched[i] <= 1'b0;
+        end else if (watch_load && watch_target == 3'(i)) begin
+          segment_watched[i] <= 1'b1;
+        end
+      end
+    end
+  end
   assign rewind_done = control == CONTROL_REWIND && requests_outstanding == 0 && lookups_pending == 0
                     && !tbl_lk_valid && beat_address_settled && beat_slot_settled
                     && (beat_count == '0 || pixel_pointer == beat_pointer);
@@ -925,7 +1017,8 @@ module fbc_fetch
     end else begin
       follow_ready <= following_valid && !beat_advance && control != CONTROL_REWIND && frame_last_segment != '0
                    && segment_compressed[following_index] && !segment_top[following_index]
-                   && !segment_tried[following_index] && !(recheck_load && follow_wanted) && following_delivered
+                   && !segment_tried[following_index] && !(recheck_load && follow_wanted)
+                   && !(watch_pass && watch_follow) && following_delivered
                    && column_age[segment_number[following_index]] == 5'(RECHECK_DELAY);
     end
   end
@@ -936,13 +1029,18 @@ module fbc_fetch
     if (!rst_n) begin
       recheck_issued <= 1'b0;
       recheck_ok <= 1'b0;
+      recheck_watch <= 1'b0;
     end else begin
-      if (recheck_load) begin
+      if (recheck_load || watch_load) begin
         recheck_issued <= 1'b1;
+        recheck_watch <= watch_load;
       end else if (tbl_rsp_valid && response_is_recheck) begin
         recheck_issued <= 1'b0;
       end
       recheck_ok <= next_checked;
+    end
+    if (watch_load) begin
+      recheck_index <= watch_target;
     end
     if (recheck_load) begin
       recheck_index <= follow_wanted ? following_index : beat_index;
@@ -960,7 +1058,7 @@ module fbc_fetch
       for (int i = 0; i < SEGMENT_DEPTH; i++) begin
         if (beat_advance && beat_index == 3'(i)) begin
           segment_checked[i] <= 1'b0;
-        end else if (recheck_pass && recheck_index == 3'(i)) begin
+        end else if ((recheck_pass && recheck_index == 3'(i)) || (watch_pass && watch_index == 3'(i))) begin
           segment_checked[i] <= 1'b1;
         end
       end
@@ -974,7 +1072,8 @@ module fbc_fetch
       for (int i = 0; i < SEGMENT_DEPTH; i++) begin
         if (segment_push && segment_write[2:0] == 3'(i)) begin
           segment_tried[i] <= 1'b0;
-        end else if (recheck_load && follow_wanted && following_index == 3'(i)) begin
+        end else if ((recheck_load && follow_wanted && following_index == 3'(i))
+                     || (watch_pass && !watch_head && watch_index == 3'(i))) begin
           segment_tried[i] <= 1'b1;
         end
       end

@@ -9,7 +9,9 @@ module fbc_segment_table
   input  logic [11:0] lk_line,
   input  logic [3:0] lk_seg,
   input  logic lk_claim,
+  input  logic lk_watch,
   output logic rsp_valid,
+  output logic watch_ok,
   output logic [1:0] rsp_state,
   input  logic up_valid,
   output logic up_ready,
@@ -114,6 +116,7 @@ module fbc_segment_table
   logic [11:0]  lookup_line_above;
   logic [3:0]   lookup_seg;
   logic         lookup_claim;
+  logic         lookup_watch;
   logic [2:0]   lookup_map_macro;
   logic [7:0]   lookup_map_address;
   op_t          lookup_op;
@@ -148,6 +151,7 @@ module fbc_segment_table
       lookup_line_above <= lk_line - 12'd1;
       lookup_seg <= lk_seg;
       lookup_claim <= lk_claim;
+      lookup_watch <= lk_watch;
     end
   end
 
@@ -377,6 +381,58 @@ module fbc_segment_table
       end else if (update_grant) begin
         lookup_last <= 1'b0;
       end
+    end
+  end
+
+  // watch of one lookup's entry
+  // After a watched lookup is granted, any granted operation that writes its word ends the watch. watch_ok
+  // also needs no snoop of the line or the line above in the FIFO or the head register, as the lookup's own
+  // comparison, so a set watch_ok means that a lookup granted in the cycle before would have read the same.
+  logic        watch_armed;
+  logic [2:0]  watch_macro;
+  logic [7:0]  watch_address;
+  logic [11:0] watch_line;
+  logic [11:0] watch_line_above;
+  logic        watch_start;
+  logic        watch_write;
+  logic        watch_hit;
+  logic [7:0]  watch_queue_match;
+
+  assign watch_start = lookup_grant && lookup_watch;
+  assign watch_write = (head_grant || lookup_grant || update_grant)
+                    && ((selected.write_a && selected.macro_a == watch_macro && selected.address_a == watch_address)
+                        || (selected.write_b && selected.macro_b == watch_macro && selected.address_b == watch_address));
+
+  for (genvar e = 0; e < 8; e++) begin : g_watch_compare
+    logic [11:0] queued;
+
+    assign queued = snq_line[e*12 +: 12];
+    assign watch_queue_match[e] = snq_valid[e] && (queued == watch_line || queued == watch_line_above);
+  end
+
+  assign watch_hit = |watch_queue_match
+                  || (head_held && (head_line == watch_line || head_line == watch_line_above));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      watch_armed <= 1'b0;
+      watch_ok <= 1'b0;
+    end else begin
+      if (watch_start) begin
+        watch_armed <= 1'b1;
+      end else if (watch_write || sweep_state != SWEEP_IDLE) begin
+        watch_armed <= 1'b0;
+      end
+      watch_ok <= watch_armed && !watch_start && !watch_write && !watch_hit && sweep_state == SWEEP_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (watch_start) begin
+      watch_macro <= lookup_op.macro_a;
+      watch_address <= lookup_op.address_a;
+      watch_line <= lookup_line;
+      watch_line_above <= lookup_line_above;
     end
   end
 

@@ -199,6 +199,8 @@ module mynah_fbc
   logic [11:0]  tbl_lk_line;
   logic [3:0]   tbl_lk_seg;
   logic         tbl_lk_claim;
+  logic         tbl_lk_watch;
+  logic         tbl_watch_ok;
   logic         tbl_rsp_valid;
   logic [1:0]   tbl_rsp_state;
   logic         tbl_up_valid;
@@ -322,6 +324,8 @@ module mynah_fbc
     .tbl_lk_line      (tbl_lk_line),
     .tbl_lk_seg       (tbl_lk_seg),
     .tbl_lk_claim     (tbl_lk_claim),
+    .tbl_lk_watch     (tbl_lk_watch),
+    .tbl_watch_ok     (tbl_watch_ok),
     .tbl_rsp_valid    (tbl_rsp_valid),
     .tbl_rsp_state    (tbl_rsp_state),
     .tbl_up_valid     (tbl_up_valid),
@@ -425,6 +429,8 @@ module mynah_fbc
     .lk_line          (tbl_lk_line),
     .lk_seg           (tbl_lk_seg),
     .lk_claim         (tbl_lk_claim),
+    .lk_watch         (tbl_lk_watch),
+    .watch_ok         (tbl_watch_ok),
     .rsp_valid        (tbl_rsp_valid),
     .rsp_state        (tbl_rsp_state),
     .up_valid         (tbl_up_valid),
