@@ -214,13 +214,13 @@ unchecked slot, lost or repeated a group, or stalled.
        only be issued once the line above is delivered. Planes of 257 to 283 pixels keep the same chain, covered
        only by the groups of their short last segment, and expand under 980 pixels per lane per 1000 core cycles.
      - medium
-     - The recheck issues in the cycle after the last group of the segment above is taken (commit a8e9a0b),
-       which gives 893.0 against 881.2 before. The stated 80% is met; the round trip cannot be hidden under the
-       recheck rule, and the 980 of planes 257 to 283 pixels wide is not met. Taking the pass in the cycle it
-       arrives would save one more cycle a line. It is not made, because it would put the table's response on the
-       pixel side's take and the decompressor's output stage in one core cycle.
+     - The recheck issues in the cycle after the last group of the segment above is taken (commit a8e9a0b). A
+       watched lookup of the segment, made while the segment above is still being delivered, stands for the
+       recheck when the table's watch holds (commit d4441ae, section "Recheck watch review"), which takes the round
+       trip out of series. A 256-pixel plane expands at 970.9 (893.0 before), a 260-pixel plane at 985.5 and
+       planes of 264 pixels and more at 1000.0.
      - bench ``workload`` (expansion of a 256-pixel plane, 800 pixels per lane per 1000 core cycles or more);
-       bench ``odd_widths`` (planes of 260 and 264 pixels, failing, on the pending list)
+       bench ``odd_widths`` (planes of 260, 264, 288 and 520 pixels against 960 and 980)
 
 Short segment review
 --------------------

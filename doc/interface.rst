@@ -360,6 +360,10 @@ order is the one given.
        pipeline reaches the lookup through the macro read or the forwarded write.
    * - recheck of (L, s) before expanding
      - as a lookup, with the same snoop comparison, but writes nothing
+   * - watched lookup of (L, s), made while (L - 1, s) is being delivered
+     - as a recheck. From its grant the table watches the entry's word, and the watch ends when any granted mark,
+       claim or update writes that word, or at a sweep. While the watch holds and no snoop line S equal to L or
+       L - 1 waits in the FIFO or at its head, a COMPRESSED answer stands for the recheck
    * - segment did not fit
      - RAW is written at once, only if (L, s) still reads PENDING; a snoop mark that landed during compression is
        kept
