@@ -66,10 +66,102 @@ request.
        and the fabric are always ready, reads return in order 40 ns after the request, and bursts are acknowledged
        40 ns after their last beat. Each plane is first shown from an unwritten buffer, and a new base then gives a
        second compressing frame and an expanding frame. Both must match the model and reach 980 pixels per lane per
-       1000 core cycles from their first beat to their last, or 960 where the last segment is one group
+       1000 core cycles from their first beat to their last, or 960 where the last segment is one group. Then
+       come the watched lookups of planes of 264 and 256 pixels, described below
    * - ``registers``
      - the four-phase protocol, reserved bits, unmapped addresses, a register write against a frame start, and a
        scan-mode segment on ``tclk``
+
+Watched lookups
+---------------
+
+The recheck of a COMPRESSED segment (L, s) must see every mark and every snoop that a lookup would see at that time
+(interface specification, "Frame sequencing" and "Segment table"). The unit takes the recheck's table round trip out
+of series with a watched lookup of (L, s), made while (L - 1, s) is still being delivered, and passes the segment at
+the recheck without a round trip if nothing has written the entry's word since and no snoop of L or L - 1 is queued.
+The end of ``odd_widths`` drives that watch through each way it can end, on planes of 264 and 256 pixels and 28
+lines (case ``watch``). Segment 0 of lines 5, 13, 16 and 25 is noise, which never fits and is read raw, and the line
+below repeats it, so that segment 0 of lines 6, 14, 17 and 26 is compressed and rechecked in every frame. The plane
+and the fabric keep the settings of the short-tail planes before them, so the timing repeats exactly from run to
+run.
+
+Each plane is shown for five frames: a compressing frame, a frame without writes, a frame with the four writes below,
+a frame that must match the model, and the frame in which scanout stops. On the 256-pixel plane the watched lookup of
+(L, 0) is made as the plane starts line L - 1, so the run holds back the return of line L - 1's last 128 B block
+around each snoop. On the 264-pixel plane it comes only after the last beat of (L - 1, 0) and about 18 cycles before
+the recheck, so each write is made when the plane reaches a set pixel of line L - 1. A rewind discards every read
+issued after the slot and waits for its return, so each hold or deferred write is set up only after the rewind
+before it has fetched its line again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line L
+     - Write
+     - Port-level check
+   * - 6
+     - line 5. On the 256-pixel plane its last block is written before the raw read of line 5, and the snoop is
+       offered only once the plane waits for that block, whose return then waits a mark bound. On the 264-pixel
+       plane pixels 0 to 15 are written at pixel 204 of line 5
+     - the fabric sees a raw read of (6, 0) after its slot read; the snoop was never refused
+   * - 14
+     - pixels 0 to 15 of line 14 itself, marked while line 13's last block is held (256) or at pixel 204 (264)
+     - a raw read of (14, 0) after its slot read, and line 14 must then show the new pixels
+   * - 17
+     - pixels 0 to 15 of line 15, whose mark writes the words of lines 15 and 16, the second of them line 17's own.
+       On the 256-pixel plane line 16's last block is held for 100 ns here and in the frame without writes
+     - counted when line 17 starts at least 4 cycles later after line 16 than in the frame without writes, which
+       shows both the ordinary recheck here and the passed watch there
+   * - 26
+     - pixels 0 to 15 of line 25 at pixel 216 (256) or 220 (264), while filler snoops of lines 0, 1, 2, 10, 11, 12,
+       20, 21 and 22, which share no table word with line 26, are offered around it
+     - a raw read of (26, 0) after its slot read
+
+The run prints for each case how often its check held and fails when one never held. The ports cannot tell a snoop
+still queued at the recheck from one just marked, nor a watch that ended from one that passed when the round trip is
+hidden behind a longer gap, so the internal paths were confirmed once with probes in a copy of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Count printed
+     - 264 pixels, probes
+     - 256 pixels, probes
+   * - no snoop: the watch passes
+     - 1 of 2
+     - watch passes at every watched line of the frame without writes
+     - as on 264 pixels, also with line 16's block held
+   * - snoop of L - 1 queued at the recheck (line 26)
+     - 2 of 2
+     - ``watch_hit`` set at the recheck, 1 cycle after it rose, ``watch_armed`` still set, then rewind
+     - the same, 3 cycles after it rose
+   * - snoop of L - 1 marked before the recheck (line 6)
+     - 2 of 2
+     - the mark's write through the second word port ends the watch 9 cycles before the recheck, then rewind
+     - the same, 60 cycles before, with pixels from the raw read that observed the write
+   * - snoop of L itself (line 14)
+     - 2 of 2
+     - the mark's write through the first port ends the watch, then rewind
+     - the same
+   * - snoop of L - 2, two words (line 17)
+     - 1 of 2
+     - the second word's write ends the watch and the ordinary recheck passes, but the gap before line 17 is 15
+       cycles either way
+     - the same, with a gap of 21 cycles against 15
+   * - update of L - 1 in the same word
+     - none
+     - not reached here. In ``snoop_refetch`` the RAW update of (L - 1, 0) ends the watch of the short segment
+       (L, 1) three times on the short-rewind planes, and each ordinary recheck passes
+     - not reached
+
+Two copies of the RTL outside the repository show that the cases fail on a faulty watch. In the first,
+``watch_ok`` ignores ``watch_hit``. ``odd_widths`` then fails because line 26 of the 264-pixel plane is not fetched
+again raw. On the 256-pixel plane the timing had moved by 70 ns, and the snoop of line 25 was marked before the
+recheck, so that case passed. In the second, a mark's write through the second word port does not end the watch.
+``odd_widths`` then fails with 8 errors, the first being that line 6 of the 264-pixel plane is not fetched again
+raw, and on the 256-pixel plane line 6 shows pixels 224 to 255 expanded against the new line 5 (a6bd6887 where
+memory holds a5ba6682).
 
 Results
 -------
@@ -156,6 +248,12 @@ before reset had acted; the sink now drops its pending sample at each assertion 
 RTL passes all twelve runs from the random starts of seeds 1 to 8 and from all ones (108 of 108), ``signoff run
 --only gatesim`` passes 24 of 24 on the synthesized and placed netlists of the rebuild, and coverage and mutants are
 unchanged. The final netlist was not simulated in that session.
+
+The bench with the watched lookups passes the twelve runs of ``tb/run.sh`` on the RTL of commit d4441ae, with the
+figures of that commit unchanged (``workload`` 3967.5 and 3986.0 pixels per 1000 core cycles, the 256-pixel plane
+970.9, ``snoop_stream`` 3762.4, the short-tail planes 999.4 to 1000.0 and 985.5 at 260 pixels). The watched lookups
+add 26 us of simulated time to ``odd_widths``, which took 10.5 s against 8.1 s before, and the twelve runs took
+72.4 s together on a machine shared with other builds. Coverage and mutants were not run on this bench.
 
 Scan shift simulation
 ---------------------
@@ -385,5 +483,14 @@ table gives the reason that no run catches each survivor, followed by the known 
        and 919.9 at 264 pixels against 960 and 980, so ``odd_widths`` fails and stands on the pending list. Planes of
        272 to 284 pixels measured 946.6, 960.0, 973.3 and 986.7 (every fourth pixel from 272) in a copy of the bench
        (run short_1)
+   * - the queued case of the watched lookups (``odd_widths``)
+     - A snoop of line L - 1 is in the lookups' view but unmarked at the recheck for only a few cycles, 1 on the
+       264-pixel plane and 3 on the 256-pixel plane, so the case is timed to the cycle by the plane's position. The
+       ports show only the rewind, and they cannot show that the recheck came after the snoop was in view, so a
+       correct unit that rechecks a few cycles sooner would fail the case
+   * - a claim or update of the other line of the word during a watch
+     - The RAW update of (L - 1, s) comes about 6 cycles after the recheck of (L, s), and claims run ahead of the
+       watch, so only the short segment of a line meets it. Its ordinary recheck is hidden behind the line's first
+       segment, so no run can count it at the ports
    * - LANES = 2
      - the compressor and decompressor support it; the fetch sequencer and line history do not

@@ -1721,6 +1721,7 @@ module mynah_fbc_tb;
     end
     reset_with_line_end_queued(first + 3);
     short_tail_rates();
+    watch_cases();
   endtask
 
   // The plane queue's storage takes no reset, and a reset returns its head to entry 0. The plane is stopped two
@@ -1875,6 +1876,288 @@ module mynah_fbc_tb;
     end
   endtask
 
+  // watched lookups of (L, 0)
+  // On the 256-pixel plane the watched lookup of (L, 0) is made as line L - 1 starts, so the run can hold back line
+  // L - 1's last block around a snoop. On the 264-pixel plane it follows the last beat of (L - 1, 0) and leaves
+  // about 18 cycles to the recheck, so the writes are made at set positions of the plane in line L - 1.
+  localparam int WATCH_MARKED = 6;
+  localparam int WATCH_OWN = 14;
+  localparam int WATCH_TWO_WORDS = 17;
+  localparam int WATCH_QUEUED = 26;
+  localparam int WATCH_SETTLE = 50;
+  localparam int WATCH_HOLD = 80;
+  localparam int ROUND_TRIP = 4;
+
+  // Plane position in line L - 1 at which each write is made, on the 264- and the 256-pixel plane. The queued case
+  // needs its snoop in the lookups' view at the recheck but not yet marked, a window of a few cycles.
+  int watch_position [4][2] = '{'{204, 0}, '{220, 216}, '{204, 0}, '{204, 0}};
+
+  // filler lines, whose marks share one macro pair and no word with line 26
+  int watch_fillers [9] = '{0, 1, 2, 10, 11, 12, 20, 21, 22};
+
+  function automatic logic [39:7] watch_block(int k, int line);
+    logic [39:0] address;
+    address = line_address(planes[k], line) + 40'd896;
+    return address[39:7];
+  endfunction
+
+  function automatic logic [39:7] watch_slot(int k, int line);
+    logic [39:0] address;
+    address = planes[k].cbuf + 40'(8192 * line);
+    return address[39:7];
+  endfunction
+
+  // last 128 B of segment 0 written, its snoops held back until the run offers them
+  function automatic int deferred_write(int k, int line);
+    defer_snoops = 1;
+    write_pixels(line_address(planes[k], line) + 40'd896, 32, WRITE_DELTA);
+    defer_snoops = 0;
+    return write_count - 1;
+  endfunction
+
+  function automatic int refusals(int write_id);
+    return u_snoop.refused_for.exists(write_id) ? u_snoop.refused_for[write_id] : 0;
+  endfunction
+
+  // core cycles from the last beat of line L - 1 to the first of line L
+  function automatic longint line_gap(int frame, int line);
+    return u_sink.line_first_cycle[frame * 4096 + line] - u_sink.line_last_cycle[frame * 4096 + line - 1];
+  endfunction
+
+  task automatic wait_plane(int frame, int line, int x);
+    realtime limit;
+    limit = $realtime + 50000.0;
+    while (!plane_past(frame, line, x)) begin
+      @(posedge fclk);
+      if ($realtime > limit) begin
+        fail($sformatf("frame %0d line %0d pixel %0d not reached within 50 us", frame, line, x));
+        finish_run();
+      end
+    end
+  endtask
+
+  // the point in line L - 1 at which a case's snoop is offered
+  task automatic watch_point(int k, int frame, int line, int case_index);
+    if (planes[k].width == 256) begin
+      wait_plane(frame, line - 1, 223);
+      repeat (WATCH_SETTLE) @(posedge fclk);
+    end else begin
+      wait_plane(frame, line - 1, watch_position[case_index][0]);
+    end
+  endtask
+
+  // the slot of (L, 0) is requested in this frame, and (L, 0) is then owed a raw fetch
+  function automatic void expect_rewind(int k, int line, realtime frame_time);
+    if (!u_fabric.request_time.exists(watch_slot(k, line)) || u_fabric.request_time[watch_slot(k, line)] < frame_time) begin
+      fail($sformatf("slot of line %0d not requested before its recheck, so no rewind can be seen", line));
+    end
+    raw_expected_config = k;
+    raw_expected[16 * line] = 1;
+  endfunction
+
+  // the raw read of the written block was taken after the write and has not returned
+  function automatic void observed(int k, int line, int write_id);
+    logic [39:7] block;
+    block = watch_block(k, line);
+    if (!u_fabric.request_time.exists(block) || u_fabric.request_time[block] < write_time[write_id]) begin
+      fail($sformatf("the raw read of line %0d's last block was not taken after its write", line));
+    end else if (u_fabric.returned_time.exists(block) && u_fabric.returned_time[block] > u_fabric.request_time[block]) begin
+      fail($sformatf("the raw read of line %0d's last block returned before its snoop was offered", line));
+    end
+  endfunction
+
+  // the raw fetch comes before the plane leaves line L
+  task automatic rewound(int frame, int line, output bit seen);
+    while (raw_expected.exists(16 * line) && !plane_past(frame, line, 255)) begin
+      @(posedge fclk);
+    end
+    seen = !raw_expected.exists(16 * line);
+    if (!seen) begin
+      fail($sformatf("line %0d segment 0 was not fetched again raw after its slot", line));
+      raw_expected.delete(16 * line);
+    end
+  endtask
+
+  // A write of line L - 1, marked before the recheck. On the 256-pixel plane the raw read of line L - 1 observed it,
+  // and that block returns a mark bound after the snoop is taken.
+  task automatic watch_marked(int k, int frame, int write_id, realtime frame_time, inout int count);
+    int line;
+    bit seen;
+    line = WATCH_MARKED;
+    watch_point(k, frame, line, 0);
+    expect_rewind(k, line, frame_time);
+    if (write_id >= 0) begin
+      observed(k, line - 1, write_id);
+      offer_deferred(write_id);
+    end else begin
+      write_line(k, line - 1, 16);
+      write_id = write_count - 1;
+    end
+    wait_snoops_taken();
+    #(mark_bound);
+    u_fabric.held_blocks.delete(watch_block(k, line - 1));
+    rewound(frame, line, seen);
+    $display("watch %0d: snoop of line %0d taken at %0.3f ns, line %0d rewound %0d", planes[k].width, line - 1,
+             write_done[write_id], line, seen);
+    count += seen && refusals(write_id) == 0;
+  endtask
+
+  // A write of line L - 1 after its read, whose snoop is taken late in the watch behind fillers, so that it is still
+  // queued at the recheck. The snoop goes ahead of the fillers that wait at the port.
+  task automatic watch_queued(int k, int frame, realtime frame_time, inout int count);
+    int line;
+    int next;
+    int id;
+    bit seen;
+    logic [39:0] address;
+    line = WATCH_QUEUED;
+    wait_plane(frame, line - 1, 0);
+    next = 0;
+    id = -1;
+    while (id < 0 || write_done[id] >= forever_time) begin
+      if (id < 0 && plane_past(frame, line - 1, watch_position[1][planes[k].width == 256])) begin
+        expect_rewind(k, line, frame_time);
+        write_line(k, line - 1, 16);
+        id = write_count - 1;
+        snoop_queue.push_front(snoop_queue.pop_back());
+      end else if (snoop_queue.size() < 2) begin
+        address = line_address(planes[k], watch_fillers[next % $size(watch_fillers)]);
+        queue_snoop(address[39:6], -1);
+        next++;
+      end
+      @(posedge fclk);
+    end
+    wait_snoops_taken();
+    rewound(frame, line, seen);
+    $display("watch %0d: snoop of line %0d refused %0d times and taken at %0.3f ns, line %0d rewound %0d",
+             planes[k].width, line - 1, refusals(id), write_done[id], line, seen);
+    count += seen;
+  endtask
+
+  // a write of line L itself
+  task automatic watch_own_line(int k, int frame, realtime frame_time, inout int count);
+    int line;
+    bit seen;
+    line = WATCH_OWN;
+    watch_point(k, frame, line, 2);
+    expect_rewind(k, line, frame_time);
+    write_line(k, line, 16);
+    wait_snoops_taken();
+    #(mark_bound);
+    strict_line(k, line);
+    u_fabric.held_blocks.delete(watch_block(k, line - 1));
+    rewound(frame, line, seen);
+    count += seen;
+  endtask
+
+  // A write of line L - 2 marks lines L - 2 and L - 1, and with L odd the second word is L's own. On the 256-pixel
+  // plane line L - 1's last block is held for the same time as in the frame before, which had no write.
+  task automatic watch_two_words(int k, int frame, bit write);
+    realtime start;
+    int line;
+    line = WATCH_TWO_WORDS;
+    watch_point(k, frame, line, 3);
+    start = $realtime;
+    if (write) begin
+      write_line(k, line - 2, 16);
+    end
+    if (planes[k].width == 256) begin
+      if (write) begin
+        wait_snoops_taken();
+        #(mark_bound);
+      end
+      while ($realtime < start + real'(WATCH_HOLD) * 2.0 * u_clocks.fabric_half) begin
+        @(posedge fclk);
+      end
+      if (write && write_done[write_count - 1] + mark_bound > $realtime) begin
+        fail($sformatf("snoop of line %0d not marked within the hold of line %0d", line - 2, line - 1));
+      end
+      u_fabric.held_blocks.delete(watch_block(k, line - 1));
+    end
+  endtask
+
+  task automatic watch_cases();
+    int first;
+    int frame;
+    int marked_id;
+    int counts[5];
+    int sites[5];
+    bit narrow;
+    longint gap;
+    longint control;
+    realtime frame_time;
+    string names[5] = '{"no snoop, the watch passes", "snoop of L - 1 queued at the recheck",
+                        "snoop of L - 1 marked before the recheck", "snoop of L itself",
+                        "snoop of L - 2, marked in two words"};
+    first = case_config("tests/cases/watch");
+    counts = '{default: 0};
+    sites = '{default: 0};
+    for (int k = first; k < first + 2; k++) begin
+      narrow = planes[k].width == 256;
+      frame = u_sink.frames_started + 1;
+      start(k, 0);
+
+      // the compressing frame, then a frame with no write
+      wait_started(frame);
+      wait_line(WATCH_TWO_WORDS + 1);
+      if (narrow) begin
+        u_fabric.held_blocks[watch_block(k, WATCH_TWO_WORDS - 1)] = 1;
+      end
+      wait_started(frame + 1);
+      watch_two_words(k, frame + 1, 0);
+
+      // the first write of the next frame, before its raw read
+      wait_line(planes[k].height - 1);
+      marked_id = -1;
+      if (narrow) begin
+        marked_id = deferred_write(k, WATCH_MARKED - 1);
+        u_fabric.held_blocks[watch_block(k, WATCH_MARKED - 1)] = 1;
+      end
+
+      // The frame of the writes. A rewind discards every read issued after the slot and waits for their returns, so
+      // each hold and deferred write is set up once the rewind before it has fetched its line again.
+      wait_started(frame + 2);
+      frame_time = $realtime;
+      watch_marked(k, frame + 2, marked_id, frame_time, counts[2]);
+      if (narrow) begin
+        u_fabric.held_blocks[watch_block(k, WATCH_OWN - 1)] = 1;
+      end
+      watch_own_line(k, frame + 2, frame_time, counts[3]);
+      if (narrow) begin
+        u_fabric.held_blocks[watch_block(k, WATCH_TWO_WORDS - 1)] = 1;
+      end
+      watch_two_words(k, frame + 2, 1);
+      watch_queued(k, frame + 2, frame_time, counts[1]);
+      raw_expected_config = -1;
+
+      // the frame after shows memory
+      wait_started(frame + 3);
+      u_sink.expect_frame(k, 2 * k + 1);
+      wait_frames(1);
+      stop();
+
+      // a round trip that the watch saves shows between the two frames
+      gap = line_gap(frame + 2, WATCH_TWO_WORDS);
+      control = line_gap(frame + 1, WATCH_TWO_WORDS);
+      $display("watch %0d: line %0d starts %0d cycles after the line above with the write of line %0d, %0d without",
+               planes[k].width, WATCH_TWO_WORDS, gap, WATCH_TWO_WORDS - 2, control);
+      if (gap >= control + longint'(ROUND_TRIP)) begin
+        counts[0]++;
+        counts[4]++;
+      end
+      for (int i = 0; i < 5; i++) begin
+        sites[i]++;
+      end
+    end
+
+    foreach (names[i]) begin
+      $display("watched lookups, %s: %0d of %0d", names[i], counts[i], sites[i]);
+      if (counts[i] == 0) begin
+        fail($sformatf("the watched-lookup case \"%s\" never took its path", names[i]));
+      end
+    end
+  endtask
+
   task automatic run_registers();
     int k;
     int other;
@@ -2009,7 +2292,7 @@ module mynah_fbc_tb;
       "snoop_fifo", "snoop_stream": folders = '{"tests/cases/tall"};
       "uncompressible": folders = '{"tests/cases/uncompressible", "tests/cases/close_wait"};
       "page_flip": folders = '{"tests/cases/flip"};
-      "odd_widths": folders = '{"tests/cases/odd_widths", "tests/cases/short_tail"};
+      "odd_widths": folders = '{"tests/cases/odd_widths", "tests/cases/short_tail", "tests/cases/watch"};
       "workload": folders = '{"tests/cases/workload", "tests/cases/expand"};
       default: folders = '{"tests/cases/workload"};
     endcase

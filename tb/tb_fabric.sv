@@ -56,6 +56,11 @@ module tb_fabric (
   int watch_blocks = 1;
   int watch_returned = 0;
 
+  // reads of listed blocks wait while listed, and every block's last request and last complete return are timed
+  bit held_blocks [logic [39:7]];
+  realtime request_time [logic [39:7]];
+  realtime returned_time [logic [39:7]];
+
   // the acknowledgment of the burst that starts at this address, and so every later one, waits while armed
   bit ack_hold_armed = 0;
   logic [39:5] ack_hold_address = '0;
@@ -153,6 +158,9 @@ module tb_fabric (
     end
     if (return_hold_armed && tag_address[tag] >= return_hold_address
         && tag_address[tag] < return_hold_address + 33'(return_hold_blocks)) begin
+      return 0;
+    end
+    if (held_blocks.exists(tag_address[tag])) begin
       return 0;
     end
     if (beat_due[tag][beat] > cycle) begin
@@ -428,6 +436,7 @@ module tb_fabric (
           beat_sent[tag][b] = 0;
         end
         requests++;
+        request_time[request_address] = $realtime;
         frame_request_reported = 0;
         if (return_hold_armed && request_address == return_hold_address + 33'(return_hold_blocks - 1)) begin
           return_hold_hit = 1;
@@ -444,6 +453,7 @@ module tb_fabric (
         beat_sent[offer_tag][offer_beat] = 1;
         if (beat_sent[offer_tag][0] && beat_sent[offer_tag][1] && beat_sent[offer_tag][2] && beat_sent[offer_tag][3]) begin
           tag_busy[offer_tag] = 0;
+          returned_time[tag_address[offer_tag]] = $realtime;
           if (tag_address[offer_tag] >= return_hold_address
               && tag_address[offer_tag] < return_hold_address + 33'(return_hold_blocks)) begin
             return_hold_done = $realtime;

@@ -122,6 +122,7 @@ package tb_pkg;
   } version_t;
 
   version_t history [logic [32:0]][$];
+  realtime write_time [int];
   realtime write_done [int];
   int write_snoops_left [int];
   int write_count = 0;
@@ -144,11 +145,20 @@ package tb_pkg;
   int block_pending [logic [33:0]];
   int snoops_accepted = 0;
 
+  // While set, the snoops of new writes wait here until the run offers them. A read that observes such a write
+  // returns only after its snoop is taken, as the fabric must present the snoop no later than that data.
+  bit defer_snoops = 0;
+  snoop_t deferred_snoops[$];
+
   function automatic void queue_snoop(logic [33:0] block, int write_id);
     snoop_t entry;
     entry.block = block;
     entry.write_id = write_id;
-    snoop_queue.push_back(entry);
+    if (defer_snoops && write_id >= 0) begin
+      deferred_snoops.push_back(entry);
+    end else begin
+      snoop_queue.push_back(entry);
+    end
     if (block_pending.exists(block)) begin
       block_pending[block] += 1;
     end else begin
@@ -157,6 +167,18 @@ package tb_pkg;
     if (write_id >= 0) begin
       write_snoops_left[write_id] += 1;
     end
+  endfunction
+
+  function automatic void offer_deferred(int write_id);
+    snoop_t keep[$];
+    foreach (deferred_snoops[i]) begin
+      if (deferred_snoops[i].write_id == write_id) begin
+        snoop_queue.push_back(deferred_snoops[i]);
+      end else begin
+        keep.push_back(deferred_snoops[i]);
+      end
+    end
+    deferred_snoops = keep;
   endfunction
 
   function automatic void snoop_accepted(snoop_t entry);
@@ -180,6 +202,7 @@ package tb_pkg;
     version_t old;
     id = write_count;
     write_count++;
+    write_time[id] = $realtime;
     write_done[id] = forever_time;
     write_snoops_left[id] = 0;
     first_chunk = address[39:7];

@@ -12,6 +12,7 @@ module tb_snoop_source (
   bit transfer = 0;
   snoop_t current;
   longint refused = 0;
+  int refused_for [int];
   realtime taken_time = 0;
 
   initial begin
@@ -32,6 +33,9 @@ module tb_snoop_source (
     transfer = offering && fab_snp_ready;
     if (offering && !fab_snp_ready && fab_rst_n) begin
       refused++;
+      if (current.write_id >= 0) begin
+        refused_for[current.write_id] = refused_for.exists(current.write_id) ? refused_for[current.write_id] + 1 : 1;
+      end
     end
   end
 

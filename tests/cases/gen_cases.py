@@ -48,6 +48,18 @@ SHORT_REWIND_HEIGHT = 10
 CLOSE_WAIT_LINES = [3, 5, 7]
 CLOSE_WAIT_HEIGHT = 10
 
+# odd_widths run: planes whose segment 0 is noise on the lines above the watched lines and repeats that noise on
+# the watched lines themselves, so every watched line L expands while L - 1 is read raw
+WATCH_WIDTHS = [264, 256]
+WATCH_HEIGHT = 28
+WATCH_LINES = [6, 14, 17, 26]
+
+# the bench's writes there: the last 128 B of line 5 before its raw read on the 256-pixel plane, or its first 16
+# pixels on the other, and the first 16 pixels of lines 14, 15 and 25
+WATCH_BLOCK_LINE = 5
+WATCH_BLOCK_PIXEL = 224
+WATCH_HEAD_LINES = [14, 15, 25]
+
 
 def dark(x, line, seed):
     return m.make_pixel([0xFF, (x // 64 + line + seed) % 8, (x // 32 + 2 * line) % 8, (x // 40 + seed) % 8])
@@ -532,9 +544,46 @@ def expand():
     return case
 
 
+def watch():
+    case = Case("watch")
+    base = 0xB_0000_0000
+    cbuf = 0xB_1000_0000
+    start = base
+    noise_lines = [line - 1 for line in WATCH_LINES]
+    for seed, width in enumerate(WATCH_WIDTHS):
+        stride = (4 * width + 127) // 128 * 128
+        plane = m.Plane(base=start, stride=stride, width=width, height=WATCH_HEIGHT, cbuf=cbuf)
+        case.plane(plane)
+        lines = make_lines(width, WATCH_HEIGHT,
+                           lambda line, segment: "noise" if segment == 0 and line in noise_lines else "smooth",
+                           40 + seed)
+        for line in WATCH_LINES:
+            lines[line][:256] = list(lines[line - 1][:256])
+        case.place(plane, lines, padding_seed=900 + 100 * seed)
+        start += WATCH_HEIGHT * stride
+
+        # segment 0 is RAW on the noise lines and fits below them, so each watched segment is rechecked
+        for line in WATCH_LINES:
+            assert not m.encode_segment(lines[line - 1][:256], lines[line - 2][:256]).fits
+            assert m.encode_segment(lines[line][:256], lines[line - 1][:256]).fits
+    case.region(base, start - base)
+    case.freeze()
+
+    for k, plane in enumerate(case.planes):
+        if plane.width == 256:
+            address = plane.base + WATCH_BLOCK_LINE * plane.stride + 4 * WATCH_BLOCK_PIXEL
+            pixels = case.memory.read_pixels(address, 32)
+            case.memory.write_pixels(address, [m.add_channels(p, WRITE_DELTA) for p in pixels])
+            case.write_lines(plane, WATCH_HEAD_LINES, pixels_per_line=16)
+        else:
+            case.write_lines(plane, [WATCH_BLOCK_LINE] + WATCH_HEAD_LINES, pixels_per_line=16)
+        case.final(k)
+    return case
+
+
 def main():
     for build in (workload, narrow, tall, uncompressible, flip, odd_widths, expand, short_tail, short_rewind,
-                  close_wait):
+                  close_wait, watch):
         case = build()
         case.write()
 
