@@ -465,6 +465,16 @@ with the SHIFT constraints. There the scan enable is held at the scan flops' own
 because OpenSTA passes no edge through a clock gate whose test enable is held at 1. ``flow/cts_plane.tcl`` repairs
 hold at the plane outputs alone, at FF and then at SS, one corner a session.
 
+``flow/cts_slew.tcl`` then holds the clock pins to the specification's slew limit at TT (60 ps after routing). It
+loads only the TT libraries and estimates the wires from placement, and every clock pin must read 40 ps or less. In
+run short_2 the routed slew at a clock pin came out up to 15 ps above this estimate, so 40 ps leaves 5 ps. A leaf net
+with a pin over the limit is split. Its sinks beyond half the farthest sink's distance from the driver move to a new
+buffer of the driver's cell, fed from the driver's input and placed at their centre, so that they keep their number of
+stages. Where every sink is that far, a new driver at their centre replaces the old one. The new buffers are legalized
+with every other cell locked, and a net still over the limit is split again, for up to three rounds. The stage fails
+when a pin stays over the limit, and when it finds no TT library or no clock pin. It prints each repair and the
+change of clock arrival at the moved sinks.
+
 Routing and ECO. Global routing uses M2 to M7 with a 0.25 adjustment and clocks on M4 and above. The same repair
 as the ECO's below (``flow/eco.tcl`` with ``PARASITICS=global``) then runs on the global routes' parasitics, in the
 functional modes and in SHIFT, with setup and hold margins of 10 ps, and the global router reroutes the nets that it

@@ -64,9 +64,12 @@ cts: place
 	  constraints/functional.sdc -- env CORNER=ff $(OPENROAD_RUN) flow/cts_plane.tcl
 	$(STAGE) cts_plane_ss $(FLOW_OUT)/5_cts_plane_ss.odb $(FLOW_OUT)/5_cts_plane_ff.odb flow/setup.tcl flow/cts_plane.tcl flow/mynah_fbc.sdc \
 	  constraints/functional.sdc -- env CORNER=ss $(OPENROAD_RUN) flow/cts_plane.tcl
-	$(call stage_timing,5_cts_plane_ss,ss ff)
-	$(STAGE) image_5_cts $(FLOW_OUT)/5_cts_plane_ss.png $(FLOW_OUT)/5_cts_plane_ss.odb flow/image.tcl -- \
-	  env QT_QPA_PLATFORM=offscreen STAGE=5_cts_plane_ss $(OPENROAD_RUN) flow/image.tcl
+	$(STAGE) cts_slew $(FLOW_OUT)/5_cts_slew.odb $(FLOW_OUT)/5_cts_plane_ss.odb flow/setup.tcl flow/cts_slew.tcl flow/mynah_fbc.sdc \
+	  constraints/functional.sdc -- $(OPENROAD_RUN) flow/cts_slew.tcl
+	cat $(FLOW_OUT)/reports/5_cts_slew.txt
+	$(call stage_timing,5_cts_slew,ss ff)
+	$(STAGE) image_5_cts $(FLOW_OUT)/5_cts_slew.png $(FLOW_OUT)/5_cts_slew.odb flow/image.tcl -- \
+	  env QT_QPA_PLATFORM=offscreen STAGE=5_cts_slew $(OPENROAD_RUN) flow/image.tcl
 
 # tree insertion and skew against the clocking targets, in both functional modes
 define clock_figures
@@ -80,7 +83,7 @@ define clock_figures
 endef
 
 clocks: cts
-	$(call clock_figures,5_cts_plane_ss)
+	$(call clock_figures,5_cts_slew)
 
 # Timing repair on the global routes' parasitics, ahead of the detailed route, so that the ECO on the routed database
 # takes only the last paths: in run eco_3 the routed database needed 1,294 cells and 2,693 nets routed again, and
@@ -88,7 +91,7 @@ clocks: cts
 # hence the larger hold margin here.
 GRT_MARGINS := SETUP_MARGIN=10 HOLD_MARGIN=10
 global-route: cts
-	$(STAGE) global_route $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_cts_plane_ss.odb flow/setup.tcl flow/floorplan_settings.tcl flow/global_route.tcl \
+	$(STAGE) global_route $(FLOW_OUT)/5_1_grt.odb $(FLOW_OUT)/5_cts_slew.odb flow/setup.tcl flow/floorplan_settings.tcl flow/global_route.tcl \
 	  flow/mynah_fbc.sdc constraints/functional.sdc -- \
 	  env QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/global_route.tcl
 	$(STAGE) image_5_1_grt $(FLOW_OUT)/5_1_grt.png $(FLOW_OUT)/5_1_grt.odb flow/image.tcl -- \

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/floorplan_settings.tcl
 read_corners {ss ff}
-read_db $out/5_cts_plane_ss.odb
+read_db $out/5_cts_slew.odb
 set ::clock_tree_built 1
 read_sdc flow/mynah_fbc.sdc
 set_propagated_clock [all_clocks]
