@@ -232,6 +232,12 @@ bench of commit 9f46584, which adds the rewinds of short slots to ``snoop_refetc
 gave 99.8% of lines, 99.3% of branches and again 27 of 30 and 18 of 20 with the same five survivors (run
 mutants_8). The twelve runs took 50 s of simulation there.
 
+Run watch_1 (2026-12-25, commit d4441ae with the bench of commit 319c3b4) is the bench on the fetch sequencer's
+watched lookups. All twelve runs pass. ``odd_widths`` now expands the 264-pixel plane at 1000.0 and the 260-pixel
+plane at 985.5, and ``workload`` the 256-pixel plane at 970.9. ``signoff run --only lock,design,bench,coverage,mutants``
+gave 99.8% of lines, 99.3% of branches, and 27 of 30 mutants over all modules and 18 of 20 in control logic, with the
+same five survivors as run mutants_8. The twelve runs took 59 s of simulation.
+
 The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
 checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the
 first reset. With that, ``signoff run --only gatesim`` passed all 24 runs (the twelve runs on the synthesized and on
@@ -475,14 +481,9 @@ table gives the reason that no run catches each survivor, followed by the known 
        the stops would still be reached but could miss the wait without failing. Only the burst count shows an
        overwritten close entry, so an overwrite that lowers the count would go unseen.
    * - expansion of 256-pixel planes
-     - 893.0 pixels per lane per 1000 core cycles in the ``workload`` run (about 72 cycles a line), because with one
-       segment a line the recheck is issued only once the line above is delivered, and its table round trip stays
-       in series with the line (design review, E1)
-   * - expansion of planes 257 to 283 pixels wide (listed miss, ``odd_widths``)
-     - The same chain, covered only by the one to seven groups of the short last segment, gives 906.4 at 260 pixels
-       and 919.9 at 264 pixels against 960 and 980, so ``odd_widths`` fails and stands on the pending list. Planes of
-       272 to 284 pixels measured 946.6, 960.0, 973.3 and 986.7 (every fourth pixel from 272) in a copy of the bench
-       (run short_1)
+     - 970.9 pixels per lane per 1000 core cycles in the ``workload`` run, about 66 cycles a line. With one segment
+       a line the watched lookup passes the segment two cycles after the line above is delivered, because the
+       recheck rule must already have held in the cycle that ``watch_ok`` speaks of (design review, E1)
    * - the queued case of the watched lookups (``odd_widths``)
      - A snoop of line L - 1 is in the lookups' view but unmarked at the recheck for only a few cycles, 1 on the
        264-pixel plane and 3 on the 256-pixel plane, so the case is timed to the cycle by the plane's position. The

@@ -423,3 +423,6 @@ Other runs
   final database in 3 h 39 min; the sign-off run fails on two clock pins at 61.7 ps at TT (60 ps) and on the die
   area, 43,933 um2 against 43,554 um2, which the floorplan had derived from the larger netlist; setup, hold,
   routing, DRC, LVS, electrical and IR pass.
+* :doc:`watch_1 <watch_1>`: a watched lookup made while the segment above is delivered stands for the recheck, so
+  the table's round trip leaves the line; expansion 1000.0 from 264 pixels, 985.5 at 260 and 970.9 at 256;
+  ``odd_widths`` passes, with the watched-lookup cases added to it.

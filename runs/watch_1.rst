@@ -68,6 +68,20 @@ Copies of the bench that expand one plane of each width under the same condition
 260 pixels and 1000.0 at 264, 268, 272, 276, 280, 284, 288, 292, 320, 336, 512, 516, 520, 528, 544, 576, 776, 1028,
 1032, 1284, 1292, 2064 and 3848 pixels. Synthesis gave 89,061 cells (88,064 before).
 
-``signoff run --only lock,design,bench,coverage,mutants`` on the same commit, with the pending rows of
-``odd_widths``, coverage and mutants taken out, passed all five: coverage 3 of 3, mutants 2 of 2 with the same five
-survivors as before.
+The bench then gained the watched-lookup cases at the end of ``odd_widths`` (commit 319c3b4, written from the
+interface specification by someone other than the RTL's author; verification notes, Watched lookups). A snoop of
+line L - 1 still queued at the recheck, one marked between the watched lookup and the recheck, a snoop of line L, and
+a snoop of line L - 2 whose mark writes line L's word through the second port each end the watch, and the segment
+is fetched raw again or rechecked as before. Copies of the RTL whose ``watch_ok`` ignores the queued snoops, or
+whose watch is not ended by a mark's write through the second port, fail the run. A claim or update of the other
+line of the word was seen to end a watch only in ``snoop_refetch``, with probes, and no run counts it at the ports.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on that bench and the RTL of d4441ae, with the pending rows
+of ``odd_widths``, coverage and mutants taken out, passed all five checks::
+
+    PASS  coverage     3 of 3 items passed   lines 99.777 % (1787 of 1791), branches 99.273 % (819 of 825)
+    PASS  bench        19 of 19 items passed
+    PASS  mutants      2 of 2 items passed   27 of 30 caught, 18 of 20 in control
+    SIGNOFF PARTIAL mynah_fbc (not signed off): 5 passed
+
+The five survivors are those of run mutants_8. The twelve runs took 59 s of simulation.

@@ -23,27 +23,20 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 ## Status
 
 Release 1.0.1 (tag `v1.0.1` on commit 6a1b33c, [doc/release.rst](doc/release.rst)) is the signed-off design. Main's
-RTL is newer and is not signed off, and its floorplan script now keeps 1.0.1's outline; its constraints and the rest
-of its flow are 1.0.1's. In main the compressor uses its
-header rows as a ring, and the decompressor takes only the beats of a partial segment's slot that can hold its data,
-with a fifth header row, so that a line ending in a short segment no longer stalls the next line's first segment.
-The fetch sequencer also issues the recheck a cycle sooner. Compression reaches 999.3 pixels per lane per 1000 core
-cycles or more at every width measured, and expansion reaches 1000.0 from 284 pixels on (run
-[short_1](runs/short_1.rst), commit c0f01f4). Planes of 257 to 283 pixels still expand under the stated 980 (264
-pixels: 919.9), because the recheck of a line's first segment waits for the delivery of the segment above and
-only the short last segment's groups cover its table round trip. The `odd_widths` run fails there, and it stands
-on the pending list (`signoff/pending`) with the coverage and mutant checks, which need every run to pass. Those two
-checks gave 99.8% of lines, 99.3% of branches and 27 of 30 and 18 of 20 mutants on a copy of the bench that does not
-fail on the two figures (run mutants_8 in the verification notes).
+RTL is newer and is not signed off. In main the compressor uses its header rows as a ring, the decompressor takes
+only the beats of a partial segment's slot that can hold its data, with a fifth header row, and the fetch sequencer
+passes the recheck of a segment on a watched lookup made while the segment above is still being delivered, so that
+the table's round trip is out of series with the line. Compression reaches 999.3 pixels per lane per 1000 core
+cycles or more and expansion 1000.0 at every width measured from 264 pixels on; a 260-pixel plane expands at 985.5
+and a 256-pixel plane at 970.9 (runs [short_1](runs/short_1.rst) and [watch_1](runs/watch_1.rst), commit d4441ae).
+All twelve bench runs pass, and `signoff run --only lock,design,bench,coverage,mutants` passes on main's bench
+(run watch_1).
 
-The layout of main's RTL is not closed. Run [short_2](runs/short_2.rst) (`make
-signoff` of commit c0f01f4 from an empty build folder, to the final database in 3 h 39 min, then `signoff run` on
-its own) ended in SIGNOFF FAIL. Setup and hold are met at every corner in all three modes (worst +9.7 ps and
-+8.0 ps), and routing, DRC, LVS, electrical and IR (2.70%) pass, but two clock pins reach 61.7 ps at TT against 60 ps
-and the die grew with the netlist to 43,933 um2 against the 43,554 um2 goal. From commit 73c9ff0 the floorplan keeps
-release 1.0.1's outline, so the layout must be run again from the floorplan, and the clock-pin slew still needs a
-repair after the trees. That run has been placed (FUNC_HI SS core +9.0 ps at placement; the floorplan check and
-`signoff run --early` pass) and is not finished.
+Main's flow keeps release 1.0.1's outline in the floorplan and adds a stage after the trees (`cts_slew`) that holds
+every clock pin to 40 ps of estimated slew at TT, because run [short_2](runs/short_2.rst) failed the sign-off on
+two clock pins at 61.7 ps against 60 ps and on a die that had grown with the netlist. Its constraints and the rest of
+its flow are 1.0.1's. The layout of main's RTL is not closed: its run from an empty build folder is under way and
+has not reached sign-off.
 
 Release 1.0.1 is release 1.0 with the fetch sequencer's recheck overlap: a slot's beats enter
 the decompressor before the slot's recheck has passed, so that a plane of 256 pixels a line expands at 881.2 pixels
@@ -74,9 +67,9 @@ folder. For release 1.0, run [clean_2](runs/clean_2.rst) did run it from a clean
 the final database byte for byte the release's).
 
 Open: five mutants survive, the one for review finding R2 among them, each with its reason in the verification notes
-(Surviving mutants and known weaknesses). A 256-pixel plane still expands below four pixels a cycle (73 cycles a
-line against 64 in 1.0.1, 72 in main), because the recheck's round trip stays in series with each line (review
-finding E1), and in main the same chain keeps planes of 257 to 283 pixels under 980. The trees
+(Surviving mutants and known weaknesses). In release 1.0.1 a 256-pixel plane expands below four pixels a cycle (73
+cycles a line against 64), because the recheck's round trip stays in series with each line (review finding E1); in
+main it takes about 66 cycles a line. In release 1.0.1 the trees
 leave the `tclk` arrivals at FF spread so that port-fed SHIFT hold misses by 44.9 ps after them (-1.4 ps in 1.0);
 the ECO meets it with 709 delay cells on nets that have the functional setup slack to carry them, not at the trees
 (run expand_3). Figures that involve the SRAMs rest on their typical-only views and are estimates. The command's DRC
