@@ -1,12 +1,12 @@
 Model checking
 ==============
 
-The segment state protocol and the segment table pipeline are checked with two Murphi models in ``model/murphi``,
-one of the messages between the units and one of the table pipeline cycle by cycle. ``make model`` runs
-``model/murphi/run.sh``, which generates each checker with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on
-two threads. The script fails when rumur, the compiler or a model fails, or when a model runs for more than five
-minutes. It then puts back, one at a time, each rule that the models changed, and each such copy must fail. The
-models run outside CI.
+The segment state protocol and the segment table pipeline are checked with Murphi models in ``model/murphi``:
+one of the messages between the units, one of the table pipeline cycle by cycle, and a cut copy of the pipeline
+model that adds the watch of a recheck. ``make model`` runs ``model/murphi/run.sh``, which generates each checker
+with rumur, compiles it with ``cc -O2 -mcx16`` and runs it on two threads. The script fails when rumur, the compiler
+or a model fails, or when a model runs for more than five minutes. It then puts back, one at a time, each rule that
+the models changed, and removes conditions of the watch, and each such copy must fail. The models run outside CI.
 
 Results
 -------
@@ -20,11 +20,15 @@ Results
      - Result
    * - ``segment_messages``
      - 6,936,562
-     - 61 s
+     - 63 s
      - no error, no deadlock, frames always advance
    * - ``table_pipeline``
      - 10,330,680
-     - 212 s
+     - 233 s
+     - no error
+   * - ``table_watch``
+     - 637,575
+     - 56 s
      - no error
    * - ``segment_messages`` with RAW written unconditionally
      - 468
@@ -46,6 +50,14 @@ Results
      - 40,143
      - 0 s
      - fails: mark not in the table in time
+   * - ``table_watch`` without the clear on a write through port B
+     - 578,182
+     - 38 s
+     - fails: ``watch_ok`` set, recheck would read INVALID
+   * - ``table_watch`` without the snoop comparison
+     - 339,159
+     - 14 s
+     - fails: ``watch_ok`` set, recheck would read INVALID
 
 States are those explored until the error, and run times are for two threads on the project machine. The checks of both models were also each broken once by hand
 (no recheck, no snoop comparison, no condition on the line above, no mark of the line below, no wait for the
@@ -102,6 +114,41 @@ It leaves out the sweep, five macros and word addresses (two words in two macros
 the right macro), more than one segment a line, lookups without claim and RAW updates (the same path with no write or
 one read less), more than one FIFO write in a core cycle (``fclk`` faster than the core in FUNC_LO), FIFO depths
 above four, requests arriving in the same cycle, and the port reservation of the ``fclk`` side.
+
+Recheck watch
+~~~~~~~~~~~~~
+
+A lookup made with ``lk_watch`` is answered like any other lookup and writes nothing. From its grant the table holds
+the word, the line and the line above, and the watch ends in any cycle in which a granted mark, claim or update
+writes that word through either port, and in every cycle of a sweep. ``watch_ok`` is registered. It is set when the
+watch held in the cycle before and, in that cycle, no watched lookup and no write of the word was granted, no sweep
+ran, and no FIFO entry or head register held the line or the line above. The invariant of ``table_watch.m`` states
+that when the watched lookup answered COMPRESSED and ``watch_ok`` is set, a lookup of the same line granted in the
+cycle before would also answer COMPRESSED. That answer is taken from the snoop comparison in that cycle and from the
+entries after every operation granted before it, applied in grant order. Every lookup's answer is also checked
+against that grant-order answer, so the watch starts from the answer that the sequencer receives. The watched lookup
+can be made in any cycle, marks, claims and updates of its word and of the line above arrive freely, and the
+invariant is held in every later cycle.
+
+``table_watch.m`` is the pipeline model cut down to what the watch needs, because the watch added to the full model
+ran past five minutes. Any ready request can be granted in any cycle, which covers every order that the priority and
+the forcing can give, so the wait counters and their bounds are left out. The snoop FIFO holds two entries and has no
+synchronizer, since that stage only delays an input that arrives freely. Requests name lines 1 and 2, and watched
+lookups name either, so the line above lies in the same word (line 1) or is marked through port B (line 2). Claims
+and updates of line 3, the other line of line 2's word, are left out, because with them the model also ran past five
+minutes. RAW updates, the mark bound and the checks of lost marks are left to the pipeline model. The sweep is in,
+drained and then written in one cycle, since both words lie at address 0.
+
+A copy without the clear through port B fails when a mark of line 1 rewrites line 2's word, and a copy without the
+snoop comparison fails when a snoop of the line arrives after the watched lookup. Two other copies pass, so
+``run.sh`` does not hold them. Without the clear on claims and updates the model passes (894,959 states). An entry
+leaves COMPRESSED only through a mark of its line or the line above, which writes the word, or through a claim that
+met a queued snoop of one of these lines, and the comparison keeps ``watch_ok`` low until that snoop's mark ends the
+watch. A ``watch_ok`` formed from the conditions of its own cycle, without the register, also passes (637,575
+states). A snoop line leaves the FIFO and the head register only through its mark, which ends the watch, or in a
+sweep, so a comparison that passes in one cycle also passed in the cycle before. The register is there for timing.
+What it requires of the fetch sequencer, that the recheck rule held in the cycle before ``watch_ok`` is used, is not
+in these models.
 
 Findings
 --------

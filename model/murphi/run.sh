@@ -1,7 +1,7 @@
 #!/bin/bash
 # Every model must pass within five minutes. Then each rule that the models
-# changed is put back as first written, and a bound is cut by one cycle, and
-# each such copy must fail.
+# changed is put back as first written, a bound is cut by one cycle, and a
+# condition of the watch is removed, and each such copy must fail.
 # usage: run.sh [output directory]
 
 set -u
@@ -66,6 +66,7 @@ variant() {
 
 check segment_messages "$here/segment_messages.m" pass
 check table_pipeline "$here/table_pipeline.m" pass
+check table_watch "$here/table_watch.m" pass
 
 if variant raw_unconditional "$here/segment_messages.m" 'RAW_IF_PENDING: true' 'RAW_IF_PENDING: false'; then
   check raw_unconditional "$out/raw_unconditional.m" fail
@@ -81,6 +82,12 @@ if variant late_force "$here/table_pipeline.m" 'FORCE_AT: 5' 'FORCE_AT: 6'; then
 fi
 if variant short_bound "$here/table_pipeline.m" 'MARK_BOUND: 7' 'MARK_BOUND: 6'; then
   check short_bound "$out/short_bound.m" fail
+fi
+if variant watch_port_a_only "$here/table_watch.m" 'CLEAR_ON_PORT_B: true' 'CLEAR_ON_PORT_B: false'; then
+  check watch_port_a_only "$out/watch_port_a_only.m" fail
+fi
+if variant watch_no_compare "$here/table_watch.m" 'WATCH_COMPARES: true' 'WATCH_COMPARES: false'; then
+  check watch_no_compare "$out/watch_no_compare.m" fail
 fi
 
 if [ $failed -ne 0 ]; then
