@@ -222,6 +222,56 @@ unchecked slot, lost or repeated a group, or stalled.
      - bench ``workload`` (expansion of a 256-pixel plane, 800 pixels per lane per 1000 core cycles or more);
        bench ``odd_widths`` (planes of 260, 264, 288 and 520 pixels against 960 and 980)
 
+Recheck watch review
+--------------------
+
+The watched lookup (commit d4441ae) lets a lookup made while the segment above is still being delivered stand for
+the recheck, when no granted operation has written the entry's word since and no snoop of the line or the line above
+waits at the time the recheck counts. The table's side was model-checked (model checking, Recheck watch): if
+the watched lookup answered COMPRESSED and ``watch_ok`` is set in a cycle, a lookup granted in the cycle before
+answers COMPRESSED, and copies without the clear through the second word port or without the snoop comparison fail.
+The fetch sequencer's side was worked through the RTL and exercised by the cases at the end of ``odd_widths``, which
+were written from the interface specification by someone other than the RTL's author, with probes in a copy of the
+bench to confirm each path (verification notes, Watched lookups). No case expanded a slot against a snoop that a
+lookup at the time of the recheck would have seen. The table lists what remains weak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The use of ``watch_ok`` by the fetch sequencer, which may pass a segment only when the recheck rule already
+       held in the cycle that ``watch_ok`` speaks of, is in no model. The watch model also leaves out claims and
+       updates of the other line of the watched word, and holds two FIFO entries and two lines.
+     - medium
+     - None in the RTL. The sequencer registers the rule's state (``watch_due``) and passes only when it held in
+       the cycle before and holds now.
+     - bench ``odd_widths`` (watched lookups, four snoop cases and the pass without a snoop); model
+       ``table_watch``
+   * - W2
+     - The bench's case of a snoop still queued at the recheck is timed to the cycle by the plane's position (1
+       cycle of margin on the 264-pixel plane, 3 on the 256-pixel plane), and the ports show only the rewind.
+     - low
+     - None needed. A copy of the RTL whose ``watch_ok`` ignores the queued snoops fails the case.
+     - bench ``odd_widths`` (line 26 of case ``watch``)
+   * - W3
+     - A claim or update of the other line of the word ends the watch and costs the ordinary round trip. It was
+       seen only on short segments, where that round trip is hidden, and no run counts it at the ports.
+     - low
+     - None needed. The expansion figures of every width measured are those of the pass without a round trip.
+     - bench ``snoop_refetch`` (probes only); run watch_1 (expansion sweep)
+   * - W4
+     - The table holds one watch, and a watched lookup holds the walker until the lookups before it are answered,
+       so a frame spends up to about 8 cycles of lookups on each compressed segment below line 0.
+     - low
+     - None needed. The workload, ``snoop_stream`` and every short-tail figure are unchanged or higher.
+     - bench ``workload``, ``snoop_stream``, ``odd_widths``
+
 Short segment review
 --------------------
 
