@@ -471,7 +471,7 @@ run short_2 the routed slew at a clock pin came out up to 15 ps above this estim
 with a pin over the limit is split. Its sinks beyond half the farthest sink's distance from the driver move to a new
 buffer of the driver's cell, fed from the driver's input and placed at their centre, so that they keep their number of
 stages. Where every sink is that far, a new driver at their centre replaces the old one. The new buffers are legalized
-with every other cell locked, and a net still over the limit is split again, for up to three rounds. The stage fails
+with every other cell locked, and a net still over the limit is split again, for up to five rounds. The stage fails
 when a pin stays over the limit, and when it finds no TT library or no clock pin. It prints each repair and the
 change of clock arrival at the moved sinks.
 

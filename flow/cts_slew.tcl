@@ -8,7 +8,7 @@ set limit 40.0
 if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
   set limit $::env(CLOCK_SLEW_LIMIT)
 }
-set rounds 3
+set rounds 5
 
 read_corners {tt}
 if {[llength [get_libs -quiet *_TT_*]] == 0} {
