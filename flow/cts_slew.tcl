@@ -87,6 +87,8 @@ set index 0
 set repaired 0
 set moved [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
+  # without a full update the slews stayed those from before the last round's edits
+  sta::find_timing_cmd 1
   set hot [dict create]
   foreach pin $sinks {
     set slew [get_property $pin slew_max]
@@ -149,7 +151,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set master [expr {$is_buffer ? $driver_master : $tree_master}]
     set buffer [odb::dbInst_create $block $master clkbuf_slew_$index]
     if {$is_buffer && [llength $far] == [llength $loads]} {
-      # a new driver takes its place, because a driver moved through odb kept reading its old slews in the next round
+      # a new driver takes its place
       set input_net [[$driver_inst findITerm A] getNet]
       [$driver_inst findITerm A] disconnect
       [$driver_inst findITerm Y] disconnect
