@@ -515,7 +515,11 @@ among the old wires costs as much on this block: 2,693 changed nets inside the r
 eco_3), and 341 or 25 changed nets in a session of their own grew like a full route, past 30 GB (run eco_4). The old
 wires could not have stayed as they were in any case: the extractor orders each wire again and drops its patches,
 and the ECO sessions write their database after extracting (route_5's DEF holds 154,271 RECT patches in its nets, the same
-database after ``extract_parasitics`` none; run eco_5). Last, ``flow/eco_vt.tcl`` repairs the routed
+database after ``extract_parasitics`` none; run eco_5). A marker that the route's last passes leave is mended by a
+metal patch of its own in ``flow/patches/``, which ``flow/eco_patch.tcl`` applies to the routed database. Each patch
+is written for one run's wires: the router's checker must find its marker in the patch's box before the edit, the
+wire must be the one it was written for, and the box must read clean in a new session afterwards, or the stage
+fails. A patch whose marker is gone is skipped (run watch_2). Last, ``flow/eco_vt.tcl`` repairs the routed
 database without touching a wire, by threshold swaps only: it extracts once in a session that writes no database,
 dumps every cell's worst output slack in each mode at SS and FF, then, one mode and corner a session, gives the cells
 of each path under the hold margin at FF a slower flavour (the launching register first, while the cell's setup

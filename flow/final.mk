@@ -95,6 +95,8 @@ eco: route
 	$(STAGE) eco_shift_ss $(FLOW_OUT)/5_eco_shift.odb $(FLOW_OUT)/5_eco_shift_ff.odb $(ECO_GUARD) $(ECO_INPUTS) \
 	  constraints/shift.sdc -- $(call ECO_RUN,shift,ss,5_eco_shift_ff,5_eco_shift)
 	$(if $(filter held,$(ECO_ROUTE)),$(ECO_ROUTE_HELD),$(ECO_ROUTE_FULL))
+	$(STAGE) eco_patch $(FLOW_OUT)/5_eco_patch.odb $(FLOW_OUT)/5_eco.odb flow/setup.tcl flow/eco_patch.tcl \
+	  $(wildcard flow/patches/*.tcl) -- $(OPENROAD_RUN) flow/eco_patch.tcl
 	cat $(FLOW_OUT)/reports/5_eco_func_ff.txt $(FLOW_OUT)/reports/5_eco_func.txt $(FLOW_OUT)/reports/5_eco_shift_ff.txt \
 	  $(FLOW_OUT)/reports/5_eco_shift.txt
 	$(MAKE) --no-print-directory eco-vt
@@ -104,29 +106,29 @@ eco: route
 # back); the database keeps every wire. The sessions' own lines give each mode's and corner's slack before and after;
 # the stage timing of the final database (make final-timing, in final-checks) follows.
 VT_INPUTS := flow/setup.tcl flow/floorplan_settings.tcl flow/eco_vt.tcl $(MODE_SDC)
-VT_SPEF := $(FLOW_OUT)/scratch/eco_vt_5_eco.spef
-VT_SLACKS := $(foreach mode,func_hi func_lo shift,$(foreach corner,ss ff,$(FLOW_OUT)/scratch/eco_vt_5_eco_$(mode)_$(corner).slack))
+VT_SPEF := $(FLOW_OUT)/scratch/eco_vt_5_eco_patch.spef
+VT_SLACKS := $(foreach mode,func_hi func_lo shift,$(foreach corner,ss ff,$(FLOW_OUT)/scratch/eco_vt_5_eco_patch_$(mode)_$(corner).slack))
 VT_SESSIONS := func_hi_ff func_lo_ff shift_ff func_hi_ss func_lo_ss shift_ss
 VT_RUN := openroad -no_init -threads 2 -exit
 vt_output = $(if $(filter shift_ss,$(1)),5_vt,5_vt_$(1))
-vt_input = $(if $(filter func_hi_ff,$(1)),5_eco,$(call vt_output,$(word $(2),$(VT_SESSIONS))))
+vt_input = $(if $(filter func_hi_ff,$(1)),5_eco_patch,$(call vt_output,$(word $(2),$(VT_SESSIONS))))
 vt_previous = $(foreach session,$(wordlist 1,$(2),$(VT_SESSIONS)),$(call vt_output,$(session)))
 define vt_fix
 	$(STAGE) eco_vt_$(1) $(FLOW_OUT)/$(call vt_output,$(1)).odb $(FLOW_OUT)/$(call vt_input,$(1),$(2)).odb $(VT_SPEF) \
 	  $(VT_SLACKS) $(VT_INPUTS) -- env STEP=fix MODE=$(patsubst %_ff,%,$(patsubst %_ss,%,$(1))) CORNER=$(lastword $(subst _, ,$(1))) \
-	  SOURCE=5_eco INPUT=$(call vt_input,$(1),$(2)) OUTPUT=$(call vt_output,$(1)) \
+	  SOURCE=5_eco_patch INPUT=$(call vt_input,$(1),$(2)) OUTPUT=$(call vt_output,$(1)) \
 	  PREVIOUS="$(if $(filter func_hi_ff,$(1)),,$(call vt_previous,$(1),$(2)))" $(VT_RUN) flow/eco_vt.tcl
 
 endef
 .PHONY: eco-vt
 eco-vt:
-	$(STAGE) eco_vt_extract $(VT_SPEF) $(FLOW_OUT)/5_eco.odb flow/setup.tcl flow/eco_vt.tcl -- \
-	  env STEP=extract INPUT=5_eco $(OPENROAD_RUN) flow/eco_vt.tcl
+	$(STAGE) eco_vt_extract $(VT_SPEF) $(FLOW_OUT)/5_eco_patch.odb flow/setup.tcl flow/eco_vt.tcl -- \
+	  env STEP=extract INPUT=5_eco_patch $(OPENROAD_RUN) flow/eco_vt.tcl
 	status=0; \
 	for mode in func_hi func_lo shift; do for corner in ss ff; do \
-	  $(STAGE) eco_vt_slack_$${mode}_$$corner $(FLOW_OUT)/scratch/eco_vt_5_eco_$${mode}_$$corner.slack \
-	    $(FLOW_OUT)/5_eco.odb $(VT_SPEF) $(VT_INPUTS) -- \
-	    env STEP=slack MODE=$$mode CORNER=$$corner INPUT=5_eco $(VT_RUN) flow/eco_vt.tcl & \
+	  $(STAGE) eco_vt_slack_$${mode}_$$corner $(FLOW_OUT)/scratch/eco_vt_5_eco_patch_$${mode}_$$corner.slack \
+	    $(FLOW_OUT)/5_eco_patch.odb $(VT_SPEF) $(VT_INPUTS) -- \
+	    env STEP=slack MODE=$$mode CORNER=$$corner INPUT=5_eco_patch $(VT_RUN) flow/eco_vt.tcl & \
 	done; done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
 	exit $$status
