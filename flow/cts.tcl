@@ -138,6 +138,143 @@ proc tree_walk {root clock} {
   return [list $registers $nets]
 }
 
+# The fclk tree. Run watch_2 ended at 356.6 ps of fclk insertion against 350 ps, and its trees here read 378.2 ps
+# on the placement estimate, with no stage judging it before the final checks. Two causes were found on that tree:
+# - the port drove the test mux, which the placer puts at the tree's centre, over 112 um of unbuffered wire, so that
+#   the mux input saw 64 ps and a 134 ps slew and the mux (an LVT AO22) took 66 ps more; repeaters from the port
+#   and the SLVT AO22 of the same function bring the mux output from 130 ps to 110 ps;
+# - the builder balances the register tree against its clock-gate trees with delay buffers of its own, by its own
+#   delay model; under the timer the register tree then ends 16 ps to 29 ps after every gated tree.
+# So the repeaters go in, one at the port and one every 60 um towards the mux, the mux takes the SLVT cell, and the
+# builder's delay buffers on the latest register's path are taken out one at a time, the deepest first, while the
+# estimated skew stays within 60 ps or the skew before (the final skew of run watch_2 was 11.9 ps above its estimate
+# here, against the 80 ps target). The stage fails if the estimate is then over the 350 ps target: in run watch_2 the
+# final insertion was 21.6 ps under the estimate.
+set fclk_skew_bound 60.0
+set fclk_insertion_bound 350.0
+set fclk_port_box [[$block findBTerm fclk] getBBox]
+set fclk_port_x [ord::dbu_to_microns [expr {([$fclk_port_box xMin] + [$fclk_port_box xMax]) / 2}]]
+set fclk_port_y [ord::dbu_to_microns [expr {([$fclk_port_box yMin] + [$fclk_port_box yMax]) / 2}]]
+set fclk_mux [$block findInst u_fclk_test_mux.u_mux]
+lassign [term_location [$fclk_mux findITerm A1]] fclk_mux_x fclk_mux_y
+set fclk_mux_x [ord::dbu_to_microns $fclk_mux_x]
+set fclk_mux_y [ord::dbu_to_microns $fclk_mux_y]
+set fclk_wire [expr {abs($fclk_mux_x - $fclk_port_x) + abs($fclk_mux_y - $fclk_port_y)}]
+set fclk_repeaters [expr {max(1, int(ceil($fclk_wire / 60.0)))}]
+# the net that feeds the mux: the port's, or the last repeater's output
+proc fclk_mux_net {} {
+  set net [[[ord::get_db_block] findBTerm fclk] getNet]
+  while 1 {
+    set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "cts: [$net getName] on the fclk port's path has [llength $loads] loads"
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[$inst getName] eq "u_fclk_test_mux.u_mux"} {
+      return $net
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      error "cts: [$inst getName] on the fclk port's path"
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+for {set n 0} {$n < $fclk_repeaters} {incr n} {
+  set fraction [expr {double($n) / $fclk_repeaters}]
+  set x [expr {$fclk_port_x + ($fclk_mux_x - $fclk_port_x) * $fraction}]
+  set y [expr {max(2.0, $fclk_port_y + ($fclk_mux_y - $fclk_port_y) * $fraction)}]
+  set name [expr {$n == 0 ? "fclk_port_buf" : "fclk_repeater_$n"}]
+  insert_buffer -net [[fclk_mux_net] getName] -buffer_cell BUFx12f_ASAP7_75t_SL -location [list $x $y] \
+    -buffer_name $name
+}
+puts [format "cts: fclk port to mux %.1f um, %d repeaters" $fclk_wire $fclk_repeaters]
+replace_cell u_fclk_test_mux.u_mux AO22x2_ASAP7_75t_SL
+detailed_placement
+estimate_parasitics -placement
+
+# every clock pin below fab_clk, through buffers and clock gates, as {arrival term} pairs
+proc fclk_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master] && $pin eq "CLK"} {
+        lappend sinks [list [clock_arrival [term_pin $term] fclk] $term]
+        continue
+      } else {
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $sinks
+}
+
+# the builder's delay buffers between a clock pin and fab_clk, the deepest first
+proc fclk_delay_buffers {term} {
+  set found {}
+  set net [$term getNet]
+  while {[$net getName] ne "fab_clk"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match delaybuf_*_fclk [$driver getName]]} {
+      lappend found $driver
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return $found
+}
+
+set fclk_removed 0
+while 1 {
+  sta::worst_slack_cmd max
+  set sinks [lsort -real -index 0 [fclk_sinks [$block findNet fab_clk]]]
+  set earliest [lindex $sinks 0 0]
+  lassign [lindex $sinks end] latest latest_term
+  set taken ""
+  foreach buffer [fclk_delay_buffers $latest_term] {
+    set delay [expr {[clock_arrival [term_pin [$buffer findITerm Y]] fclk] - \
+      [clock_arrival [term_pin [$buffer findITerm A]] fclk]}]
+    set below {}
+    foreach pair [fclk_sinks [[$buffer findITerm Y] getNet]] {
+      dict set below [lindex $pair 1] 1
+    }
+    set moved [lmap pair $sinks {expr {[dict exists $below [lindex $pair 1]] ? [lindex $pair 0] - $delay : [lindex $pair 0]}}]
+    set new_latest [tcl::mathfunc::max {*}$moved]
+    set new_skew [expr {$new_latest - [tcl::mathfunc::min {*}$moved]}]
+    if {$new_latest < $latest - 1.0 && $new_skew <= max($fclk_skew_bound, $latest - $earliest)} {
+      set taken $buffer
+      break
+    }
+  }
+  if {$taken eq ""} {
+    break
+  }
+  puts [format "cts: fclk %.1f ps at %s, %s out (%.1f ps), expected %.1f ps and %.1f ps of skew" $latest \
+    "[[$latest_term getInst] getName]/[[$latest_term getMTerm] getName]" [$taken getName] $delay $new_latest $new_skew]
+  remove_buffers [$taken getName]
+  incr fclk_removed
+  estimate_parasitics -placement
+}
+puts [format "cts: fclk tree on the placement estimate, %d delay buffers out: insertion %.1f ps, skew %.1f ps" \
+  $fclk_removed $latest [expr {$latest - $earliest}]]
+if {$latest > $fclk_insertion_bound} {
+  error [format "cts: fclk insertion %.1f ps on the placement estimate, over %.1f ps" $latest $fclk_insertion_bound]
+}
+
 proc arrival_span {pairs} {
   set values [lsort -real [lmap pair $pairs {lindex $pair 0}]]
   return [list [lindex $values 0] [lindex $values end]]
