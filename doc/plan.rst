@@ -519,7 +519,8 @@ database after ``extract_parasitics`` none; run eco_5). A marker that the route'
 metal patch of its own in ``flow/patches/``, which ``flow/eco_patch.tcl`` applies to the routed database. Each patch
 is written for one run's wires: the router's checker must find its marker in the patch's box before the edit, the
 wire must be the one it was written for, and the box must read clean in a new session afterwards, or the stage
-fails. A patch whose marker is gone is skipped (run watch_2). Last, ``flow/eco_vt.tcl`` repairs the routed
+fails. A patch whose marker is gone is skipped. A patch that a later layout no longer needs leaves
+``flow/patches/`` for ``eco/metal/``, outside the build, and the README names the commit at which it runs. Last, ``flow/eco_vt.tcl`` repairs the routed
 database without touching a wire, by threshold swaps only: it extracts once in a session that writes no database,
 dumps every cell's worst output slack in each mode at SS and FF, then, one mode and corner a session, gives the cells
 of each path under the hold margin at FF a slower flavour (the launching register first, while the cell's setup

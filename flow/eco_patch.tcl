@@ -1,6 +1,7 @@
 # usage: openroad -exit flow/eco_patch.tcl
-# Metal patches of the routed database, each in flow/patches/ and tied to the wires of one run. A patch runs the
-# router's checker in its own box before its edit: it is skipped when its marker is gone and fails when the net's
+# Metal patches of the routed database, each in flow/patches/ and tied to the wires of one run; none at present (a
+# patch that a later layout no longer needs moves to eco/metal/, outside the build). A patch runs the router's checker
+# in its own box before its edit: it is skipped when its marker is gone and fails when the net's
 # wire is not the one it was written for. The checker keeps the design that it first read, so the boxes are checked
 # again in a session of their own on the written database, and any marker left there fails the stage.
 source flow/setup.tcl

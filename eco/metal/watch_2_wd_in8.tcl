@@ -1,15 +1,10 @@
+# Outside the build: this patch ran in the stage eco_patch (flow/eco_patch.tcl) at commit 6c46e96, from flow/patches/.
 # Run watch_2: the ECO's route left one M2 spacing marker, 13 nm between the via at the top of the wd_in[8] net's
 # trunk and segment-state macro 3, which the router's last 40 passes did not clear. The trunk now climbs on its own
-# M3 track straight to the pin's row and takes a VIA34 there, so the M2 jog and its two vias go. The patch belongs to
-# that run's wires: on another route of the net (32 wire codes in watch_2) it is skipped, and the sign-off's routing
-# and DRC checks judge the box as they judge the rest.
+# M3 track straight to the pin's row and takes a VIA34 there, so the M2 jog and its two vias go.
 set name watch_2_wd_in8
 set net [$block findNet _060046_]
 set box {60000 175000 75000 215000}
-if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] count] != 32} {
-  puts "eco_patch: $name skipped, net _060046_ is not routed as in run watch_2"
-  return
-}
 set before [markers $box $out/reports/eco_patch_${name}_before.rpt]
 if {$before == 0} {
   puts "eco_patch: $name not needed, no marker in its box"
