@@ -128,7 +128,8 @@ every register sees the trunk, a tap, one gate-like stage and a leaf tree of its
 gate inputs at 249 to 287 ps and the registers at 306 to 356 ps at SS with placement parasitics, so about 250 ps
 go to the mux, trunk and taps and 60 to 70 ps to a gate and its leaf. The SRAM clock pins and ``pln_clk`` hang on
 branches of their own from the nearest tap, padded to a planned arrival inside the registers' span (Clock tree stage
-below). The ``fclk`` tree is the builder's, with 350 ps. Both trees allow 80 ps of skew, which the project's tree
+below). The ``fclk`` tree is the builder's, with 350 ps, behind repeaters on the port's wire to the test mux
+(Clock tree stage below). Both trees allow 80 ps of skew, which the project's tree
 report measures over every register and SRAM clock pin. The SDC sets a minimum pulse width of 45% of the period,
 high and low, at the OR3 output in both functional modes.
 
@@ -448,8 +449,14 @@ and the ``pln_clk`` buffer, clones and places the gates, places the taps, the H-
 builder make only the leaves below each gate and stand-in (``clock_tree_synthesis -clk_nets``). A balancing pass then
 pads a branch whose earliest register is more than 60 ps before the tree's latest, and the stage writes a table of
 every gate and stand-in with its registers and latency. ``flow/cts.tcl`` builds the stock ``fclk`` and ``rclk``
-trees with the core trunk unhooked, replaces the buffers that the builder puts on the PLL pins with one BUFx12f at
-each pin, and hangs the
+trees with the core trunk unhooked and replaces the buffers that the builder puts on the PLL pins with one BUFx12f
+at each pin. The ``fclk`` port gets a BUFx12f and one more every 60 um on its wire to the test mux, which the placer
+puts at the tree's centre, and the mux takes the SLVT AO22 of the same function: unbuffered, that wire gave the mux
+input a 134 ps slew and put the mux output at 130 ps (run watch_3). The builder balances the ``fclk`` register tree
+against the clock-gate trees with delay buffers of its own, by its own delay model; those on the latest register's
+path come out one at a time, the deepest first, while the skew on the placement estimate stays within 60 ps (or the
+skew before), and the stage fails if the ``fclk`` insertion is then over 350 ps on that estimate (it came out 21.6 ps
+under the estimate at the final database of run watch_2, and the skew 11.9 ps over). The stage then hangs the
 ``fclk`` side of the return-buffer SRAMs on the ``fclk`` tree by arrival. Each core SRAM clock pin and the
 ``pln_clk`` buffer then get a BUFx12f at the nearest tap and a BUFx6f beside the pin, with BUFx2 pads ahead until the
 pin reaches its plan: the registers' mid-range, or for ``pln_clk`` the mean of the plane output registers less

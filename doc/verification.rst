@@ -471,7 +471,8 @@ table gives the reason that no run catches each survivor, followed by the known 
      - It reaches entry 0 of the plane queue by counting beats, so it rests on the queue being four entries deep. A
        deeper queue would leave the case running without reaching that entry.
    * - an early recheck that fails but is taken as passed
-     - the fetch sequencer's unit bench catches it; at the top level no run turns it into different pixels yet
+     - no run catches it: at the top level no run turns it into different pixels yet, and the project has no unit
+       bench of the fetch sequencer
    * - the hold of a short slot's beat 15 at the return buffer until its recheck has passed (``fbc_fetch``)
      - A copy of the RTL without the hold passes the short-slot rewinds of ``snoop_refetch``. In those rewinds of short slots in ``snoop_refetch`` the
        recheck answers by beat 7 or 8 of the slot, so beat 15 never waits. A recheck held past the slot's 16 beats,

@@ -426,3 +426,9 @@ Other runs
 * :doc:`watch_1 <watch_1>`: a watched lookup made while the segment above is delivered stands for the recheck, so
   the table's round trip leaves the line; expansion 1000.0 from 264 pixels, 985.5 at 260 and 970.9 at 256;
   ``odd_widths`` passes, with the watched-lookup cases added to it.
+* :doc:`watch_2 <watch_2>`: the layout of main's RTL with the watched lookup from an empty build folder, to the final
+  database; the ECO's route left one M2 spacing marker, mended by a metal patch; the project's tree check fails on
+  the ``fclk`` insertion, 356.6 ps against 350 ps; its sign-off run did not finish.
+* :doc:`watch_3 <watch_3>`: watch_2's inputs with the ``fclk`` tree's port repeaters, SLVT test mux and trimmed
+  delay buffers; ``fclk`` 342.9 ps and 59.5 ps of skew on the placement estimate after the trees (378.2 ps in
+  watch_2).
