@@ -455,7 +455,9 @@ puts at the tree's centre, and the mux takes the SLVT AO22 of the same function:
 input a 134 ps slew and put the mux output at 130 ps (run watch_3). The builder balances the ``fclk`` register tree
 against the clock-gate trees with delay buffers of its own, by its own delay model; those on the latest register's
 path come out one at a time, the deepest first, while the skew on the placement estimate stays within 60 ps (or the
-skew before), and the stage fails if the ``fclk`` insertion is then over 350 ps on that estimate (it came out 21.6 ps
+skew before); then any of them whose clock pins all lie within 10 ps of the latest comes out under the same bound,
+because on global-route parasitics the gated groups behind a chain of them to the west edge came out 8 to 10 ps later
+than on that estimate (run watch_3); the stage fails if the ``fclk`` insertion is then over 350 ps on that estimate (it came out 21.6 ps
 under the estimate at the final database of run watch_2, and the skew 11.9 ps over). The stage then hangs the
 ``fclk`` side of the return-buffer SRAMs on the ``fclk`` tree by arrival. Each core SRAM clock pin and the
 ``pln_clk`` buffer then get a BUFx12f at the nearest tap and a BUFx6f beside the pin, with BUFx2 pads ahead until the

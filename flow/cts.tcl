@@ -269,6 +269,63 @@ while 1 {
   incr fclk_removed
   estimate_parasitics -placement
 }
+
+# Then a delay buffer whose clock pins below all lie within 10 ps of the latest comes out, the deepest first, while
+# the skew stays within the same bound. Run watch_3, with the first pass alone, left the snoop capture and the write
+# path's address registers, behind four of the builder's delay buffers on a long way to the west edge, 2 ps under
+# the latest register on this estimate; on global-route parasitics they came out 8 to 10 ps later (351.2 ps, against
+# 342.5 ps for the latest ungated register).
+proc fclk_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {[$net getName] ne "fab_clk"} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$driver findITerm $input] getNet]
+    incr depth
+  }
+  return $depth
+}
+while 1 {
+  sta::worst_slack_cmd max
+  set sinks [lsort -real -index 0 [fclk_sinks [$block findNet fab_clk]]]
+  set earliest [lindex $sinks 0 0]
+  set latest [lindex $sinks end 0]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_*_fclk [$inst getName]]} {
+      lappend buffers [list [fclk_depth $inst] $inst]
+    }
+  }
+  set taken ""
+  foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+    set buffer [lindex $entry 1]
+    set below [fclk_sinks [[$buffer findITerm Y] getNet]]
+    if {![llength $below] || [lindex [lsort -real -index 0 $below] 0 0] < $latest - 10.0} {
+      continue
+    }
+    set delay [expr {[clock_arrival [term_pin [$buffer findITerm Y]] fclk] - \
+      [clock_arrival [term_pin [$buffer findITerm A]] fclk]}]
+    set moved_terms {}
+    foreach pair $below {
+      dict set moved_terms [lindex $pair 1] 1
+    }
+    set moved [lmap pair $sinks {expr {[dict exists $moved_terms [lindex $pair 1]] ? [lindex $pair 0] - $delay : [lindex $pair 0]}}]
+    set new_skew [expr {[tcl::mathfunc::max {*}$moved] - [tcl::mathfunc::min {*}$moved]}]
+    if {$new_skew <= max($fclk_skew_bound, $latest - $earliest)} {
+      set taken $buffer
+      break
+    }
+  }
+  if {$taken eq ""} {
+    break
+  }
+  puts [format "cts: fclk %d clock pins within 10 ps of the latest (%.1f ps) below %s, out (%.1f ps)" \
+    [llength $below] $latest [$taken getName] $delay]
+  remove_buffers [$taken getName]
+  incr fclk_removed
+  estimate_parasitics -placement
+}
 puts [format "cts: fclk tree on the placement estimate, %d delay buffers out: insertion %.1f ps, skew %.1f ps" \
   $fclk_removed $latest [expr {$latest - $earliest}]]
 if {$latest > $fclk_insertion_bound} {

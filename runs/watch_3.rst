@@ -34,3 +34,51 @@ time on the latest register's path while the skew estimate stays within 60 ps::
 
 The skew stays that of the register tree's own leaves (59.5 ps on the estimate in both), which ended at 71.4 ps at
 watch_2's final database.
+
+After the trees (``make clocks`` figures, FUNC_HI, SS; ``flow/clock_report.tcl`` on ``5_cts_slew`` with placement
+estimates)::
+
+    func_hi  cdclk_a   18043      376.4      400     59.0       80   pass
+    func_hi  fclk       2023      342.9      350     59.5       80   pass
+    func_hi  rclk        251      189.8        -     13.6        -   pass
+
+``cts_shift`` found the ``fclk`` tree's mean ``tclk`` arrival 49.7 ps before the core's and kept none of its delay
+cells on that tree's ``tclk`` input (each overshot the 5 ps allowance past the core's mean); its SHIFT hold repair
+met -65.0 ps with 261 hold buffers. ``cts_slew`` repaired the same nine line-history leaves as in watch_2 (63.0 ps to
+37.9 ps). The trees stage ended at 106,399 cells and 60.6%.
+
+Global route and its repair
+---------------------------
+
+No overflow (M2 39.7%, M3 46.6%), 945,627 um. The repair on global-route parasitics took functional setup from
+-47.4 ps to +10.1 ps and hold from -14.3 ps to +10.0 ps with 5,818 cells, and SHIFT hold from -0.7 ps to +10.0 ps
+with 20 cells (112,237 cells, 62.0%). The stage timing after it, one mode and corner a session: FUNC_HI SS setup
++10.0 ps (core) and +5.2 ps (``fclk``), hold met in the functional modes at SS and FF, SHIFT FF hold -1.7 ps on one
+``tclk`` endpoint.
+
+The tree report on the same database with global-route parasitics (not a stage of the flow)::
+
+    func_hi  cdclk_a   18043      389.6      400     63.1       80   pass
+    func_hi  fclk       2023      351.2      350     71.3       80   fail
+    FAIL func_hi fclk insertion 351.2 ps over 350 ps at u_snoop.s1_addr\[27\]$_DFF_P_/CLK
+
+On these parasitics the ungated ``fclk`` registers run from 284.1 ps to 342.5 ps, as on the placement estimate, but
+the two gated groups behind the builder's chain of four delay buffers to the west edge (the snoop capture and the
+write path's address registers) read 348.6 ps to 351.2 ps, against about 341 ps on the estimate. The repair at the
+trees judges the latest register only, and these groups were within 2 ps of it there. Whether the routed figure
+stays under 350 ps is read after the detailed route: in run watch_2 the routed ``fclk`` insertion was 20.2 ps under
+the placement estimate.
+
+Detailed route, stopped
+-----------------------
+
+The detailed route (14 threads) started at 20:29; on this session's machine its first pass took 45 min (21,874
+violations, 35.1 GB peak) and the first optimization pass reached 60% (17,543 violations) after another 42 min. It
+was stopped by hand at 22:03: it could not have ended with its ECO and sign-off inside the session, and the tree
+report above had shown the ``fclk`` miss on global-route parasitics, so the trees were mended first (run watch_4).
+
+The next run
+------------
+
+Run watch_4 adds a second pass to the ``fclk`` repair: a builder delay buffer whose clock pins all lie within 10 ps
+of the latest comes out, the deepest first, while the skew bound holds.
