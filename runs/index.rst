@@ -431,4 +431,6 @@ Other runs
   the ``fclk`` insertion, 356.6 ps against 350 ps; its sign-off run did not finish.
 * :doc:`watch_3 <watch_3>`: watch_2's inputs with the ``fclk`` tree's port repeaters, SLVT test mux and trimmed
   delay buffers; ``fclk`` 342.9 ps and 59.5 ps of skew on the placement estimate after the trees (378.2 ps in
-  watch_2).
+  watch_2), but 351.2 ps on global-route parasitics; the detailed route was stopped.
+* :doc:`watch_4 <watch_4>`: the second pass of the ``fclk`` repair (the builder's delay buffers whose clock pins all
+  lie within 10 ps of the latest); restarted at the trees on watch_3's build folder.

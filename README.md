@@ -32,11 +32,28 @@ and a 256-pixel plane at 970.9 (runs [short_1](runs/short_1.rst) and [watch_1](r
 All twelve bench runs pass, and `signoff run --only lock,design,bench,coverage,mutants` passes on main's bench
 (run watch_1).
 
-Main's flow keeps release 1.0.1's outline in the floorplan and adds a stage after the trees (`cts_slew`) that holds
-every clock pin to 40 ps of estimated slew at TT, because run [short_2](runs/short_2.rst) failed the sign-off on
-two clock pins at 61.7 ps against 60 ps and on a die that had grown with the netlist. Its constraints and the rest of
-its flow are 1.0.1's. The layout of main's RTL is not closed: its run from an empty build folder is under way and
-has not reached sign-off.
+Main's flow keeps release 1.0.1's outline in the floorplan and adds two things to the clock tree stages. A stage
+after the trees (`cts_slew`) holds every clock pin to 40 ps of estimated slew at TT, because run
+[short_2](runs/short_2.rst) failed the sign-off on two clock pins at 61.7 ps against 60 ps. The `fclk` port now
+reaches the test mux through repeaters, the mux is the SLVT AO22, and the tree builder's delay buffers come out
+where they make the `fclk` tree late: those on the latest register's path, and those whose clock pins all lie
+within 10 ps of the latest, while the skew estimate stays within 60 ps; the stage fails if the `fclk` insertion is
+then over 350 ps on the placement estimate. Run [watch_2](runs/watch_2.rst), main's RTL laid out without that
+repair, reached a final database whose setup and hold met the ECO's own figures, but the project's tree check failed
+there: `fclk` insertion 356.6 ps against 350 ps (378.2 ps on the placement estimate after the trees); its sign-off
+run did not finish. Its one metal patch, which later layouts do not need, is in `eco/metal/`, outside the build, and
+runs at commit 6c46e96. The constraints and the rest of the flow are 1.0.1's.
+
+The layout of main's RTL is not closed. Run [watch_3](runs/watch_3.rst), with the first pass of that repair, gave
+`fclk` 342.9 ps and 59.5 ps of skew on the placement estimate after the trees, but 351.2 ps on global-route
+parasitics, at gated groups that the first pass had left within 2 ps of the latest; its global route had no overflow
+and its repair met setup and functional hold on those parasitics; its detailed route was stopped. Run
+[watch_4](runs/watch_4.rst), with the second pass (commit 39b6962), gives 342.9 ps and 59.5 ps on the placement
+estimate after the trees; on global-route parasitics every gated group then ends by 342.9 ps (the two late ones of
+watch_3 by 326.9 ps), and the pass-through output registers at the south-east corner read up to 351.1 ps (up to 342.5 ps on
+watch_3's global route). In run watch_2 the same registers were 20.2 ps earlier after the detailed route than on the
+placement estimate, but that is not measured for this tree: watch_4 has not reached the detailed route, the final
+database or sign-off. The sign-off and the project's tree check on a routed database of main's RTL are open.
 
 Release 1.0.1 is release 1.0 with the fetch sequencer's recheck overlap: a slot's beats enter
 the decompressor before the slot's recheck has passed, so that a plane of 256 pixels a line expands at 881.2 pixels
