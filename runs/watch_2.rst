@@ -53,7 +53,8 @@ Stages
    * - Threshold swaps (``eco_vt``)
      - 0 swaps needed: setup +12.7 ps at FUNC_HI and FUNC_LO SS, hold +17.0 ps, no slew violation
    * - Final
-     - GDS with 617,025 VIA23; picture ``runs/watch_2_final.png``
+     - GDS with 617,025 VIA23; picture ``runs/watch_2_final.png``, drawn from the final database that the first
+       ECO route gave before the patch stage existed (the patch moves one wire)
 
 The project's own checks on the final database
 ----------------------------------------------
