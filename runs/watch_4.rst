@@ -35,5 +35,15 @@ the same leaves were the latest at every stage, at 378.2 ps on the placement est
 route; here they read 342.9 ps on the placement estimate. Whether the routed figure meets 350 ps is not known: the
 run was ended by the session's end after the trees, before the detailed route.
 
+The flow's own global route of the repaired trees (stage ``global_route``, database ``5_1_grt``; the tree report
+with its global-route parasitics)::
+
+    func_hi  cdclk_a   18043      389.6      400     63.1       80   pass
+    func_hi  fclk       2023      342.5      350     62.5       80   pass
+
+On these parasitics the ungated registers run from 284.1 ps to 342.5 ps and the gated groups end by 342.0 ps (the
+snoop capture and write-path address groups, 351.2 ps in watch_3, by 333.5 ps); the earliest pin is a return-buffer
+SRAM's write clock at 280.0 ps. The run then went on to the repair at global route, and the session's end stopped it there.
+
 Open for the next run: the south-east leaves of the ungated ``fclk`` tree hang on a level-3 buffer about 80 um away,
 and no stage shortens that wire; the stage's bound judges the placement estimate only.

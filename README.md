@@ -49,9 +49,10 @@ The layout of main's RTL is not closed. Run [watch_3](runs/watch_3.rst), with th
 parasitics, at gated groups that the first pass had left within 2 ps of the latest; its global route had no overflow
 and its repair met setup and functional hold on those parasitics; its detailed route was stopped. Run
 [watch_4](runs/watch_4.rst), with the second pass (commit 39b6962), gives 342.9 ps and 59.5 ps on the placement
-estimate after the trees; on global-route parasitics every gated group then ends by 342.9 ps (the two late ones of
-watch_3 by 326.9 ps), and the pass-through output registers at the south-east corner read up to 351.1 ps (up to 342.5 ps on
-watch_3's global route). In run watch_2 the same registers were 20.2 ps earlier after the detailed route than on the
+estimate after the trees and 342.5 ps and 62.5 ps on its own global route's parasitics, where every gated group
+ends by 342.0 ps (the two late ones of watch_3 by 333.5 ps); a global route of the same trees in a scratch session
+put the pass-through output registers at the south-east corner at up to 351.1 ps, so those leaves move by about
+9 ps with the route. In run watch_2 the same registers were 20.2 ps earlier after the detailed route than on the
 placement estimate, but that is not measured for this tree: watch_4 has not reached the detailed route, the final
 database or sign-off. The sign-off and the project's tree check on a routed database of main's RTL are open.
 
