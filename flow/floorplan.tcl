@@ -170,6 +170,52 @@ foreach inst [concat $regfiles $histories $tables] {
   $blockage setMaxDensity $channel_density
 }
 
+# M3 beside the macros' west and east edges: the macros obstruct M1 to M4 whole, and the site grid (54 nm) puts the
+# first M3 track outside an edge 27 to 29 nm from it. A wire there keeps the 18 nm spacing, but a VIA23 there has an
+# M2 pad 14 nm to the side and lies 13 to 15 nm from the macro's M2 obstruction. Each M3 track nearer to an edge
+# than that pad's half width and the spacing is taken by a routing obstruction, so that the router places no via
+# on it; the next track out keeps its full spacing to the obstruction.
+proc m3_edge_obstructions {insts} {
+  global block
+  set tech [[ord::get_db] getTech]
+  set m2 [$tech findLayer M2]
+  set m3 [$tech findLayer M3]
+  set grid [$block findTrackGrid $m3]
+  set tracks [$grid getGridX]
+  set via_half 0
+  foreach box [[$tech findVia VIA23] getBoxes] {
+    if {[$box getTechLayer] eq $m2} {
+      set via_half [expr {max($via_half, ([$box xMax] - [$box xMin]) / 2)}]
+    }
+  }
+  set reach [expr {$via_half + [$m2 getSpacing]}]
+  set keep [expr {[$m3 getWidth] / 2 + [$m3 getSpacing]}]
+  set count 0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set west [$box xMin]
+    set east [$box xMax]
+    set outer_west {}
+    set outer_east {}
+    foreach x $tracks {
+      if {$x < $west && $west - $x >= $reach} {
+        set outer_west $x
+      }
+      if {$x > $east && $x - $east >= $reach && $outer_east eq ""} {
+        set outer_east $x
+      }
+    }
+    foreach {x1 x2} [list [expr {$outer_west + $keep}] $west $east [expr {$outer_east - $keep}]] {
+      if {$x2 > $x1} {
+        odb::dbObstruction_create $block $m3 $x1 [$box yMin] $x2 [$box yMax]
+        incr count
+      }
+    }
+  }
+  puts "floorplan: $count M3 obstructions at macro edges (VIA23 pad $via_half nm, spacing [$m2 getSpacing] nm)"
+}
+m3_edge_obstructions [concat $regfiles $histories $tables]
+
 # rows end a halo short of every macro, then taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
