@@ -316,6 +316,17 @@ and M9 straps as the block's supply pins. M6 and M8 both run east to west, so sp
 carry the supply between them. The pass-through stages and the plane output flops are placed beside their pins in
 bit order and held during global placement.
 
+The SRAM views obstruct M1 to M4 over the whole macro, and the macros stand on the 54 nm site grid, so the first M3
+track outside a macro's west or east edge lies 19 to 29 nm from it. An M3 wire on that track keeps the 18 nm spacing
+to the obstruction, but a VIA23 on it does not: its M2 pad reaches 14 nm to the side and ends 13 to 15 nm from the
+macro's M2 obstruction. The detailed router does not always clear such a via in the crowded pin channels: the ECO
+route of main's layout at commit 97d9bda left one (segment-state macro 3, whose first track lies 27 nm west of it),
+and so did run watch_2's, 1.7 um above it. The floorplan stage therefore puts an M3 routing obstruction beside each
+west and east macro edge over every track nearer than 32 nm (the pad's half width and the M2 spacing), 26 in all, so
+that the router places no wire or via there; the next track out keeps its full spacing to the obstruction. The
+macros' north and south edges have no such obstruction: their pins lie on the west or east edge, and both markers lay
+at a west edge.
+
 Power
 -----
 
