@@ -12,7 +12,8 @@
 #   (SL to L, L to R), the launching register first, while the cell's setup slack in every mode at SS stays above a
 #   guard. At SS: each driver of a pin over its slew limit goes a step faster (R to L, L to SL), while the hold slack
 #   at its output in every mode at FF stays above a guard; then every setup miss takes back the slower flavours that
-#   the FF sessions put on its path.
+#   the FF sessions put on its path, and a miss still left gets the cells of its worst path a step faster, slowest
+#   first, under the same hold guard, until it has 5 ps of slack.
 source flow/setup.tcl
 source flow/floorplan_settings.tcl
 set step $::env(STEP)
@@ -39,6 +40,8 @@ if {$mode ni {func_hi func_lo shift} || $corner ni {ss ff} || $step ni {slack fi
 set setup_guard 25.0
 set hold_guard 10.0
 set setup_margin 0.0
+# the slack that a setup miss left after the take-back is brought to by faster flavours
+set setup_fix_margin 5.0
 set hold_margin [expr {$mode eq "shift" ? 8.0 : 5.0}]
 
 read_corners [list $corner]
@@ -336,6 +339,62 @@ if {$corner eq "ff"} {
     }
     foreach {cell master} $back {
       swap $cell $master "setup at $endpoint"
+    }
+  }
+
+  # setup: a miss that the taken-back flavours leave gets the cells of its worst path a step faster, the slowest
+  # cell first, until the endpoint has the margin; each cell moves once, and only while its hold slack at FF (the
+  # source database's in every mode) stays above the guard
+  set ends [find_timing_paths -path_delay max -slack_max $setup_fix_margin -group_path_count 10000 -endpoint_path_count 1]
+  set endpoints [lmap path_end $ends {get_full_name [get_property $path_end endpoint]}]
+  if {[llength $endpoints]} {
+    puts $report "eco_vt: $mode $corner endpoints under the setup margin of $setup_fix_margin ps: [llength $endpoints]"
+  }
+  foreach endpoint $endpoints {
+    for {set tries 0} {$tries < 12} {incr tries} {
+      set worst [lindex [find_timing_paths -path_delay max -to [endpoint_object $endpoint] -group_path_count 1 \
+        -endpoint_path_count 1] 0]
+      if {$worst eq "" || [get_property $worst slack] >= $setup_fix_margin} {
+        break
+      }
+      set cells [path_cells $worst]
+      set names [lmap cell $cells {get_full_name $cell}]
+      # each cell's delay on the path: the arrival at its output less the arrival at the point before it
+      set delays [dict create]
+      set previous ""
+      foreach point [get_property $worst points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$previous ne "" && $cell ne "" && [get_property $pin direction] eq "output"} {
+          set name [get_full_name $cell]
+          if {$name in $names} {
+            dict set delays $name [expr {$arrival - $previous}]
+          }
+        }
+        set previous $arrival
+      }
+      set order [lsort -real -decreasing -stride 2 -index 1 $delays]
+      set moved 0
+      foreach {name delay} $order {
+        set cell [lindex $cells [lsearch -exact $names $name]]
+        set faster [flavour_step [get_property $cell ref_name] faster]
+        if {$faster eq "" || ![guard_allows $name faster]} {
+          continue
+        }
+        swap $cell $faster "setup at $endpoint"
+        guard_close $name
+        set moved 1
+        break
+      }
+      if {!$moved} {
+        break
+      }
+    }
+    set worst [lindex [find_timing_paths -path_delay max -to [endpoint_object $endpoint] -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    if {$worst ne "" && [get_property $worst slack] < $setup_fix_margin} {
+      puts $report [format "eco_vt: %s %s setup at %s left at %.1f ps" $mode $corner $endpoint [get_property $worst slack]]
     }
   }
 }
