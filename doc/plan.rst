@@ -546,7 +546,10 @@ dumps every cell's worst output slack in each mode at SS and FF, then, one mode 
 of each path under the hold margin at FF a slower flavour (the launching register first, while the cell's setup
 slack at SS in every mode stays above 25 ps), gives each driver of a pin over its slew limit at SS a faster flavour
 (while its hold slack at FF stays above 10 ps), and takes back the slower flavours on any path that then misses setup
-at SS. ``flow/final.tcl`` adds fillers,
+at SS. A path that still has under 5 ps of setup slack at SS then gets its cells a step faster, the slowest on the
+path first and each cell once, under the same 10 ps hold guard: the ECO sessions repair on the detailed route's
+parasitics, and the full route after them moves setup by up to about 20 ps (run edge_1: +12.8 ps in the ECO's
+FUNC_HI SS session, -6.9 ps after its route, +11.3 ps after two swaps). ``flow/final.tcl`` adds fillers,
 and the GDS is merged from the DEF and the cell GDS by KLayout, with the SRAMs left as empty cells because the kit
 has no layout for them.
 
