@@ -117,8 +117,8 @@ Hand-off views
 ``make views`` writes the block's views from the final database into ``build/views``. Each timing model is
 written in an OpenROAD session of its own, one corner a session, because with several corners loaded the fast
 model takes the slow clock-to-output. ``make release-views`` copies the abstract, the timing models, the SDC files and the
-netlist into ``views/``, where each release commits them (now release 1.0.1's); the sign-off run compares them with
-the ones just built (runs signoff_10 and release_2: equal). The GDS and the SPEF files are built, not committed; the
+netlist into ``views/``, where each release commits them (now release 1.0.2's); the sign-off run compares them with
+the ones just built (runs signoff_10 and release_2 for 1.0.1, signoff_11 for 1.0.2: equal). The GDS and the SPEF files are built, not committed; the
 release notes give the SHA-256 sum of each file of each release.
 
 .. list-table::
@@ -353,13 +353,21 @@ edge of ``pln_clk``: -5.4 ps (FUNC_HI SS), -3.5 (TT), -2.4 (FF), and -5.5, -3.5,
 clock-to-output lies up to 276.8 ps below the latest at SS (``pln_valid``), 219.4 ps at TT and 186.0 ps at FF. The
 figures rest on the typical-only SRAM views and are estimates.
 
-Run views_check_7 repeated the check on the views of release 1.0.1, the final database of run expand_3, which are
-the views committed in ``views/`` now, one invocation a mode and corner: the abstract and the GDS pass (190.512 um by
+Run views_check_7 repeated the check on the views of release 1.0.1, the final database of run expand_3, one
+invocation a mode and corner: the abstract and the GDS pass (190.512 um by
 228.42 um, 1,457 pins; VDD and VSS each 28 straps on M8 and 23 on M9), and every mode and corner passes with 4,092
 arcs compared, none out of tolerance and 40 ports untimed by design. The worst differences are -5.5 ps at SS (the
 falling edge of ``pln_clk``), -3.7 ps at TT and -2.9 ps at FF (setup at ``fab_rd_rsp_data[205]``), the same in both
 modes. The earliest clock-to-output lies up to 281.5 ps below the latest at SS (``reg_ack``), 218.1 ps at TT and
 198.1 ps at FF (``pln_valid``). The figures rest on the typical-only SRAM views and are estimates.
+
+Run views_check_8 (``make views-check``) repeated the check on the views of release 1.0.2, the final database of run
+edge_1, which are the views committed in ``views/`` now: the abstract and the GDS pass (190.512 um by 228.42 um,
+1,457 pins; VDD and VSS each 28 straps on M8 and 23 on M9), and every mode and corner passes with 4,092 arcs
+compared, none out of tolerance and 40 ports untimed by design. The worst differences are the falling edge of
+``pln_clk``: -5.4 ps (FUNC_HI SS), -5.5 ps (FUNC_LO SS), -3.5 ps at TT and -2.4 ps at FF. The earliest
+clock-to-output lies up to 326.2 ps below the latest at SS and 225.1 ps at TT (``reg_ack``), and 185.0 ps at FF
+(``fab_snp_ready``). The figures rest on the typical-only SRAM views and are estimates.
 
 Models written without the derates fail on the same database and with the same check, as the table below shows
 (worst difference, model less block). At SS the derates move the setup arcs by 4.8 to 42.8 ps and the hold arcs

@@ -4,6 +4,201 @@ Releases
 Each release is a tag whose files rebuild its database and views (``make signoff``), with the figures that the
 sign-off runs named below measured on it. The newest comes first.
 
+Release 1.0.2
+-------------
+
+Version 1.0.2 of Mynah-FBC is release 1.0.1 with the short-segment and watched-lookup changes to the compressor,
+the decompressor and the fetch sequencer, laid out from an empty build folder in run edge_1 with the flow changes
+listed below, signed off in run signoff_11. The number keeps 1.1 for the release that adds the CAPTURE mode.
+
+What 1.0.2 is
+~~~~~~~~~~~~~
+
+- **Source**: the commit tagged ``v1.0.2``, the commit that adds these notes. Its RTL is that of commit d4441ae;
+  its constraints and flow scripts are those of commit 12ecf55, from which run edge_1 built the database (the first
+  ``make final`` of that run ran at commit d320abf, and the second, at 12ecf55, kept every stage up to the threshold
+  swaps by its hash); the commits after 12ecf55 add documents, run records, the emptied pending list and the
+  committed views only.
+- **Changes from 1.0.1**:
+
+  - RTL: the compressor uses its header rows as a ring, and its close queue waits only at a close (commit
+    e79ae88); a short last segment no longer holds up the next line's first slot, the decompressor takes only the
+    beats of a partial segment's slot that can hold its data, with a fifth header row, and the recheck issues a
+    cycle sooner (a8e9a0b); the fetch sequencer passes the recheck of a segment on a watched lookup made while the
+    segment above is still being delivered, so that the table's round trip is out of series with the line
+    (d4441ae; interface specification, Frame sequencing, unchanged). Runs short_1 and watch_1.
+  - Bench: the ``odd_widths`` run (throughput of planes whose lines end in a short segment, with the watched-lookup
+    cases), rewinds of short slots in ``snoop_refetch``, the compressor's close wait in ``uncompressible`` and the
+    repeated beat that ends a burst cut by a reset in ``reset_core`` (design review, short segment, compressor
+    header ring and recheck watch reviews).
+  - Flow: the floorplan keeps release 1.0.1's outline instead of deriving it from the synthesized area, and puts
+    an M3 routing obstruction beside each macro's west and east edge over the tracks where a VIA23 would break the
+    M2 spacing to the macro (plan, Floorplan); a stage after the trees (``cts_slew``) holds every clock pin to 40 ps
+    of estimated slew at TT; the ``fclk`` port reaches the test mux through repeaters, the mux is the SLVT AO22, and
+    the tree builder's delay buffers come out where they make the ``fclk`` tree late (plan, Clock tree); a metal
+    patch stage (``eco_patch``) follows the ECO's route and applies none for this database; the threshold-swap stage
+    gives a setup miss that it cannot take back faster flavours under a hold guard (plan, Routing and ECO).
+
+- **Database**: ``build/flow/6_final.odb`` of run edge_1, SHA-256 below, 104,878 standard cells and 13 SRAM
+  macros in release 1.0.1's outline, 190.512 um by 228.42 um (43,517 um2).
+- **Views**: the abstract, the six timing models, the three SDC files and the netlist are committed in ``views/``,
+  copied by ``make release-views`` from the ``make views`` of run edge_1; the abstract is byte for byte 1.0.1's.
+  The GDS and the SPEF files are built by ``make views`` and not committed.
+
+SHA-256 sums of the views and the database of 1.0.2, as built in run edge_1::
+
+    fb6255d0765c1535304b7bfdca0b18a7045e16bf412eed7b87fdc7f316f017d4  mynah_fbc.gds
+    7427cfad1e5df7e7ee8150851d59c18d669bb8cc03e5d738584a7a125f757eae  mynah_fbc_ss.spef
+    1067efe6368d094a5a0ced5688d1539946c5610af55c24a3b9c027b16d31ea45  mynah_fbc_tt.spef
+    2143b5909778c4a8dbdb1e7b92065091b225ff3a4f2ecff51aa16bd3e89f6ab7  mynah_fbc_ff.spef
+    f33a2c4297bee1da8d08fa7efdbe7d96726433d63c84eff0d838555518acfb25  mynah_fbc.lef
+    e339a35ce11964a2f7150a45a2708432c94a6671e9cf7400d276ef137fa8a097  mynah_fbc_func_hi_ss.lib
+    0a8aa87360ae2b8e4391d406581726ee77ef19c322541bb84e384529919426ed  mynah_fbc_func_hi_tt.lib
+    999827d93c511af309b5ce2a9fc920c61b7aa8bbbf2c2399e745b072dc40f7da  mynah_fbc_func_hi_ff.lib
+    05c6b395f76e7a353a120648a671bfcecb4b29f012cfc05f11453e912c20e04a  mynah_fbc_func_lo_ss.lib
+    8247eba76f1cb1df803260e7e8faab5ab443de27c5baa60383e27e82a964d61e  mynah_fbc_func_lo_tt.lib
+    d6dd675d3e851c7167d10ccfd6bce8eaf5a1a910be82de76eb77f86bc038a336  mynah_fbc_func_lo_ff.lib
+    4c7d58f59d84d8b579148725d8ee86d4adfe5a9c5f4b0f44e5f8efa4baf63e4a  mynah_fbc_func_hi.sdc
+    9069b9df56f2ea2fcd0cdac01d86efbb7717a24eb81ddf3ad7e131e5b1c3ad79  mynah_fbc_func_lo.sdc
+    2c2154c9edce860ea9a0e076c394e196aa9df46ffb1b8bc22889398f515cf63e  mynah_fbc_shift.sdc
+    9dce5ce28b8e659150f492b43cac187839d884e530c44ac1ffc68a3419242686  mynah_fbc.v
+    c42d3fb5ab908d6b962f8e080713ebb425741b56d89aa918460790a36f7955e3  6_final.odb
+
+Figures
+~~~~~~~
+
+From run signoff_11 (``runs/signoff_11.rst``) and the own checks, on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - 1.0.2
+     - 1.0.1
+   * - Setup, SS, TT and FF, FUNC_HI, FUNC_LO and SHIFT
+     - no negative slack
+     - met everywhere; worst +11.3 ps (FUNC_HI SS)
+     - worst +6.2 ps (FUNC_HI SS)
+   * - Hold, SS, TT and FF, all three modes
+     - no negative slack
+     - met everywhere; worst +6.0 ps (FF, every mode)
+     - worst +8.0 ps (FF, every mode)
+   * - Slew
+     - 320 ps
+     - no pin over; worst 312 ps at FF
+     - worst 313 ps at SS
+   * - Core tree from either PLL pin (own check)
+     - 400 ps insertion, 80 ps skew
+     - 369.6 / 58.5 ps (FUNC_HI), 370.4 / 58.5 ps (FUNC_LO)
+     - 376.7 / 70.6 ps, 377.0 / 70.6 ps
+   * - ``fclk`` tree (own check)
+     - 350 ps, 80 ps
+     - 328.9 / 71.5 ps
+     - 328.5 / 55.0 ps
+   * - Clock-pin slew at TT
+     - 60 ps
+     - 46.6 ps
+     - 54.0 ps
+   * - Gray pointer buses (own check)
+     - 600 ps a bit, 250 ps spread
+     - 346.7 ps, 117.2 ps
+     - 315.4 ps, 111.7 ps
+   * - Static IR drop
+     - 3% a rail
+     - VDD 2.20%, VSS 2.24% (14.1 mV)
+     - VDD 2.18%, VSS 2.23% (14.1 mV)
+   * - SLVT share (own check)
+     - 35% of cells
+     - 6.88%
+     - 6.71%
+   * - Power, workload at 1.0 GHz
+     - none
+     - 98.35 mW, an estimate (77.28 mW of it the SRAMs)
+     - 97.68 mW
+   * - Routing, DRC, LVS
+     - no violation
+     - 0 router violations, 776,472 um of wire, 1,066,577 vias; DRC on 92 of 460 windows drawn by the command, LVS
+       by tracing the metal to the cells' pins
+     - 771,594 um, 1,042,418 vias
+   * - Die
+     - 43,554 um2
+     - 190.512 um by 228.42 um, 43,517 um2
+     - the same
+   * - Expansion of a 256-pixel plane
+     - 800 pixels a lane per 1000 core cycles
+     - 970.9
+     - 881.2
+   * - Short-tail planes (``odd_widths``)
+     - 980 pixels a lane per 1000 core cycles (the run's bound)
+     - compression 999.4 or more at 260, 264, 288 and 520 pixels; expansion 1000.0 at 264, 288 and 520, 985.5 at
+       260
+     - not measured at 1.0.1's sign-off (run short_1, before the watched lookup: expansion 919.9 at 264)
+   * - Compression and expansion throughput
+     - 980 pixels a lane per 1000 core cycles
+     - 991.9 and 996.5
+     - 991.9 and 991.1
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 27 of 30, 18 of 20
+     - the same
+   * - Coverage
+     - 90% of lines and of branches
+     - 99.8%, 99.3%
+     - 99.2%, 98.7%
+   * - Gate-level runs, scan shift, reset check
+     - all pass
+     - 24 of 24; 16 of 16 chains (own check); 20 of 20 (own check)
+     - the same
+   * - Views read back (own check)
+     - 5 ps or 2% an arc
+     - 4,092 arcs in each of six modes and corners, none out of tolerance; worst -5.5 ps, an estimate
+       (views_check_8)
+     - worst -5.5 ps (views_check_7)
+   * - Clock switch on the timed netlist (own check)
+     - no pulse under 450 ps, pixels matched
+     - shortest pulse 482 ps (SS), 493 ps (FF); four frames matched (clock_switch_sdf_8)
+     - the same (clock_switch_sdf_7)
+
+Figures that involve the SRAM macros (the power, the setup and hold of paths through them, and the timing models'
+arcs through them) rest on the SRAMs' typical-only timing views and are estimates.
+
+What was run
+~~~~~~~~~~~~
+
+- Run edge_1: ``make final`` of commit d320abf from an empty build folder, then of commit 12ecf55 on that folder
+  (the threshold swaps, the fill and the GDS again); then ``make views`` and ``make release-views``.
+- Run signoff_11: ``signoff run signoff/mynah_fbc.toml -j 12 --record`` (SIGNOFF PASS, 29 checks passed, pending
+  list empty), which wrote ``runs/signoff.csv``.
+- The own checks on the same database: the trees, the Gray buses, the SLVT share, the scan shift through all 16
+  chains, ``make reset-x`` and the stage timing at SS, TT and FF in all three modes (``make final-timing``); the
+  clock switch during refetch on the final netlist with SDF delays at SS and FF (clock_switch_sdf_8) and the views
+  read back in both functional modes at SS, TT and FF (views_check_8), in run signoff_11's record.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+- ``signoff run --release`` (the release bars: nothing open, the committed views rebuilt, the figures within 2% of
+  ``runs/signoff.csv``). The record run above passed with the pending list empty and the committed views equal to
+  the built ones, but the bars' own run did not fit in the session after it.
+- ``make signoff`` from a clean checkout of the tag as one command; run edge_1 built every stage from an empty folder,
+  in two ``make final`` calls on the same folder and the rest by hand.
+- The clock switch on the timed netlist at TT, other DRC window draws, the flow's own ``make lvs`` (which fails as
+  installed; the command's ``lvs`` check stands for it), and antenna rules (the kit has none).
+
+Open items
+~~~~~~~~~~
+
+- Five mutants survive (27 of 30, 18 of 20 in control), and the bench's known weaknesses stay listed, with the
+  reasons in the verification notes (Surviving mutants and known weaknesses).
+- A 256-pixel plane expands at 970.9, over the stated 800 but under four pixels a cycle (review finding E1).
+- The ``fclk`` tree reads 351.8 ps on the global route's parasitics (328.9 ps routed) at the south-east pass-through
+  leaves, which hang on a level-3 buffer about 80 um away; the tree stage judges the placement estimate only.
+- The ECO's full route moves setup by up to about 20 ps from what its sessions saw; the threshold-swap stage's new
+  setup step mends the last of it on this database (two swaps).
+- LANES = 2 and 3 are not implemented in the fetch sequencer and the line history; 1.0.2 is LANES = 4.
+- Figures resting on the typical-only SRAM views are estimates, as above.
+
 Release 1.0.1
 -------------
 

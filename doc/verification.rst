@@ -236,7 +236,9 @@ Run watch_1 (2026-12-25, commit d4441ae with the bench of commit 319c3b4) is the
 watched lookups. All twelve runs pass. ``odd_widths`` now expands the 264-pixel plane at 1000.0 and the 260-pixel
 plane at 985.5, and ``workload`` the 256-pixel plane at 970.9. ``signoff run --only lock,design,bench,coverage,mutants``
 gave 99.8% of lines, 99.3% of branches, and 27 of 30 mutants over all modules and 18 of 20 in control logic, with the
-same five survivors as run mutants_8. The twelve runs took 59 s of simulation.
+same five survivors as run mutants_8. The twelve runs took 59 s of simulation. Run signoff_11, the whole sign-off
+run on the final database of run edge_1 (release 1.0.2), repeated these figures (the twelve runs took 54 s) and
+passed gatesim, 24 of 24, on the synthesized and the final netlist.
 
 The bench of commit 45fc01d and later starts its clocks and resets by their declarations, and the register
 checker waits for the first reset, so that a netlist started with every variable at one sees no edge ahead of the

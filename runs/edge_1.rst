@@ -83,3 +83,10 @@ The project's own checks on the final database
 * Gray buses (``make final-gray``): 9 buses, worst bit 346.7 ps, worst spread 117.2 ps, both modes; pass.
 * SLVT share (``make final-slvt``): 7,217 of 104,878 standard cells, 6.88%; pass.
 * Scan shift (``make scan-shift``): 16 of 16 chains; reset check (``make reset-x``): 20 of 20.
+
+Sign-off
+--------
+
+Run :doc:`signoff_11 <signoff_11>` on this database and its views: SIGNOFF PASS, 29 checks passed; the routing
+check finds 0 violations, where ``make signoff`` of commit 97d9bda had failed on the M2 marker at segment-state
+macro 3.

@@ -434,3 +434,8 @@ Other runs
   watch_2), but 351.2 ps on global-route parasitics; the detailed route was stopped.
 * :doc:`watch_4 <watch_4>`: the second pass of the ``fclk`` repair (the builder's delay buffers whose clock pins all
   lie within 10 ps of the latest); restarted at the trees on watch_3's build folder.
+* :doc:`edge_1 <edge_1>`: main's layout from an empty build folder with M3 obstructions beside the macros' west and
+  east edges, where the ECO's route of commit 97d9bda had left an M2 spacing marker; the ECO route has 0
+  violations; the threshold-swap stage's new setup step takes FUNC_HI SS from -6.9 ps to +11.3 ps with two swaps;
+  ``fclk`` 328.9 ps and 71.5 ps at the final database.
+* :doc:`signoff_11 <signoff_11>`: the whole sign-off run with ``--record`` on edge_1's database and views.

@@ -7,7 +7,7 @@ and CPU writes invalidate the segments they touch. The block is written in Syste
 with OpenROAD-flow-scripts synthesis followed by the project's own Tcl stages, for FUNC_HI (cdclk_a, 1.0 GHz),
 FUNC_LO (cdclk_b, 625 MHz) and SHIFT (tclk) on one database.
 
-![Units and SRAM macros of the routed layout, the final database of run expand_3 (release 1.0.1)](doc/images/units.png)
+![Units and SRAM macros of the routed layout, the final database of run edge_1 (release 1.0.2)](doc/images/units.png)
 
 The picture colours the standard cells by unit and labels the SRAMs by function. The database is flat, so a cell
 without a unit in its name takes the unit of the net it drives or of most of its neighbours, and the borders between
@@ -22,103 +22,79 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-Release 1.0.1 (tag `v1.0.1` on commit 6a1b33c, [doc/release.rst](doc/release.rst)) is the signed-off design. Main's
-RTL is newer and is not signed off. In main the compressor uses its header rows as a ring, the decompressor takes
-only the beats of a partial segment's slot that can hold its data, with a fifth header row, and the fetch sequencer
-passes the recheck of a segment on a watched lookup made while the segment above is still being delivered, so that
-the table's round trip is out of series with the line. Compression reaches 999.3 pixels per lane per 1000 core
-cycles or more and expansion 1000.0 at every width measured from 264 pixels on; a 260-pixel plane expands at 985.5
-and a 256-pixel plane at 970.9 (runs [short_1](runs/short_1.rst) and [watch_1](runs/watch_1.rst), commit d4441ae).
-All twelve bench runs pass, and `signoff run --only lock,design,bench,coverage,mutants` passes on main's bench
-(run watch_1).
+Release 1.0.2 (tag `v1.0.2`, [doc/release.rst](doc/release.rst)) is the signed-off design, and it is main's RTL,
+constraints and flow. It is release 1.0.1 with the short-segment and watched-lookup changes: the compressor uses its
+header rows as a ring, the decompressor takes only the beats of a partial segment's slot that can hold its data,
+with a fifth header row, and the fetch sequencer passes the recheck of a segment on a watched lookup made while the
+segment above is still being delivered, so that the table's round trip is out of series with the line. Compression
+reaches 999.4 pixels per lane per 1000 core cycles or more at every short-tail width measured (260, 264, 288 and 520
+pixels) and expansion 1000.0 at 264, 288 and 520; a 260-pixel plane expands at 985.5 and a 256-pixel plane at 970.9 (runs [short_1](runs/short_1.rst) and
+[watch_1](runs/watch_1.rst); the figures of run [signoff_11](runs/signoff_11.rst)).
 
-Main's flow keeps release 1.0.1's outline in the floorplan and adds two things to the clock tree stages. A stage
-after the trees (`cts_slew`) holds every clock pin to 40 ps of estimated slew at TT, because run
-[short_2](runs/short_2.rst) failed the sign-off on two clock pins at 61.7 ps against 60 ps. The `fclk` port now
-reaches the test mux through repeaters, the mux is the SLVT AO22, and the tree builder's delay buffers come out
-where they make the `fclk` tree late: those on the latest register's path, and those whose clock pins all lie
-within 10 ps of the latest, while the skew estimate stays within 60 ps; the stage fails if the `fclk` insertion is
-then over 350 ps on the placement estimate. Run [watch_2](runs/watch_2.rst), main's RTL laid out without that
-repair, reached a final database whose setup and hold met the ECO's own figures, but the project's tree check failed
-there: `fclk` insertion 356.6 ps against 350 ps (378.2 ps on the placement estimate after the trees); its sign-off
-run did not finish. Its one metal patch, which later layouts do not need, is in `eco/metal/`, outside the build, and
-runs at commit 6c46e96. The constraints and the rest of the flow are 1.0.1's.
+The database is that of run [edge_1](runs/edge_1.rst), `make final` from an empty build folder (commit d320abf, then
+commit 12ecf55, whose change reran only the threshold swaps and what follows). Run [signoff_11](runs/signoff_11.rst)
+(`signoff run --record`, commit 12ecf55 with the views of edge_1 committed) gave **SIGNOFF PASS** for mynah_fbc with
+29 checks passed; frozen, antenna, levels and faults had nothing to judge, and record was written, not compared. The
+routing check finds no violation. `make signoff` of commit 97d9bda had failed it on one M2 spacing marker between a
+VIA23 and segment-state macro 3: the first M3 track outside each macro edge lies 19 to 29 nm from it, where a wire
+keeps its spacing but a via's M2 pad does not, and the floorplan now takes those tracks with M3 routing obstructions
+(plan, Floorplan). The metal patch of the same kind of marker in run watch_2, which this layout does not need, is
+kept in `eco/metal/`, outside the build, and runs at commit 6c46e96. Setup and hold are met at SS, TT and FF in
+FUNC_HI, FUNC_LO and SHIFT on the sign-off's extraction (worst setup +11.3 ps at FUNC_HI SS, worst hold +6.0 ps at
+FF). After the ECO's full route FUNC_HI SS read -6.9 ps; the threshold-swap stage now also gives the cells of a path
+that still misses a faster flavour, under its hold guard, and two swaps brought it to +11.3 ps (plan, Routing and
+ECO). The own checks on the same database pass (table below), and so do the clock switch on the timed netlist at SS
+and FF (clock_switch_sdf_8) and the views read-back in both functional modes at SS, TT and FF (views_check_8), both in run signoff_11's record. `signoff run
+--release` was not run for 1.0.2 (below).
 
-The layout of main's RTL is not closed. Run [watch_3](runs/watch_3.rst), with the first pass of that repair, gave
-`fclk` 342.9 ps and 59.5 ps of skew on the placement estimate after the trees, but 351.2 ps on global-route
-parasitics, at gated groups that the first pass had left within 2 ps of the latest; its global route had no overflow
-and its repair met setup and functional hold on those parasitics; its detailed route was stopped. Run
-[watch_4](runs/watch_4.rst), with the second pass (commit 39b6962), gives 342.9 ps and 59.5 ps on the placement
-estimate after the trees and 342.5 ps and 62.5 ps on its own global route's parasitics, where every gated group
-ends by 342.0 ps (the two late ones of watch_3 by 333.5 ps); a global route of the same trees in a scratch session
-put the pass-through output registers at the south-east corner at up to 351.1 ps, so those leaves move by about
-9 ps with the route. In run watch_2 the same registers were 20.2 ps earlier after the detailed route than on the
-placement estimate, but that is not measured for this tree: watch_4 has not reached the detailed route, the final
-database or sign-off. The sign-off and the project's tree check on a routed database of main's RTL are open.
+Release 1.0.1 (tag `v1.0.1` on commit 6a1b33c) is release 1.0 with the fetch sequencer's recheck overlap; its
+database is that of run [expand_3](runs/expand_3.rst), signed off in run [signoff_10](runs/signoff_10.rst) and judged
+by `signoff run --release` in run [release_2](runs/release_2.rst). Release 1.0 (tag `v1.0` on commit 7c28200) is
+the database of run signoff_8, judged in run [release_1](runs/release_1.rst). Each builds from its tag; their figures
+are in the release notes.
 
-Release 1.0.1 is release 1.0 with the fetch sequencer's recheck overlap: a slot's beats enter
-the decompressor before the slot's recheck has passed, so that a plane of 256 pixels a line expands at 881.2 pixels
-per lane per 1000 core cycles against 752.2 in 1.0 and the 800 that the verification notes state (run
-[expand_1](runs/expand_1.rst); the `workload` run fails below 800). The database is that of run
-[expand_3](runs/expand_3.rst), `make final` of commit 0d7b23c: its stages through the detailed route are those that
-run [expand_2](runs/expand_2.rst) built from an empty build folder, and its ECO ran again with the SHIFT sessions'
-hold repair kept off the nets under 130 ps of functional setup slack and the tie nets' register loads on tie cells of
-their own, the two causes of expand_2's failed sign-off. Run [signoff_10](runs/signoff_10.rst) (`signoff run
---record`, commit dbd0fe8) gave **SIGNOFF PASS** for mynah_fbc with 29 checks passed; frozen, antenna, levels and
-faults had nothing to judge, and record was written, not compared. Setup and hold are met at SS, TT and FF in
-FUNC_HI, FUNC_LO and SHIFT on the sign-off's extraction (worst setup +6.2 ps at FUNC_HI SS, worst hold +8.0 ps at
-FF), and no pin is over its slew limit. Run [release_2](runs/release_2.rst) (`signoff run --release`, the release
-bars) then gave **SIGNOFF PASS** with 30 checks passed, nothing left unrun and the pending list empty: the committed
-views in [views/](views/README.rst) equal the ones that `make views` built (rebuilt, 11 of 11), and the figures lie
-within 2% of `runs/signoff.csv` (record, 22 of 22). The own checks on the same database pass (table below),
-and so do the views read-back in both functional modes at SS, TT and FF (views_check_7) and the clock switch on the
-timed netlist at SS and FF (clock_switch_sdf_7), both in run signoff_10's record.
-
-Release 1.0 (tag `v1.0` on commit 7c28200) is the database of run signoff_8, judged by `signoff run --release` in run
-[release_1](runs/release_1.rst), and builds from its tag; its figures are in the release notes.
-
-`make signoff THREADS=8` rebuilds everything from the committed files. Of 1.0.1 it was not run as one command from
-a clean checkout: the stages through the detailed route were built from an empty folder in run expand_2 (from
-commit e6593b3, whose RTL differs from 1.0.1's only in where one declaration stands; the netlists differ only in
-Yosys's line attributes and the floorplan databases are byte for byte equal), and the rest in run expand_3 on that
-folder. For release 1.0, run [clean_2](runs/clean_2.rst) did run it from a clean checkout (4 h 21 min, SIGNOFF PASS,
-the final database byte for byte the release's).
+`make signoff THREADS=8` rebuilds everything from the committed files. For 1.0.2 it was not run as one command from
+a clean checkout: run edge_1 ran `make final` from an empty build folder at commit d320abf and again at 12ecf55 on
+that folder, then `make views`, the sign-off run and the own checks, each by hand. For release 1.0, run
+[clean_2](runs/clean_2.rst) did run it from a clean checkout (4 h 21 min, SIGNOFF PASS, the final database byte for
+byte the release's).
 
 Open: five mutants survive, the one for review finding R2 among them, each with its reason in the verification notes
-(Surviving mutants and known weaknesses). In release 1.0.1 a 256-pixel plane expands below four pixels a cycle (73
-cycles a line against 64), because the recheck's round trip stays in series with each line (review finding E1); in
-main it takes about 66 cycles a line. In release 1.0.1 the trees
-leave the `tclk` arrivals at FF spread so that port-fed SHIFT hold misses by 44.9 ps after them (-1.4 ps in 1.0);
-the ECO meets it with 709 delay cells on nets that have the functional setup slack to carry them, not at the trees
-(run expand_3). Figures that involve the SRAMs rest on their typical-only views and are estimates. The command's DRC
-ran on 92 of the die's 460 windows (other `--seed` draws not run), and the clock switch on the timed netlist was not
-simulated at TT.
+(Surviving mutants and known weaknesses), and the known weaknesses of the bench listed there stay open. A 256-pixel
+plane expands at 970.9, over the stated 800 but under four pixels a cycle (review finding E1). The `fclk` tree
+reads 351.8 ps on the global route's parasitics against 328.9 ps routed, at the south-east pass-through leaves,
+which hang on a level-3 buffer about 80 um away; no stage shortens that wire, and the tree stage's bound judges the
+placement estimate only.
+Figures that involve the SRAMs rest on their typical-only views and are estimates. The command's DRC ran on 92 of the
+die's 460 windows (other `--seed` draws not run), the clock switch on the timed netlist was not simulated at TT, and
+`signoff run --release` (the release bars) was not run for 1.0.2: the session's time did not allow a second sign-off
+run after the record run.
 
-The table gives release 1.0.1's figures, from run signoff_10 (commit dbd0fe8), repeated by release_2, and the own checks on the same database.
+The table gives release 1.0.2's figures, from run signoff_11 (commit 12ecf55) and the own checks on the same database.
 
 | Target | Limit | Measured | Where from |
 | --- | --- | --- | --- |
-| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst +6.2 ps (FUNC_HI SS), +18.3 ps (FUNC_LO SS) | signoff_10, slack |
-| Hold, SS, TT and FF | no negative slack | met at SS, TT and FF in all three modes; worst +8.0 ps (FF, every mode) | signoff_10, slack |
-| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 376.7 ps and 70.6 ps (FUNC_HI), 377.0 ps and 70.6 ps (FUNC_LO) | `make final-clocks`, signoff_10 |
-| fclk tree | insertion 350 ps, skew 80 ps | 328.5 ps and 55.0 ps | `make final-clocks`, signoff_10 |
-| Clock-pin slew at TT | 60 ps | 54.0 ps | signoff_10, clocks |
-| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 315.4 ps, worst spread 111.7 ps (both modes) | `make final-gray`, signoff_10 |
-| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner; shortest pulses 482 ps (SS) and 493 ps (FF) through 18 switches on the timed netlist | signoff_10, slack; clock_switch_sdf_7 |
-| SLVT share | at most 35% of cells | 6.71% of standard cells (6,893 of 102,732) | `make final-slvt`, signoff_10 |
-| Static IR drop | 3% per rail | VDD 2.18% (13.7 mV), VSS 2.23% (14.1 mV), fed at a 50 um bump array (plan, Power) | signoff_10, ir |
-| Power, workload at 1.0 GHz | | 97.68 mW at SS on the workload run; an estimate (77.28 mW of it the SRAMs' figure from their Liberty and the specification) | signoff_10, power |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit in any mode or corner (19 of 19 items; worst 313 ps at SS against 320 ps) | signoff_10, electrical |
-| Routing | no violation | 0 violations, 771,594 um of wire, 1,042,418 vias after the ECO's full route; routing, DRC (windows drawn by the command) and LVS checks pass | expand_3, signoff_10 |
-| Expansion of a 256-pixel plane | 800 pixels per lane per 1000 core cycles (80% stated in the verification notes) | 881.2 (752.2 in 1.0) | signoff_10, goals (bench workload) |
-| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | signoff_10, goals |
-| Expansion throughput | 980 pixels per lane per 1000 core cycles | 991.1 | signoff_10, goals |
-| Size | about 50,000 cells at LANES 2 to 4 | 86,782 cells synthesized, 80,370 logic cells, 19,839 registers; 102,732 standard cells placed in the final database | signoff_10, size |
-| Outline | die at most 43,554 um2 | 190.512 um by 228.42 um, 43,517 um2 | signoff_10, goals |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | signoff_10, mutants |
-| Coverage | 90% of lines and of branches | 99.2% of lines, 98.7% of branches | signoff_10, coverage |
-| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x`, beside signoff_10 |
-| Scan shift through every chain | | 16 of 16 chains | `make scan-shift`, signoff_10 |
+| Setup, SS with OCV, three modes | no negative slack | met at SS, TT and FF in all three modes; worst +11.3 ps (FUNC_HI SS), +12.0 ps (FUNC_LO SS) | signoff_11, slack |
+| Hold, SS, TT and FF | no negative slack | met at SS, TT and FF in all three modes; worst +6.0 ps (FF, every mode) | signoff_11, slack |
+| Core tree from either PLL pin | insertion 400 ps, skew 80 ps | 369.6 ps and 58.5 ps (FUNC_HI), 370.4 ps and 58.5 ps (FUNC_LO) | `make final-clocks`, signoff_11 |
+| fclk tree | insertion 350 ps, skew 80 ps | 328.9 ps and 71.5 ps | `make final-clocks`, signoff_11 |
+| Clock-pin slew at TT | 60 ps | 46.6 ps | signoff_11, clocks |
+| Gray pointer buses | 600 ps a bit, spread 250 ps | 9 buses, worst bit 346.7 ps, worst spread 117.2 ps (both modes) | `make final-gray`, signoff_11 |
+| Minimum pulse width at the mux output | 45% of the period | set_min_pulse_width 0.45 at the OR3 root; passes in every mode at every corner; shortest pulses 482 ps (SS) and 493 ps (FF) through 18 switches on the timed netlist | signoff_11, slack; clock_switch_sdf_8 |
+| SLVT share | at most 35% of cells | 6.88% of standard cells (7,217 of 104,878) | `make final-slvt`, signoff_11 |
+| Static IR drop | 3% per rail | VDD 2.20% (13.9 mV), VSS 2.24% (14.1 mV), fed at a 50 um bump array (plan, Power) | signoff_11, ir |
+| Power, workload at 1.0 GHz | | 98.35 mW at SS on the workload run; an estimate (77.28 mW of it the SRAMs' figure from their Liberty and the specification) | signoff_11, power |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits; a buffer at every port | no pin over its limit in any mode or corner (19 of 19 items; worst 312 ps at FF against 320 ps) | signoff_11, electrical |
+| Routing | no violation | 0 violations, 776,472 um of wire, 1,066,577 vias after the ECO's full route; routing, DRC (windows drawn by the command) and LVS checks pass | edge_1, signoff_11 |
+| Expansion of a 256-pixel plane | 800 pixels per lane per 1000 core cycles (80% stated in the verification notes) | 970.9 (881.2 in 1.0.1) | signoff_11, goals (bench workload) |
+| Compression throughput | 980 pixels per lane per 1000 core cycles | 991.9 | signoff_11, goals |
+| Expansion throughput | 980 pixels per lane per 1000 core cycles | 996.5 | signoff_11, goals |
+| Size | about 50,000 cells at LANES 2 to 4 | 89,048 cells synthesized, 82,361 logic cells, 20,314 registers; 104,878 standard cells placed in the final database | signoff_11, size |
+| Outline | die at most 43,554 um2 | 190.512 um by 228.42 um, 43,517 um2 | signoff_11, goals |
+| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 18 of 20 | signoff_11, mutants |
+| Coverage | 90% of lines and of branches | 99.8% of lines, 99.3% of branches | signoff_11, coverage |
+| No control output unknown after reset | four-state simulation | 20 of 20 checks pass | `make reset-x`, beside signoff_11 |
+| Scan shift through every chain | | 16 of 16 chains | `make scan-shift`, signoff_11 |
 
 LANES stays 4. The fetch sequencer and line history are written for four pixels a cycle only (LANES = 2 and 3 are
 not implemented there), and narrowing the compressor and decompressor to LANES = 2 would leave an estimated 80,303
@@ -155,4 +131,7 @@ folder: 40 minutes to the global route's repair, 1 h 8 min for the detailed rout
 49 minutes for the sign-off run and 34 minutes for the rest. On the machine of runs route_6 and signoff_8 the
 same target takes about 10 h 20 min, longer than one working session. On the machine of runs expand_2 and expand_3, the chain from an empty build
 folder to the final database took 4 h 19 min (two detailed routes of about 1 h 15 min each), `make views` 16
-minutes, and the sign-off run 57 minutes on 12 threads beside the own checks (signoff_10).
+minutes, and the sign-off run 57 minutes on 12 threads beside the own checks (signoff_10). On the machine of run
+edge_1, `make final` from an empty build folder took 3 h 15 min (42 minutes to the global route's repair, 1 h 12 min
+for the detailed route, 1 h 13 min for the ECO's sessions and its route), `make views` 17 minutes and the
+sign-off run 57 minutes on 12 threads (signoff_11).
