@@ -22,7 +22,7 @@ views, in [doc/integration.rst](doc/integration.rst). Run records are in [runs/]
 
 ## Status
 
-Release 1.0.2 (tag `v1.0.2`, [doc/release.rst](doc/release.rst)) is the signed-off design, and it is main's RTL,
+Release 1.0.2 (tag `v1.0.2` on commit 7fda4fc, [doc/release.rst](doc/release.rst)) is the signed-off design, and it is main's RTL,
 constraints and flow. It is release 1.0.1 with the short-segment and watched-lookup changes: the compressor uses its
 header rows as a ring, the decompressor takes only the beats of a partial segment's slot that can hold its data,
 with a fifth header row, and the fetch sequencer passes the recheck of a segment on a watched lookup made while the
